@@ -1,0 +1,411 @@
+Sarcolite-PRACH interface
+=========================
+
+Sarcolite-PRACH takes the 839-bin PRACH spectra of 16 receive streams on four spectrum ports, detects
+restricted-set preambles and reports each detection on a 64-bit valid/ready link. Software configures it
+through AHB-Lite registers on the fabric clock. This document states what is seen at the ports and in the
+registers. The processing behind it, with every width and rounding, is in the design plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - clk
+     - in
+     - 1
+     -
+     - main clock, 980 ps
+   * - rst_n
+     - in
+     - 1
+     - async
+     - main reset, active low, asserted asynchronously
+   * - hclk
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns, asynchronous to clk
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB-Lite reset, active low, released on hclk by the system
+   * - fftN_valid (N = 0..3)
+     - in
+     - 1
+     - clk
+     - a spectrum beat is offered
+   * - fftN_ready
+     - out
+     - 1
+     - clk
+     - the beat is taken in this cycle when valid is also high
+   * - fftN_first
+     - in
+     - 1
+     - clk
+     - the beat is bin 0 of a stream
+   * - fftN_occasion
+     - in
+     - 2
+     - clk
+     - occasion number modulo 4, constant over the occasion's four streams
+   * - fftN_data
+     - in
+     - 32
+     - clk
+     - bin value, I in [15:0] and Q in [31:16], both two's complement
+   * - rpt_valid
+     - out
+     - 1
+     - clk
+     - a report is offered
+   * - rpt_ready
+     - in
+     - 1
+     - clk
+     - the report is taken in this cycle when valid is also high
+   * - rpt_data
+     - out
+     - 64
+     - clk
+     - report word
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ahb_hreadyout, ahb_hrdata[31:0], ahb_hresp
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - scan_en, test_mode
+     - in
+     - 1
+     -
+     - both low in functional mode, both high in scan shift
+   * - scan_in, scan_out
+     - in, out
+     - 44
+     - clk, hclk
+     - scan chains, see Scan below
+
+Port N carries the four streams of slice N, that is streams 4*N to 4*N+3 of an occasion, in order.
+Every output is driven from a register and is defined in every cycle after reset. rpt_data holds its
+value while rpt_valid is low.
+
+Spectrum ports
+--------------
+
+A stream is 839 beats, bins 0 to 838 in order. The first beat has fftN_first high and the others have it
+low. fftN_occasion is sampled with every beat and must not change within a stream. Beats may be offered
+with gaps. A beat is transferred in a cycle in which fftN_valid and fftN_ready are both high.
+
+An occasion is four streams on each port with the same occasion number. A stream whose occasion number
+differs from that of the stream before it on the same port starts a new occasion, and its stream index
+is 0. Each later stream with the same number has the next index. A fifth stream with the same number is
+taken as stream 0 of a new occasion and counted as a stream-order error.
+
+Stream order rule
+~~~~~~~~~~~~~~~~~
+
+The four slices work in lockstep on the same stream index. Each slice holds at most two streams (a loaded
+one and one loading), so the source must deliver stream s of an occasion on every port before it
+delivers stream s+2 on any port. A source that breaks the rule, for example by sending all four streams
+on fft0 before any on fft1, is stalled. fft0_ready stays low once port 0 holds two unprocessed streams,
+and the stall ends as soon as the other ports deliver the streams that the next pass needs. Nothing is
+lost or reordered.
+
+Stream marker errors
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - seen as
+     - outcome
+   * - short stream
+     - fftN_first high before 839 beats of the stream were taken
+     - the partial stream is dropped; the new beat starts a stream in the same bank; SHORT_COUNT increments
+   * - long stream
+     - a beat with fftN_first low after the stream's 839th beat
+     - the beat is taken and dropped, as are all beats up to the next fftN_first; LONG_COUNT increments once
+       per stream
+   * - mixed occasion
+     - the four slices' loaded streams differ in occasion number or stream index when a stream's first pass
+       starts
+     - the pass runs on the data as loaded, with the configuration of slice 0's occasion; MIXED_COUNT
+       increments
+
+Back-pressure
+~~~~~~~~~~~~~
+
+fftN_ready is low while port N has no free bank, while the core is in reset, until the first
+configuration transfer after a reset has completed, and while the port holds an occasion start during
+alignment. When rpt_ready is held low, the report queue fills, then the pairing stalls, then the next
+transform that needs the paired bank, then gathering, then the slices, and last fftN_ready. No beat or
+report is dropped.
+
+Alignment after reset
+~~~~~~~~~~~~~~~~~~~~~
+
+After rst_n rises, each port takes and drops beats until it sees the start of a whole occasion. That is a
+beat with fftN_first high whose occasion number differs from the number of the first stream seen since
+the reset. The port then holds that beat (fftN_ready low) and waits for the other ports. When all four
+hold, the latest of their occasion numbers is chosen. It is the number v for which (v - w) mod 4 is 0 or
+1 for every held number w. A port that holds v goes on with the held beat as bin 0 of stream 0. A port
+that holds an earlier number takes and drops beats again until a stream with number v starts, and goes on
+from there. If no such v exists the ports use port 0's number and MIXED_COUNT increments.
+
+So the first occasion seen after a reset is always dropped. A source that restarts every port together
+loses exactly one occasion, and a source whose ports are skewed by up to one occasion loses at most two
+on the leading port.
+
+Report link
+-----------
+
+A report is transferred in a cycle in which rpt_valid and rpt_ready are both high. Reports of one
+occasion come in order of root, and within a root in order of zone. The end-of-occasion report follows
+the last report of its occasion, so every occasion closes with exactly one end report, including an
+occasion with no roots.
+
+.. list-table:: Detection report (type 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - type
+     - 1
+   * - 61:60
+     - occasion
+     - occasion number of the spectra
+   * - 59:57
+     - root
+     - root index 0..7
+   * - 56:51
+     - preamble
+     - FIRST of the root plus the zone index, modulo 64
+   * - 50
+     - doppler
+     - 1 when the paired alias lies at d - du (a positive frequency offset), 0 when at d + du
+   * - 49:40
+     - timing
+     - delay of the best candidate minus the zone's first delay
+   * - 39:32
+     - reserved
+     - 0
+   * - 31:16
+     - metric
+     - paired metric of the best candidate
+   * - 15:0
+     - second
+     - paired metric of the runner-up in the zone
+
+.. list-table:: End-of-occasion report (type 2)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - type
+     - 2
+   * - 61:60
+     - occasion
+     - occasion number
+   * - 59:56
+     - roots
+     - roots processed, 0..8
+   * - 55:48
+     - detections
+     - detection reports of this occasion, saturating at 255
+   * - 47:45
+     - reserved
+     - 0
+   * - 44:0
+     - energy
+     - E, the occasion's energy over all 16 streams
+
+.. list-table:: Power-dump report (type 3, only with DUMP set)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - type
+     - 3
+   * - 61:59
+     - root
+     - root index
+   * - 58:49
+     - delay
+     - d, the first delay of the three
+   * - 48
+     - reserved
+     - 0
+   * - 47:0
+     - powers
+     - N(d+2) in [47:32], N(d+1) in [31:16], N(d) in [15:0]; a delay beyond 838 reads 0
+
+With DUMP set, each root sends 280 dump reports, for d = 0, 3, ..., 837, in place of its detection
+reports. Type 0 is never sent. Metrics use the 16-bit floating format of the design plan, whose unsigned
+order is its numeric order.
+
+AHB-Lite registers
+------------------
+
+The subordinate has zero wait states. Only 32-bit accesses are supported, and ahb_hsize is ignored, so a
+narrower access acts on the whole word. Unmapped addresses read 0 and ignore writes. Every response is
+OKAY except a COMMIT write while BUSY is set, which gets the two-cycle ERROR response (ahb_hreadyout low
+and ahb_hresp high, then both high) and has no other effect. A read in the cycle after a write to the same
+register returns the written value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5052_4101
+     - identification
+   * - 0x008
+     - COMMIT
+     - WO
+     - 0
+     - [0] GO: writing 1 copies the staging registers into the hold set and sends them to the core
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x2
+     - [0] BUSY: a transfer to the core is in flight; [1] CORE_RESET: the core is in reset or has not
+       taken its first transfer since; [2] HELD: the hold set holds a committed configuration
+   * - 0x010
+     - OCCASION
+     - RW
+     - 0
+     - [3:0] ROOTS, roots an occasion, 0..8 (larger values act as 8); [8] DUMP; [25:16] NCS, zone length
+       in delays
+   * - 0x014
+     - DETECT
+     - RW
+     - 0
+     - [15:0] THRESHOLD, a metric; [19:16] FRACTION, a shift 0..15
+   * - 0x018
+     - CORE_STATUS
+     - RO
+     - 0
+     - [7:0] OCCASIONS, end reports sent, modulo 256; [11:8] SHORT_COUNT; [15:12] LONG_COUNT;
+       [19:16] MIXED_COUNT (each saturating at 15); [20] ALIGNED
+   * - 0x100 + 8r
+     - ROOT_A[r]
+     - RW
+     - 0
+     - [9:0] U, the root's frequency-domain index, 1..838; [25:16] C, its linear offset, 0..838
+   * - 0x104 + 8r
+     - ROOT_B[r]
+     - RW
+     - 0
+     - [6:0] ZONES, 1..64; [13:8] FIRST, the preamble number of zone 0
+
+OCCASION, DETECT, ROOT_A and ROOT_B are staging registers. They read back as written, masked to their
+fields. CORE_STATUS is refreshed from the clk side every few hundred nanoseconds, and its counters clear
+with rst_n. Software must keep U in 1..838, C in 0..838, ZONES in 1..64 and ZONES * NCS at most 839. Other
+values give meaningless detections, but the block keeps running and closes every occasion.
+
+Commit and the hold set
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit copies every staging register into the hold set in one hclk cycle and starts a transfer to the
+core. The core copies the hold set into its shadow set and acknowledges, and BUSY falls when the
+four-phase handshake has completed. The core applies the shadow set at the start of each occasion, so a
+running occasion never changes. Staging registers may be written at any time, also while BUSY is set,
+because the hold set does not change until the next commit. A commit while BUSY is set is refused with an
+ERROR response, so two configurations can never mix.
+
+Software should derive THRESHOLD from the noise. With noise alone the metric of one delay averages
+24/(16 * 839), about 1.8e-3, so a threshold near ten times that is a practical start. FRACTION suppresses
+sidelobes of a strong preamble in the root's other zones, and 4 (a sixteenth of the root's strongest
+metric) rejects the first sidelobe of a noise-free peak.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - AHB side
+     - core side
+   * - rst_n low
+     - answers every access; STATUS.CORE_RESET is set; a commit starts a transfer that stays pending (BUSY)
+     - fftN_ready and rpt_valid fall at the next clk edge; the logic behind them is reset at a later edge;
+       the shadow set and the counters clear
+   * - rst_n rises
+     - after the core has left reset, a transfer of the hold set is sent unless one is pending; with HELD
+       clear it sends an empty configuration (zero roots)
+     - the ports stay closed until every partition has left reset and the first transfer has been taken;
+       each port then aligns as described above
+   * - hresetn low
+     - staging registers, HELD and the request clear; the hold set keeps its value
+     - the core finishes its work with the shadow set it has
+   * - hresetn rises
+     - the first access after the rise is taken
+     - no effect
+
+An occasion with zero roots, as after a reset before any commit, closes with its end report and sends no
+detection.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a staging write while BUSY
+     - taken; it joins the next commit
+   * - a COMMIT write while BUSY
+     - ERROR response, no effect
+   * - a read in the cycle after a write to the same register
+     - returns the written value
+   * - a commit during an occasion
+     - the occasion finishes with its own configuration; the next occasion start takes the new one
+   * - two commits before an occasion start
+     - the later one applies
+   * - a gather read against a store update in a slice
+     - the update goes first; the read waits; both results are as if in sequence
+   * - a stream load against a bank in use
+     - a bank is loaded only when free; the port stalls instead
+   * - a report against a full queue
+     - the pairing stalls; nothing is dropped
+   * - rst_n and hresetn low together
+     - each side acts as in its own row; the first transfer after both rise carries the empty
+       configuration
+
+Scan
+----
+
+In shift mode (scan_en and test_mode high) every flip-flop but the two reset-synchronizer stages is on a
+chain. scan_in[8s+7:8s] and scan_out[8s+7:8s] serve slice s (s = 0..3), scan_in[39:32] and
+scan_out[39:32] the combiner, and scan_in[43:40] and scan_out[43:40] the top's own flops. Chain 43 holds
+the hclk flops, and every other chain holds clk flops. A chain shifts on the rising edge of its clock,
+and the chain's output is inverted with respect to its input for an odd number of inverting scan cells.
+With test_mode high the reset synchronizer follows rst_n. scan_out is 0 in functional mode.

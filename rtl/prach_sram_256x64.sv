@@ -1,0 +1,31 @@
+// 256x64 single-port SRAM whose clock runs only in cycles with an access.
+module prach_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic gated_clk;
+
+  // The macro's Liberty charges every clock edge, so its clock is gated on the access enable
+  prach_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  fakeram_256x64 u_ram (
+    .clk     (gated_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
