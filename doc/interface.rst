@@ -339,10 +339,16 @@ running occasion never changes. Staging registers may be written at any time, al
 because the hold set does not change until the next commit. A commit while BUSY is set is refused with an
 ERROR response, so two configurations can never mix.
 
-Software should derive THRESHOLD from the noise. With noise alone the metric of one delay averages
-24/(16 * 839), about 1.8e-3, so a threshold near ten times that is a practical start. FRACTION suppresses
-sidelobes of a strong preamble in the root's other zones, and 4 (a sixteenth of the root's strongest
-metric) rejects the first sidelobe of a noise-free peak.
+Software should derive THRESHOLD from the noise, and must keep it above 0, because with THRESHOLD 0 every
+zone of a flat root passes. With noise alone the metric of one delay averages 24/(16 * 839), about 1.8e-3,
+so a threshold near ten times that is a practical start. FRACTION suppresses sidelobes of a strong
+preamble in the root's other zones. A FRACTION of 3 (an eighth of the root's strongest metric) rejects the
+first sidelobe also when a frequency offset pairs it with an alias sidelobe, which reaches 0.06 to 0.09 of
+the peak. 4 is enough only without a frequency offset.
+
+The alias windows at d + U and d - U must stay clear of the zones. Software keeps min(U, 839 - U) and
+|839 - 2U| at least ZONES * NCS + 40. Closer roots give ghost reports with the true metric in other zones,
+and near U = 419 the two windows overlap and the Doppler sign is lost.
 
 Resets
 ------

@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. A
+second review of the plan followed. Each row below is a fault that was shown with a concrete case, the fix
+that the specification now carries, and the test or run that covers it. Bench runs are named by their
+plusargs (test=NAME), model tests by their file, and sign-off checks by their group.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The spectrum of a time-domain root has a linear phase term whenever u is not 1, which the tone
+       u*(k*l + l*(l+1)/2) cannot remove. A preamble at delay 100 peaked at 93, 233 and 562 for roots 129,
+       22 and 400.
+     - serious
+     - The tone carries a per-root offset c*l. Software writes u and c, and the plan derives both from the
+       root's logical index (u = -(r^-1) mod 839, c = (u+1)/2 mod 839).
+     - test_model.py (roots with u not 1); bench test=workload and test=roots_u
+   * - O2
+     - A linear 16-bit metric cannot span 1e-3 to 576: it either flattens weak peaks or saturates strong
+       ones, and the timing moves by 8 to 26 samples.
+     - serious
+     - A 16-bit floating metric with a 5-bit exponent and an 11-bit mantissa, ordered as an unsigned word.
+     - test_model.py (levels); bench test=levels, from -20 dB to 0 dB a bin and noise alone
+   * - O3
+     - The rotators need two twiddles a cycle, but the only table was in the top with no port to the
+       combiner.
+     - moderate
+     - Each rotator lane has its own tone table.
+     - combiner cell count at trial synthesis (runs/)
+   * - O4
+     - 839 delays in pairs take 420 x 24 = 10,080 cycles, not 10,068.
+     - minor
+     - Corrected. The combiner keeps up with 12 x 847 = 10,164 slice cycles a root.
+     - bench test=workload, occasion_cycles
+   * - O5
+     - At a stream change the new head can be read only after the old wrap, which breaks an 8-cycle pass
+       overhead.
+     - minor
+     - A stream change may take 16 cycles of overhead (passes 855 cycles apart).
+     - bench test=workload, occasion_cycles
+   * - O6
+     - A source that sends four streams on fft0 before any on fft1 fills slice 0's banks while the others
+       starve, and the block stalls for ever.
+     - moderate
+     - The interface requires stream s on every port before stream s+2 on any port and states the stall.
+     - bench test=order
+   * - L1
+     - With all 16 streams zero, E = 0 saturated every quotient and every zone reported a detection.
+     - serious
+     - E = 0 or P = 0 gives a metric of zero. Only a non-zero overflow saturates.
+     - test_model.py; bench test=zero
+   * - L2
+     - A two-stage synchronizer on hresetn kept the registers in reset for two hclk cycles after the
+       master left reset, so the first write was lost with an OKAY response.
+     - serious
+     - hresetn is a synchronous reset of the hclk logic, used directly. Only its effect on the clk side
+       passes a synchronizer.
+     - bench test=ahb (a write and read-back in the first cycle after hresetn rises)
+   * - L3
+     - Synchronous resets behind the synchronizer left fft*_ready and rpt_valid high for up to three edges
+       after rst_n fell.
+     - moderate
+     - A clk flop in the top closes every fft*_ready and rpt_valid at the first edge (see also case 4
+       of the second review).
+     - bench test=resets
+   * - L4
+     - With reports held back and the root count cut from 8 to 2, root 7 was gathered with the next
+       occasion's energy, and with one root an occasion every root used one power-store bank.
+     - moderate
+     - An occasion's first pass waits until the previous occasion's last root is gathered. Energy and
+       parameters travel with each root from its gather. The power-store bank toggles with every root.
+     - bench test=backpressure
+   * - L5
+     - hresetn during a commit reset the staging registers inside the copy window, so the shadow set took
+       a mix of old and new bits.
+     - moderate
+     - The commit copies the staging registers into a hold set that no reset touches, with a four-phase
+       handshake.
+     - bench test=ahb (hresetn at each point of a commit)
+   * - B1
+     - With a 50 um checkerboard of bumps the top drops about 3.0% against its 2.2% share.
+     - serious
+     - Each rail's bumps on their own 50 um grid, offset by half a pitch and fed over their 16 um pads.
+       The drop is shared as 0.5% per partition and 2.5% in the top.
+     - sign-off ir at every level with the bump sources; own sum of the level drops (after routing)
+   * - B2
+     - The SRAM Liberty charges 1.345 pJ on every clock edge, 2.87 mW per 256x64 when clocked.
+     - serious
+     - The SRAM wrappers gate the macro clock on the access enable.
+     - sign-off power and ir at the partitions (after routing)
+   * - B3
+     - At 0.12 um2 a cell the outlines gave 43% and 46% utilization, and the combiner's column of three
+       SRAMs did not fit with halos.
+     - serious
+     - Utilization counts cells with taps and buffers plus macros over the core, sized at 0.165 um2 a
+       placed cell; the combiner's SRAMs stand in stacks of at most two.
+     - own utilization script at placement; floorplan check in CI
+   * - B4
+     - Hold buffers at the SRAM inputs add 9 to 12% to the placed counts, so the ECO's 2% would be taken
+       of the wrong count.
+     - minor
+     - Synthesized and placed counts are kept apart, and the ECO's 2% is of placed instances.
+     - runs/ table columns
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One noise-free preamble at delay 5 with zones of 15 delays gave 437 in the next zone, and its
+       sidelobes (27 at offset 50) passed an absolute threshold in nearly every zone of the root.
+     - serious
+     - A zone is reported only when its best is a local peak of the paired metric across the zone's
+       edges and reaches a FRACTION of the root's strongest metric. The interface advises a threshold from
+       the noise.
+     - test_model.py; bench test=strong
+   * - 2
+     - A reset of clk alone while the ports were one stream apart left slice 0 seeking the next occasion
+       while the others loaded the current one, and nothing could start again.
+     - serious
+     - Each port carries a 2-bit occasion number. After a reset every port drops data up to a whole
+       occasion, and the ports go on together with the latest one.
+     - bench test=skew_reset
+   * - 3
+     - With du folded below 839/2, roots u and 839-u reported opposite Doppler signs for the same offset.
+     - moderate
+     - The alias offset is u itself, unfolded, and the sign is defined by the frequency offset.
+     - test_model.py; bench test=roots_u
+   * - 4
+     - An asynchronously asserted port gate could change fft*_ready and rpt_valid inside the neighbours'
+       setup window.
+     - moderate
+     - The gate is a clk flop that closes at the next edge. The logic behind it is reset at a later edge,
+       and the gate reopens only after every partition has left reset.
+     - bench test=resets; timing sign-off of the gate flop's paths to the ports
+   * - 5
+     - After a reset of clk alone the shadow set could be cleared with no new commit coming, so the core
+       ran with zero roots while the registers read back eight.
+     - moderate
+     - After every rst_n release the hclk side repeats the last commit (an empty configuration when none
+       is held), and the ports stay closed until it is taken.
+     - bench test=resets
+   * - 6
+     - A commit during a pending commit either blocked the bus or applied a mix of two configurations.
+     - moderate
+     - STATUS.BUSY shows a transfer in flight, and a commit while BUSY gets an ERROR response with no
+       effect.
+     - bench test=ahb
+
+Found while modelling
+---------------------
+
+The bit-exact model was written from the specification before the RTL, and it showed four faults in the
+specification itself. Each was fixed in the specification and the model before the cases were generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The lanes, store and rotators scale S by about 2^-12, so a noise-free peak read 3.4e-5 instead of
+       576 and every preamble at 0 dB a bin or weaker gave a metric of 0.
+     - serious
+     - The normalizer's exponent offset is 40, which defines N = 2^24 P / E^2.
+     - test_model.py; every bench case
+   * - M2
+     - The best of a zone is chosen by the paired metric, but the local-peak test was on N. Sidelobes move
+       the alias by 1 to 4 delays, so M peaked one delay away and the true zone was lost in 21 of 103
+       trials at -10 dB a bin.
+     - serious
+     - The edge test compares the paired metric with that of the delay just outside the zone.
+     - test_model.py; bench test=strong and test=workload
+   * - M3
+     - With a frequency offset the first sidelobe paired with an alias sidelobe reaches 0.06 to 0.09 of
+       the peak, so a FRACTION of 4 gave 13 false reports in 97 trials at 0 dB a bin.
+     - moderate
+     - The interface advises a FRACTION of 3.
+     - test_model.py
+   * - M4
+     - Roots whose alias windows reach other zones (U or 839 - U near ZONES * NCS, or U near 419) gave ghost
+       reports or a wrong Doppler sign.
+     - moderate
+     - The interface states the rule on U that software must keep.
+     - test_model.py (case configurations)
