@@ -112,7 +112,8 @@ with gaps. A beat is transferred in a cycle in which fftN_valid and fftN_ready a
 An occasion is four streams on each port with the same occasion number. A stream whose occasion number
 differs from that of the stream before it on the same port starts a new occasion, and its stream index
 is 0. Each later stream with the same number has the next index. A fifth stream with the same number is
-taken as stream 0 of a new occasion and counted as a stream-order error.
+taken as stream 0 of a new occasion, and the slices' mixed-occasion check counts the disorder that
+follows. A stream counts only once it is complete, so a dropped short stream takes no index.
 
 Stream order rule
 ~~~~~~~~~~~~~~~~~
@@ -138,8 +139,8 @@ Stream marker errors
      - the partial stream is dropped; the new beat starts a stream in the same bank; SHORT_COUNT increments
    * - long stream
      - a beat with fftN_first low after the stream's 839th beat
-     - the beat is taken and dropped, as are all beats up to the next fftN_first; LONG_COUNT increments once
-       per stream
+     - the beat and all beats up to the next fftN_first are dropped, once a bank is free to take the next
+       stream; LONG_COUNT increments once per stream
    * - mixed occasion
      - the four slices' loaded streams differ in occasion number or stream index when a stream's first pass
        starts

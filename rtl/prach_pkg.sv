@@ -39,4 +39,21 @@ package prach_pkg;
   // STORE
   localparam logic [7:0] ENERGY_ADDRESS = 8'd255;
 
+  // ROOT CONFIGURATION
+  // Values that travel with a root from its gather to the end of its pairing
+  typedef struct packed {
+    logic [1:0]  occasion;
+    logic [2:0]  root;
+    logic [3:0]  roots;
+    logic        last;
+    logic        empty;
+    logic [9:0]  u;
+    logic [6:0]  zones;
+    logic [5:0]  first;
+    logic [9:0]  ncs;
+    logic [15:0] threshold;
+    logic [3:0]  fraction;
+    logic        dump;
+  } root_config_t;
+
 endpackage
