@@ -1,0 +1,442 @@
+// Occasion sequencer: alignment, pass issue, final roots for the combiner and the core counters.
+module prach_occasion_sequencer
+  import prach_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // SLICE STATUS (registered in the channel)
+  input  logic [3:0]   align_hold,
+  input  logic [7:0]   align_occasion,
+  input  logic [3:0]   stream_ready,
+  input  logic [7:0]   stream_occasion,
+  input  logic [7:0]   stream_index,
+  input  logic [3:0]   pass_done,
+  input  logic [3:0]   error_short,
+  input  logic [3:0]   error_long,
+
+  // ALIGNMENT
+  output logic         align_go,
+  output logic [1:0]   align_target,
+
+  // PASS ISSUE
+  output logic         issue,
+  output logic [2:0]   issue_root,
+  output logic [4:0]   issue_index,
+  output logic [1:0]   issue_stream,
+  output logic         issue_last,
+  output logic         issue_skip,
+  output logic         prepare,
+  output logic [9:0]   prepare_u,
+  output logic [9:0]   prepare_c,
+  output logic [4:0]   prepare_index,
+  input  logic         prepared,
+
+  // CONFIGURATION
+  input  logic         config_taken,
+  input  logic [14:0]  shadow_occasion,
+  input  logic [19:0]  shadow_detect,
+  input  logic [159:0] shadow_root_a,
+  input  logic [103:0] shadow_root_b,
+
+  // COMBINER
+  output logic         root_valid,
+  input  logic         root_ready,
+  input  logic         gather_done,
+  output logic [1:0]   cfg_occasion,
+  output logic [2:0]   cfg_root,
+  output logic [3:0]   cfg_roots,
+  output logic         cfg_last,
+  output logic         cfg_empty,
+  output logic [9:0]   cfg_u,
+  output logic [6:0]   cfg_zones,
+  output logic [5:0]   cfg_first,
+  output logic [9:0]   cfg_ncs,
+  output logic [15:0]  cfg_threshold,
+  output logic [3:0]   cfg_fraction,
+  output logic         cfg_dump,
+
+  // STATUS
+  input  logic         end_report,
+  output logic [20:0]  core_status
+);
+
+  localparam logic [9:0] PASS_WAIT = 10'(PASS_SPACING - 1);
+  localparam logic [9:0] STREAM_WAIT = 10'(STREAM_SPACING - 1);
+  localparam logic [4:0] LAST_PASS = 5'(PASSES - 1);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREPARE,
+    WAIT
+  } state_t;
+
+  state_t      state;
+  logic        aligned;
+  logic [1:0]  align_number [4];
+  logic [3:0]  align_fits;
+  logic        align_found;
+  logic [1:0]  align_choice;
+
+  logic [1:0]  stream;
+  logic [2:0]  root;
+  logic [4:0]  pass;
+  logic        first_pass;
+  logic        prepared_flag;
+  logic [9:0]  wait_count;
+  logic        wait_over;
+  logic        all_ready;
+  logic        mismatch;
+  logic        occasion_start;
+  logic        issue_now;
+  logic        pass_last;
+  logic        pass_skip;
+  logic        pass_final;
+  logic        mixed_event;
+
+  // occasion set
+  logic [1:0]  occasion_number;
+  logic [3:0]  occasion_roots;
+  logic [9:0]  occasion_u [8];
+  logic [9:0]  occasion_c [8];
+  logic [6:0]  occasion_zones [8];
+  logic [5:0]  occasion_first [8];
+  logic [3:0]  shadow_roots;
+  logic        occasion_clk;
+  logic [3:0]  offer_total;
+
+  // pass completion
+  logic [3:0]  tag_final;
+  logic [1:0]  tag_write;
+  logic [1:0]  tag_read;
+  logic [2:0]  tag_count;
+  logic [1:0]  done_count [4];
+  logic        done_all;
+  logic        tag_pop;
+  logic [3:0]  final_count;
+  logic [3:0]  offered_count;
+  logic [3:0]  gathered_count;
+  logic        previous_gathered;
+  logic        gather_done_q;
+  logic        end_report_q;
+  logic        root_accept;
+
+  // counters
+  logic [7:0]  occasion_count;
+  logic [3:0]  short_count;
+  logic [3:0]  long_count;
+  logic [3:0]  mixed_count;
+  logic [2:0]  short_events;
+  logic [2:0]  long_events;
+
+  // ALIGNMENT
+  // The target is the held number that no other held number is ahead of by more than one
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      align_number[i] = align_occasion[2*i +: 2];
+    end
+    for (int i = 0; i < 4; i++) begin
+      align_fits[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (2'(align_number[i] - align_number[j]) > 2'd1) begin
+          align_fits[i] = 1'b0;
+        end
+      end
+    end
+    align_found = |align_fits;
+    align_choice = align_number[0];
+    for (int i = 3; i >= 0; i--) begin
+      if (align_fits[i]) begin
+        align_choice = align_number[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      align_go <= 1'b0;
+      align_target <= '0;
+    end else begin
+      align_go <= 1'b0;
+      if (!aligned && align_hold == 4'hF) begin
+        aligned <= 1'b1;
+        align_go <= 1'b1;
+        align_target <= align_choice;
+      end
+    end
+  end
+
+  // STREAM CHECKS
+  assign all_ready = (stream_ready == 4'hF);
+
+  always_comb begin
+    mismatch = 1'b0;
+    for (int s = 1; s < 4; s++) begin
+      if (stream_occasion[2*s +: 2] != stream_occasion[1:0] || stream_index[2*s +: 2] != stream_index[1:0]) begin
+        mismatch = 1'b1;
+      end
+    end
+  end
+
+  // PASS SEQUENCE
+  assign shadow_roots = (shadow_occasion[3:0] > 4'd8) ? 4'd8 : shadow_occasion[3:0];
+  assign occasion_start = (state == IDLE) & aligned & config_taken & previous_gathered & all_ready;
+  assign issue_now = (state == WAIT) & prepared_flag & wait_over & (~first_pass | all_ready);
+  assign pass_skip = (occasion_roots == '0);
+
+  // The pass's own flags settle in PREPARE, since root, pass and stream hold until the issue
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      pass_last <= pass_skip | ((pass == LAST_PASS) & ({1'b0, root} == occasion_roots - 4'd1));
+      pass_final <= (stream == 2'd3) & (pass_skip | (pass == LAST_PASS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      stream <= '0;
+      root <= '0;
+      pass <= '0;
+      first_pass <= 1'b0;
+      prepare <= 1'b0;
+      issue <= 1'b0;
+    end else begin
+      prepare <= 1'b0;
+      issue <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (occasion_start) begin
+            stream <= '0;
+            root <= '0;
+            pass <= '0;
+            first_pass <= 1'b1;
+            state <= PREPARE;
+          end
+        end
+        PREPARE: begin
+          prepare <= 1'b1;
+          state <= WAIT;
+        end
+        default: begin
+          if (issue_now) begin
+            issue <= 1'b1;
+            first_pass <= 1'b0;
+            state <= PREPARE;
+            if (pass_last) begin
+              stream <= stream + 2'd1;
+              root <= '0;
+              pass <= '0;
+              first_pass <= 1'b1;
+              if (stream == 2'd3) begin
+                state <= IDLE;
+              end
+            end else if (pass == LAST_PASS) begin
+              root <= root + 3'd1;
+              pass <= '0;
+            end else begin
+              pass <= pass + 5'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_now) begin
+      issue_root <= root;
+      issue_index <= pass;
+      issue_stream <= stream;
+      issue_last <= pass_last;
+      issue_skip <= pass_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      prepare_u <= occasion_u[root];
+      prepare_c <= occasion_c[root];
+      prepare_index <= pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepared_flag <= 1'b0;
+    end else if (state == PREPARE) begin
+      prepared_flag <= 1'b0;
+    end else if (prepared) begin
+      prepared_flag <= 1'b1;
+    end
+  end
+
+  // PASS SPACING
+  // wait_over is the registered form of wait_count reaching zero
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      wait_over <= 1'b1;
+    end else begin
+      if (issue_now) begin
+        wait_count <= pass_last ? STREAM_WAIT : PASS_WAIT;
+      end else if (wait_count != '0) begin
+        wait_count <= wait_count - 10'd1;
+      end
+      wait_over <= ~issue_now & (wait_count <= 10'd1);
+    end
+  end
+
+  // OCCASION SET
+  prach_clock_gate u_occasion_gate (
+    .clk       (clk),
+    .enable    (occasion_start),
+    .scan_en   (scan_en),
+    .gated_clk (occasion_clk)
+  );
+
+  always_ff @(posedge occasion_clk) begin
+    occasion_number <= stream_occasion[1:0];
+    occasion_roots <= shadow_roots;
+    cfg_ncs <= shadow_occasion[14:5];
+    cfg_dump <= shadow_occasion[4];
+    cfg_fraction <= shadow_detect[19:16];
+    cfg_threshold <= shadow_detect[15:0];
+    for (int r = 0; r < 8; r++) begin
+      occasion_u[r] <= shadow_root_a[20*r +: 10];
+      occasion_c[r] <= shadow_root_a[20*r + 10 +: 10];
+      occasion_zones[r] <= shadow_root_b[13*r +: 7];
+      occasion_first[r] <= shadow_root_b[13*r + 7 +: 6];
+    end
+  end
+
+  assign cfg_occasion = occasion_number;
+  assign cfg_roots = occasion_roots;
+
+  // PASS COMPLETION
+  // Each issued pass leaves a tag; it retires once every slice has reported its pass done
+  always_comb begin
+    done_all = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      if (done_count[s] == '0) begin
+        done_all = 1'b0;
+      end
+    end
+  end
+
+  assign tag_pop = (tag_count != '0) & done_all;
+
+  always_ff @(posedge clk) begin
+    if (issue_now) begin
+      tag_final[tag_write] <= pass_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read <= '0;
+      tag_count <= '0;
+      for (int s = 0; s < 4; s++) begin
+        done_count[s] <= '0;
+      end
+    end else begin
+      if (issue_now) begin
+        tag_write <= tag_write + 2'd1;
+      end
+      if (tag_pop) begin
+        tag_read <= tag_read + 2'd1;
+      end
+      tag_count <= tag_count + {2'b0, issue_now} - {2'b0, tag_pop};
+      for (int s = 0; s < 4; s++) begin
+        done_count[s] <= done_count[s] + {1'b0, pass_done[s]} - {1'b0, tag_pop};
+      end
+    end
+  end
+
+  // ROOT OFFER
+  assign offer_total = pass_skip ? 4'd1 : occasion_roots;
+  assign root_accept = root_valid & root_ready;
+
+  always_ff @(posedge clk) begin
+    gather_done_q <= gather_done;
+    end_report_q <= end_report;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_count <= '0;
+      offered_count <= '0;
+      gathered_count <= '0;
+      previous_gathered <= 1'b1;
+      root_valid <= 1'b0;
+    end else if (occasion_start) begin
+      final_count <= '0;
+      offered_count <= '0;
+      gathered_count <= '0;
+      previous_gathered <= 1'b0;
+    end else begin
+      if (tag_pop && tag_final[tag_read]) begin
+        final_count <= final_count + 4'd1;
+      end
+      if (root_accept) begin
+        root_valid <= 1'b0;
+        offered_count <= offered_count + 4'd1;
+      end else if (!root_valid && offered_count != final_count) begin
+        root_valid <= 1'b1;
+      end
+      if (gather_done_q) begin
+        gathered_count <= gathered_count + 4'd1;
+        if (gathered_count + 4'd1 == offer_total) begin
+          previous_gathered <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!root_valid) begin
+      cfg_root <= offered_count[2:0];
+      cfg_u <= occasion_u[offered_count[2:0]];
+      cfg_zones <= occasion_zones[offered_count[2:0]];
+      cfg_first <= occasion_first[offered_count[2:0]];
+      cfg_last <= (offered_count + 4'd1 == offer_total);
+      cfg_empty <= pass_skip;
+    end
+  end
+
+  // CORE COUNTERS
+  assign mixed_event = (!aligned && align_hold == 4'hF && !align_found) || (issue_now && first_pass && mismatch);
+
+  always_comb begin
+    short_events = '0;
+    long_events = '0;
+    for (int s = 0; s < 4; s++) begin
+      short_events = short_events + {2'b0, error_short[s]};
+      long_events = long_events + {2'b0, error_long[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occasion_count <= '0;
+      short_count <= '0;
+      long_count <= '0;
+      mixed_count <= '0;
+    end else begin
+      if (end_report_q) begin
+        occasion_count <= occasion_count + 8'd1;
+      end
+      short_count <= ({1'b0, short_count} + {2'b0, short_events} > 5'd15) ? 4'd15 : short_count + {1'b0, short_events};
+      long_count <= ({1'b0, long_count} + {2'b0, long_events} > 5'd15) ? 4'd15 : long_count + {1'b0, long_events};
+      if (mixed_event && mixed_count != 4'd15) begin
+        mixed_count <= mixed_count + 4'd1;
+      end
+    end
+  end
+
+  assign core_status = {aligned, mixed_count, long_count, short_count, occasion_count};
+
+endmodule

@@ -1,0 +1,14 @@
+// One register stage of a channel bus between the top and a partition.
+module prach_pipe_stage #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  always_ff @(posedge clk) begin
+    data_out <= data_in;
+  end
+
+endmodule
