@@ -100,7 +100,7 @@ Ports
 
 Port N carries the four streams of slice N, that is streams 4*N to 4*N+3 of an occasion, in order.
 Every output is driven from a register and is defined in every cycle after reset. rpt_data holds its
-value while rpt_valid is low.
+value while rpt_valid is low, except that a reset of rst_n clears it to 0.
 
 Spectrum ports
 --------------
@@ -160,8 +160,8 @@ Alignment after reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 After rst_n rises, each port takes and drops beats until it sees the start of a whole occasion. That is a
-beat with fftN_first high whose occasion number differs from the number of the first stream seen since
-the reset. The port then holds that beat (fftN_ready low) and waits for the other ports. When all four
+beat with fftN_first high whose occasion number differs from that of the first stream start (the first
+beat with fftN_first high) seen since the reset. The port then holds that beat (fftN_ready low) and waits for the other ports. When all four
 hold, the latest of their occasion numbers is chosen. It is the number v for which (v - w) mod 4 is 0 or
 1 for every held number w. A port that holds v goes on with the held beat as bin 0 of stream 0. A port
 that holds an earlier number takes and drops beats again until a stream with number v starts, and goes on
@@ -174,7 +174,8 @@ on the leading port.
 Report link
 -----------
 
-A report is transferred in a cycle in which rpt_valid and rpt_ready are both high. Reports of one
+A report is transferred in a cycle in which rpt_valid and rpt_ready are both high. A report that is offered
+stays offered, with rpt_data unchanged, until it is taken. Reports of one
 occasion come in order of root, and within a root in order of zone. The end-of-occasion report follows
 the last report of its occasion, so every occasion closes with exactly one end report, including an
 occasion with no roots.
@@ -362,8 +363,9 @@ Resets
      - core side
    * - rst_n low
      - answers every access; STATUS.CORE_RESET is set; a commit starts a transfer that stays pending (BUSY)
-     - fftN_ready and rpt_valid fall at the next clk edge; the logic behind them is reset at a later edge;
-       the shadow set and the counters clear
+     - fftN_ready and rpt_valid fall at the first clk edge after rst_n falls, so a transfer can still
+       complete at that edge but at none after it; the logic behind them is reset at a later edge; the
+       shadow set and the counters clear
    * - rst_n rises
      - after the core has left reset, a transfer of the hold set is sent unless one is pending; with HELD
        clear it sends an empty configuration (zero roots)
