@@ -1,0 +1,44 @@
+export PLATFORM = asap7
+export PROJECT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(PROJECT_FLOW)/..)
+
+# LIBRARIES
+# Flops, taps and clock buffers come from RVT; LVT is free for logic and repair
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, and the flow only reads it
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# FLOORPLAN
+export FOOTPRINT_TCL = $(PROJECT_FLOW)/$(DESIGN_NAME)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/$(DESIGN_NAME)/macros.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/post_cts.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 30
