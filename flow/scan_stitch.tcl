@@ -193,3 +193,6 @@ dict for {root indexes} $chains {
     utl::info FLW 922 "Scan chain $index on $root: [llength $members] flops"
   }
 }
+
+# The output gates are new instances, so they need the supply connections that the grid gave the others
+global_connect

@@ -19,7 +19,8 @@ lassign [macro_size [lindex $stores 0]] store_width store_height
 set gap 1.08
 set lower_y $core_y0
 set upper_y [expr {$lower_y + $bank_height + $gap}]
-set store_y [expr {$core_y1 - $store_height}]
+# Placement rounds the location up to the manufacturing grid, so keep one grid step below the core's top
+set store_y [expr {$core_y1 - $store_height - 0.05}]
 set east_x [expr {$core_x1 - $bank_width}]
 
 place_macro -macro_name [lindex $bank_a 0] -location [list $core_x0 $lower_y] -orientation MY
