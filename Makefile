@@ -1,2 +1,3 @@
 include tools/tools.mk
 include flow/flow.mk
+include ci.mk
