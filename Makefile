@@ -1,3 +1,4 @@
 include tools/tools.mk
 include flow/flow.mk
 include ci.mk
+include checks/checks.mk
