@@ -68,6 +68,7 @@
       "+test=dump",
       "+test=backpressure",
       "+test=order",
+      "+test=handoff",
       "+test=ahb",
       "+test=resets",
       "+test=skew_reset"

@@ -43,6 +43,8 @@ class Occasion:
     amplitude: float = AMPLITUDE
     root_count: int = None           # value written to ROOTS when it differs from len(roots)
     checked: bool = True             # every true preamble detected and no other detection
+    threshold_zone: int = None       # THRESHOLD one step above this zone's best paired metric
+    extra_reports: bool = False      # zones without a preamble may report
 
 
 @dataclass
@@ -96,23 +98,38 @@ def case_zero():
     return Case("zero", 41, [
         Occasion([11], ncs=20, zones=8, zero=True),
         Occasion([], ncs=20, zones=8),
-        Occasion([11], ncs=20, zones=8, truths=[Truth(0, 3, 11, -0.30)]),
-    ], ["an all-zero occasion (E = 0) with one root, a zero-root occasion, then one root"])
+        Occasion([11], ncs=20, zones=8, truths=[Truth(0, 3, 11, -0.30)], fraction=8, threshold_zone=7,
+                 extra_reports=True),
+    ], ["an all-zero occasion (E = 0) with one root, a zero-root occasion, then one root",
+        "the last occasion has FRACTION 8, which lets two sidelobe zones report, and THRESHOLD one step above "
+        "the best paired metric of zone 7, which therefore does not report"])
 
 
 def case_strong():
     return Case("strong", 51, [
         Occasion([25], ncs=15, zones=16, truths=[Truth(0, 0, 5)], noise=False, amplitude=15000.0,
-                 fraction=4),
-    ], ["one noise-free preamble at delay 5 near full scale, NCS 15, FRACTION 4",
-        "zone 1 starts on the mainlobe's slope and is not reported; FRACTION 4 removes the sidelobes",
+                 fraction=1),
+    ], ["one noise-free preamble at delay 5 near full scale, NCS 15, FRACTION 1",
+        "zone 1 starts on the mainlobe's slope and is not reported; FRACTION 1 keeps only zones within half of "
+        "the root's largest metric, so the sidelobes do not report",
         "the doppler bit of a preamble without frequency offset is not checked"])
 
 
 def case_dump():
     return Case("dump", 61, [
-        Occasion([36], ncs=20, zones=8, truths=[Truth(0, 2, 10, +0.30)], dump=1),
-    ], ["one root with DUMP set: 280 power-dump reports and the end report"])
+        Occasion([36], ncs=20, zones=8, truths=[Truth(0, 2, 10, +0.30)], dump=1, amplitude=250.0),
+    ], ["one root with DUMP set: 280 power-dump reports and the end report",
+        "the spectra are at a low level, so that most delay sums are below 2^18 and a change of one unit in a "
+        "lag sum shows in the metrics"])
+
+
+def case_handoff():
+    strong = dict(ncs=15, zones=16, truths=[Truth(0, 0, 5)], noise=False, amplitude=15000.0, fraction=1)
+    return Case("handoff", 91, [
+        Occasion([25], dump=1, **strong),
+        Occasion([25], **strong),
+    ], ["a power dump, then a detection occasion with the same root and a noise-free preamble, FRACTION 1",
+        "the testbench holds the reports back until the detection root waits for the dump's pairing"])
 
 
 def case_rootcount():
@@ -130,12 +147,13 @@ def case_rootcount():
 
 def case_order():
     return Case("order", 81, [
-        Occasion([124], ncs=20, zones=8, truths=[Truth(0, 4, 13, +0.35)]),
-    ], ["one root; the data serve the stream-order test, delivered with skew by the testbench"])
+        Occasion([124], ncs=40, zones=4, truths=[Truth(0, 2, 13, +0.35)]),
+    ], ["one root; the data serve the stream-order test, delivered with skew by the testbench",
+        "NCS 40 makes each zone longer than 32 delays"])
 
 
 CASES = [case_workload, case_levels, case_roots_u, case_zero, case_strong, case_dump, case_rootcount,
-         case_order]
+         case_order, case_handoff]
 
 
 # BUILDING
@@ -204,9 +222,10 @@ def check_occasion(case, index, occasion, config, reports):
             matched.add(found[0])
         elif not occasion.dump:
             problems.append(f"{case.name} occasion {index}: missed {want}")
-    for position, got in enumerate(detections):
-        if position not in matched:
-            problems.append(f"{case.name} occasion {index}: unexpected {got}")
+    if not occasion.extra_reports:
+        for position, got in enumerate(detections):
+            if position not in matched:
+                problems.append(f"{case.name} occasion {index}: unexpected {got}")
     return problems
 
 
@@ -225,6 +244,10 @@ def build_case(case):
         config = occasion_config(occasion)
         data = occasion_data(occasion, rng)
         streams_by_occasion.append((number, data))
+        if occasion.threshold_zone is not None:
+            config.threshold = 0
+            _, results = model.process_occasion(number, data, config)
+            config.threshold = results[0].zones[occasion.threshold_zone].best + 1
 
         config_lines.append(f"occasion {index}")
         count = len(occasion.roots) if occasion.root_count is None else occasion.root_count

@@ -731,12 +731,14 @@ module prach_tb;
   int setting_threshold [SETTINGS];
   int setting_zones [SETTINGS][8];
   int setting_first [SETTINGS][8];
+  int setting_u0 [SETTINGS];
 
   function automatic void define_setting(int s, int roots, bit dump, int ncs, int threshold, int zones0, int first0);
     setting_roots[s] = roots;
     setting_dump[s] = dump;
     setting_ncs[s] = ncs;
     setting_threshold[s] = threshold;
+    setting_u0[s] = 1 + s;
     for (int r = 0; r < 8; r++) begin
       setting_zones[s][r] = (r == 0) ? zones0 : 1 + ((s + r) % 5);
       setting_first[s][r] = (r == 0) ? first0 : (first0 + 9 * r) % 64;
@@ -752,7 +754,7 @@ module prach_tb;
     values.push_back(32'(setting_threshold[s]) | (32'(s) << 16));
     for (int r = 0; r < 8; r++) begin
       addresses.push_back(ROOT_A + 12'(8 * r));
-      values.push_back(32'(1 + 97 * r + s) | (32'(3 * r + s) << 16));
+      values.push_back(32'((r == 0) ? setting_u0[s] : 1 + 97 * r + s) | (32'(3 * r + s) << 16));
       addresses.push_back(ROOT_B + 12'(8 * r));
       values.push_back(32'(setting_zones[s][r]) | (32'(setting_first[s][r]) << 8));
     end
@@ -935,8 +937,85 @@ module prach_tb;
     end
   endtask
 
-  task automatic test_case(string name);
-    run_case(name, 5, 75);
+  task automatic test_case(string name, int ready_percent = 75);
+    run_case(name, 5, ready_percent);
+    check_core_status(u_sink.expected_occasions(), 0, 0, 0);
+  endtask
+
+  // Occasion 1 of the case has no roots, so its passes read no bank and write no lag sum. Every port waits
+  // at stream 3 of that occasion until its earlier skipped passes are long over, and its end report must
+  // then follow the last beat of stream 3 by far less than the 839 cycles in which a pass reads a bank.
+  localparam int EMPTY_CLOSE_CYCLES = 400;
+
+  task automatic test_zero();
+    int waiting [4];
+    bit loaded;
+    longint loaded_cycle;
+    longint start;
+    int end_index;
+    load_case("zero");
+    cycle_limit = case_estimate() * 3 / 2 + 100000;
+    quiet_limit = 2 * block_roots_max() * ROOT_STREAM_CYCLES + 30000;
+    u_sink.ready_percent = 75;
+    u_sink.compare = 1;
+    power_on_reset();
+    wait_core_started("start");
+    apply_block(0);
+    fork
+      follow_blocks();
+    join_none
+    for (int p = 0; p < 4; p++) begin
+      waiting[p] = u_source.position_of(p, 2, 3);
+      u_source.stop_at[p] = waiting[p];
+    end
+    sources_start(5);
+
+    // STREAM 3 OF THE EMPTY OCCASION HELD BACK
+    start = cycle;
+    while (u_sink.expect_next < u_sink.occasion_start(1)) begin
+      @(posedge clk);
+      if (cycle - start > 2 * occasion_estimate(1)) begin
+        fail("occasion 0 never closed");
+        finish_run();
+      end
+    end
+    repeat (2000) @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      if (u_source.position[p] != waiting[p]) begin
+        fail($sformatf("port %0d at beat %0d, not at stream 3 of occasion 1 (%0d)", p, u_source.position[p], waiting[p]));
+      end
+      u_source.stop_at[p] = u_source.count[p];
+    end
+
+    // LAST STREAM TO END REPORT
+    loaded = 0;
+    loaded_cycle = 0;
+    while (!loaded) begin
+      @(posedge clk);
+      loaded = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (u_source.position[p] < waiting[p] + BINS) begin
+          loaded = 0;
+        end
+      end
+      loaded_cycle = cycle;
+    end
+    end_index = u_sink.occasion_start(2) - 1;
+    while (u_sink.received.size() <= end_index && cycle - loaded_cycle < 4 * PASS_CYCLES) begin
+      @(posedge clk);
+    end
+    if (u_sink.received.size() <= end_index) begin
+      fail($sformatf("occasion 1 without roots had no end report %0d cycles after its last stream was taken",
+                     cycle - loaded_cycle));
+    end else begin
+      $display("%s: occasion 1 without roots closed %0d cycles after the last beat of its stream 3", test_name,
+               u_sink.received_cycle[end_index] - loaded_cycle);
+      if (u_sink.received_cycle[end_index] - loaded_cycle > EMPTY_CLOSE_CYCLES) begin
+        fail($sformatf("occasion 1 without roots closed %0d cycles after its last stream was taken, more than %0d",
+                       u_sink.received_cycle[end_index] - loaded_cycle, EMPTY_CLOSE_CYCLES));
+      end
+    end
+    wait_all_reports();
     check_core_status(u_sink.expected_occasions(), 0, 0, 0);
   endtask
 
@@ -997,10 +1076,11 @@ module prach_tb;
   endtask
 
   // The case's occasion is sent twice, as numbers 0 and 1: first with skew inside the stream-order rule,
-  // then with ports 1 to 3 held back while port 0 runs two streams ahead.
+  // then with port 3 held back while ports 0 to 2 run two streams ahead.
   task automatic test_order();
-    int held_position;
+    int held_position [4];
     longint start;
+    bit moved;
     load_case("order");
     append_copy(1);
     expect_copy(0, 1);
@@ -1026,39 +1106,87 @@ module prach_tb;
     u_source.stop_at[3] = u_source.position_of(3, 2, 0);
 
     // STREAMS OUT OF ORDER
-    // Port 0 may load streams 0 and 1 of the copy, then must stall until the other ports deliver.
-    u_source.stop_at[0] = u_source.count[0];
+    // Ports 0 to 2 may load streams 0 and 1 of the copy, then must stall until port 3 delivers.
     for (int p = 0; p < 4; p++) begin
       u_source.gap_percent[p] = 0;
+      held_position[p] = u_source.position_of(p, 2, 2);
     end
-    held_position = u_source.position_of(0, 2, 2);
-    wait_position(0, held_position, 2 * occasion_estimate(1), "port 0 reaching stream 2 of the copy");
+    for (int p = 0; p < 3; p++) begin
+      u_source.stop_at[p] = u_source.count[p];
+    end
+    for (int p = 0; p < 3; p++) begin
+      wait_position(p, held_position[p], 2 * occasion_estimate(1), $sformatf("port %0d reaching stream 2 of the copy", p));
+    end
     start = cycle;
     while (cycle - u_source.last_taken_cycle < 6000) begin
       @(posedge clk);
       if (cycle - start > 2 * occasion_estimate(1)) begin
-        fail("port 0 never stalled with the other ports silent");
+        fail("ports 0 to 2 never stalled with port 3 silent");
         break;
       end
     end
-    if (u_source.position[0] != held_position) begin
-      fail($sformatf("port 0 took %0d beats of stream 2 while it held streams 0 and 1 and no other port had sent a beat of the occasion",
-                     u_source.position[0] - held_position));
-    end
-    if (fft_ready[0] !== 1'b0) begin
-      fail("fft0_ready high with two streams held and the other ports silent");
-    end
-    held_position = u_source.position[0];
-    for (int p = 1; p < 4; p++) begin
-      if (u_source.position[p] != u_source.position_of(p, 2, 0)) begin
-        fail($sformatf("port %0d at beat %0d instead of the copy's first beat", p, u_source.position[p]));
+    for (int p = 0; p < 3; p++) begin
+      if (u_source.position[p] != held_position[p]) begin
+        fail($sformatf("port %0d took %0d beats of stream 2 while it held streams 0 and 1 and port 3 had sent no beat of the occasion",
+                       p, u_source.position[p] - held_position[p]));
       end
-      u_source.stop_at[p] = u_source.count[p];
+      if (fft_ready[p] !== 1'b0) begin
+        fail($sformatf("fft%0d_ready high with two streams held and port 3 silent", p));
+      end
     end
+    if (u_source.position[3] != u_source.position_of(3, 2, 0)) begin
+      fail($sformatf("port 3 at beat %0d instead of the copy's first beat", u_source.position[3]));
+    end
+    u_source.stop_at[3] = u_source.count[3];
     start = cycle;
-    wait_position(0, held_position + 1, occasion_estimate(block_roots[0]), "port 0 leaving its stall");
-    $display("%s: port 0 stood still for 6000 cycles, then went on %0d cycles after the other ports resumed",
+    moved = 0;
+    while (!moved && cycle - start < occasion_estimate(block_roots[0])) begin
+      @(posedge clk);
+      moved = 1;
+      for (int p = 0; p < 3; p++) begin
+        if (u_source.position[p] <= held_position[p]) begin
+          moved = 0;
+        end
+      end
+    end
+    if (!moved) begin
+      fail($sformatf("ports 0 to 2 still stalled %0d cycles after port 3 resumed", cycle - start));
+    end
+    $display("%s: ports 0 to 2 stood still for 6000 cycles, then went on %0d cycles after port 3 resumed",
              test_name, cycle - start);
+    wait_all_reports();
+    check_core_status(2, 0, 0, 0);
+  endtask
+
+  // The case's detection occasion follows a power dump of the same root. The reports are held back from
+  // the dump's first offer until long after the detection root's transform has ended, so that its handoff
+  // to the pairing waits for the dump's pairing, and the root peak must survive the wait.
+  localparam int HANDOFF_HOLD_CYCLES = 46000;
+
+  task automatic test_handoff();
+    longint offered;
+    load_case("handoff");
+    cycle_limit = case_estimate() * 3 / 2 + 2 * HANDOFF_HOLD_CYCLES;
+    quiet_limit = HANDOFF_HOLD_CYCLES + 2 * ROOT_STREAM_CYCLES + 30000;
+    u_sink.compare = 1;
+    u_sink.hold_low = 1;
+    power_on_reset();
+    wait_core_started("start");
+    apply_block(0);
+    fork
+      follow_blocks();
+    join_none
+    sources_start(0);
+    while (rpt_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    offered = cycle;
+    repeat (HANDOFF_HOLD_CYCLES) @(posedge clk);
+    if (u_sink.received.size() != 0) begin
+      fail($sformatf("%0d reports taken while rpt_ready was low", u_sink.received.size()));
+    end
+    $display("%s: reports held back for %0d cycles from the first dump report", test_name, cycle - offered);
+    u_sink.hold_low = 0;
     wait_all_reports();
     check_core_status(2, 0, 0, 0);
   endtask
@@ -1078,6 +1206,8 @@ module prach_tb;
     define_setting(SETTING_D, 1, 0, 60, 0, 4, 62);
     define_setting(SETTING_E, 1, 1, 30, 0, 1, 40);
     define_setting(SETTING_Z, 1, 1, 70, 0, 2, 7);
+    // U beyond 838, which software must not write; the occasion must still close
+    setting_u0[SETTING_E] = 1000;
   endfunction
 
   task automatic test_ahb();
@@ -1089,23 +1219,45 @@ module prach_tb;
     define_settings();
     zero_stimulus(10);
 
-    // Port 1 sends a short stream before its stream 1 of occasion 0, and port 2 a stream 2 with five beats
-    // too many, so that the marker counters move.
+    // MARKER ERRORS
+    // Port 1 sends a short stream before its stream 1 of occasion 0, and port 3 sixteen more before
+    // occasion 1. Port 2 sends stream 2 of occasion 0 with 200 beats too many, past the port stage's
+    // count of 1023, and every stream of occasions 1 to 4 with one beat too many. The short and long
+    // counts saturate at 15.
+    // Port 1 also runs two streams late through occasions 2 to 5: two streams numbered as occasion 3 come
+    // before occasion 2, and occasion 5 has only two. At each of those sixteen first passes slice 1
+    // differs from slice 0, eight times in occasion number and eight times in stream index alone (2 and 3
+    // against 0 and 1), so the mixed-occasion count saturates as well.
     begin
-      int at;
       u_source.clear(1);
       u_source.clear(2);
+      u_source.clear(3);
       for (int f = 0; f < 10; f++) begin
         for (int s = 0; s < 4; s++) begin
+          int extra;
           if (f == 1 && s == 1) begin
             u_source.append_stream(1, 2'(number_of(f)), 500, 32'h0);
           end
-          u_source.append_stream(1, 2'(number_of(f)), BINS, 32'h0);
-          u_source.append_stream(2, 2'(number_of(f)), (f == 1 && s == 2) ? BINS + 5 : BINS, 32'h0);
+          if (f == 3 && s == 0) begin
+            u_source.append_stream(1, 2'(number_of(4)), BINS, 32'h0);
+            u_source.append_stream(1, 2'(number_of(4)), BINS, 32'h0);
+          end
+          if (f != 6 || s < 2) begin
+            u_source.append_stream(1, 2'(number_of(f)), BINS, 32'h0);
+          end
+          extra = (f == 1 && s == 2) ? 200 : (f >= 2 && f <= 5) ? 1 : 0;
+          u_source.append_stream(2, 2'(number_of(f)), BINS + extra, 32'h0);
+          if (f == 2 && s == 0) begin
+            for (int k = 0; k < 16; k++) begin
+              u_source.append_stream(3, 2'(number_of(f)), 3, 32'h0);
+            end
+          end
+          u_source.append_stream(3, 2'(number_of(f)), BINS, 32'h0);
         end
       end
       u_source.index_streams(1);
       u_source.index_streams(2);
+      u_source.index_streams(3);
     end
     cycle_limit = 700000;
     quiet_limit = ROOT_STREAM_CYCLES + 40000;
@@ -1327,13 +1479,14 @@ module prach_tb;
     trigger = running_position(5);
     wait_position(0, trigger + 1, 2 * occasion_estimate(1), "occasion 4");
     sources_stop_before(7);
+    u_source.stop_at[1] = u_source.stream_position[1][u_source.stream_of(0, u_source.stop_at[0])];
     write_setting(SETTING_C);
     commit_and_wait("first of two commits");
     write_setting(SETTING_B);
     commit_and_wait("second of two commits");
     expect_setting(0, SETTING_E, -1, "occasion 4 after hresetn just after a commit", matched);
     expect_setting(1, SETTING_B, -1, "occasion 5 after two commits", matched);
-    check_core_status(6, 1, 1, 0);
+    check_core_status(6, 15, 15, 15);
   endtask
 
   task automatic test_resets();
@@ -1453,7 +1606,12 @@ module prach_tb;
       end
     end
     wait_position(0, target, 2 * occasion_estimate(1), "port 0 inside a stream");
-    pulse_rst_n(6);
+    // test_mode rises for part of this reset, as for a scan capture, so the synchronizer passes rst_n
+    assert_rst_n();
+    test_mode = 1'b1;
+    repeat (3) @(posedge clk);
+    test_mode = 1'b0;
+    release_rst_n(3);
     for (int p = 0; p < 4; p++) begin
       positions[p] = u_source.position[p];
     end
@@ -1468,16 +1626,17 @@ module prach_tb;
     check_core_status(2, 0, 0, 0);
   endtask
 
-  // rst_n pulses while port 0 is in stream 0 of occasion 1 and ports 1 to 3 are finishing stream 3 of
-  // occasion 0, and all go on with occasion 2. The case's last occasions are then sent again, and a
-  // second pulse comes with port 3 inside stream 0 and the others waiting at the first beat of stream 3.
-  // There the ports hold different numbers, so the choice of the latest one is seen.
-  task automatic skew_and_pulse(int leader, int file_occasion, int laggard_beats);
+  // rst_n pulses while port 0 is in stream 0 of occasion 1, ports 1 and 2 are finishing stream 3 of
+  // occasion 0 and port 3 waits at its first beat, and all go on with occasion 2. Port 3 holds occasion 1
+  // and the others occasion 2, so port 3 drops occasion 1. The case's last occasions are then sent again,
+  // and a second pulse comes with port 3 inside stream 0 and the others waiting at the first beat of
+  // stream 3, so that ports 0 to 2 drop an occasion.
+  task automatic skew_and_pulse(int leader, int file_occasion, int laggard_beats, int late_port = -1);
     int positions [4];
     int processed;
     for (int p = 0; p < 4; p++) begin
       if (p != leader) begin
-        u_source.stop_at[p] = u_source.position_of(p, file_occasion, 3) + laggard_beats;
+        u_source.stop_at[p] = u_source.position_of(p, file_occasion, 3) + ((p == late_port) ? 0 : laggard_beats);
       end
     end
     wait_position(leader, u_source.position_of(leader, file_occasion + 1, 0) + 420, cycle_limit,
@@ -1524,7 +1683,7 @@ module prach_tb;
     join_none
     sources_start(2);
 
-    skew_and_pulse(0, 1, 700);
+    skew_and_pulse(0, 1, 700, 3);
     if (u_sink.received.size() != 0) begin
       fail($sformatf("%0d reports before the reset, though occasion 0 never loaded its stream 3", u_sink.received.size()));
     end
@@ -1550,9 +1709,14 @@ module prach_tb;
     u_sink.run_name = test;
     case (test)
       "workload": test_workload();
-      "levels", "roots_u", "zero", "strong", "dump": test_case(test);
+      "levels", "roots_u", "strong": test_case(test);
+      // The sink takes one offer in twenty, so the dumps keep the report queue full and the end report
+      // waits for room.
+      "dump": test_case(test, 5);
+      "zero": test_zero();
       "backpressure": test_backpressure();
       "order": test_order();
+      "handoff": test_handoff();
       "ahb": test_ahb();
       "resets": test_resets();
       "skew_reset": test_skew_reset();

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=build/tb/verilator
 mkdir -p "$build"
 
-runs=(workload levels roots_u zero strong dump backpressure order ahb resets skew_reset)
+runs=(workload levels roots_u zero strong dump backpressure order handoff ahb resets skew_reset)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
