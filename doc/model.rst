@@ -96,9 +96,8 @@ right in half of them, so the levels case reports that occasion without checking
 Results
 -------
 
-The table gives each true preamble as root/preamble/timing/doppler and the detections of the model. The
-column "as specified" is the model as committed. The column "proposed" is the model with the two changes
-under Open points (normalizer offset 40 and the edge test on the paired metric).
+The table gives each true preamble as root/preamble/timing/doppler and the detections of the model, from
+`python3 model/gen_cases.py` at the commit that last changed the cases.
 
 .. list-table::
    :header-rows: 1
@@ -106,95 +105,79 @@ under Open points (normalizer offset 40 and the edge test on the paired metric).
    * - case, occasion
      - SNR a bin
      - true preambles
-     - as specified
-     - proposed
+     - model detections
    * - workload 0
      - 0 dB
      - 0/1/9/1, 1/12/12/0, 2/22/5/1, 3/26/15/0, 5/47/8/0, 6/51/14/1
-     - none
      - 0/1/9/1, 1/12/11/0, 2/22/6/1, 3/26/15/0, 5/47/8/0, 6/51/14/1
    * - levels 0
      - -20 dB
      - 0/5/12/1
-     - none
-     - 0/5/10/0 (below reach)
+     - 0/5/10/0 (below reach, not checked)
    * - levels 1
      - -10 dB
      - 0/2/14/0
-     - none
      - 0/2/13/0
    * - levels 2
      - 0 dB
      - 0/6/7/1
-     - none
      - 0/6/7/1
    * - levels 3
      - noise
      - none
      - none
-     - none
    * - roots_u 0
      - 0 dB
      - 0/3/10/1, 1/9/15/1
-     - none
      - 0/3/9/1, 1/9/16/1
    * - roots_u 1
      - 0 dB
      - 0/6/4/0, 1/13/12/0
-     - none
      - 0/6/4/0, 1/13/11/0
    * - zero 0, 1
-     - zero, noise
-     - none
+     - zero, zero roots
      - none
      - none
    * - zero 2
      - 0 dB
      - 0/3/11/0
-     - none
-     - 0/3/11/0
+     - 0/1/0/1, 0/3/11/0, 0/6/2/0 (FRACTION 8 lets two sidelobe zones through)
    * - strong 0
      - no noise
      - 0/0/5/any
-     - none
      - 0/0/5/0
    * - rootcount 0
      - zero
      - none
-     - 512 reports
-     - 512 reports
+     - 512 reports (THRESHOLD 0, 64 zones)
    * - rootcount 1
      - 0 dB
      - 0/2/9/0, 1/13/13/1
-     - none
      - 0/2/9/0, 1/13/13/1
    * - rootcount 2, 3
      - 0 dB
      - 0/6/4/1 and 0/1/16/0
-     - none
      - 0/6/4/1 and 0/1/16/0
    * - order 0
      - 0 dB
-     - 0/4/13/1
-     - none
-     - 0/4/13/1
+     - 0/2/13/1
+     - 0/2/13/1
+   * - handoff 0, 1
+     - no noise
+     - 0/0/5/any in both
+     - dump, then 0/0/5/0
 
-The dump case has a preamble at 0 dB (0/2/10/1) and no detection reports by design.
+The dump case has a low-level preamble (0/2/10/1) and no detection reports by design. A timing one delay
+off is noise and interference between roots, since the mainlobe is about 70 delays wide.
 
-Open points
------------
+Findings
+--------
 
-Normalizer scale. The lanes, the store and the rotators scale S by 2047^2/2^34, about 2^-12, so with an
-exponent offset of 16 in the normalizer a metric word holds 2^-24 * P/E^2. A noise-free peak then reads
-0x08FB (3.4e-5) instead of about 575, and noise and every preamble at 0 dB a bin or below underflow to 0,
-so no case detects. An offset of 40 in step 6 (x = (nP - nD) + 2*sh - 2*shE - k + 40) gives the metric of
-N(d) = 2^24 * P(d)/E^2: 0xC8FB (574.9) for a noise-free peak and a noise mean of 1.8e-3. The constant is
-METRIC_BIAS in the model.
-
-Local-peak test. The best of a zone is chosen by the paired metric M, but the local-peak test looks at
-N. The alias seldom lies exactly u delays from the peak, because the sidelobes of the main component
-move it by a few delays, so M can peak one delay away from N, and the zone is then not reported at all.
-Over 200 single-preamble occasions with roots chosen by the rule above the true zone was lost in 21 of 103
-at -10 dB and 4 of 97 at 0 dB. Testing M instead, which matters only when the best is the zone's first or
-last delay (M(z*NCS) >= M(z*NCS - 1), M(z*NCS + NCS - 1) >= M(z*NCS + NCS)), found 101 of 103 and 97 of
-97 with no false report.
+Two faults of the first specification showed in the model before any RTL was written, and both fixes are
+now in the specification. The lanes, the store and the rotators scale S by 2047^2/2^34, about 2^-12, so
+with an exponent offset of 16 a noise-free peak read 3.4e-5 and every preamble at 0 dB a bin or weaker
+gave 0. The offset is now 40 (METRIC_BIAS in the model), which makes the metric 2^24 P/E^2. The local-peak
+test looked at N while the best is chosen by the paired metric M, and the sidelobes of the main component
+move the alias by a few delays, so M could peak one delay away from N and the zone went unreported. Over
+200 single-preamble occasions the true zone was lost in 21 of 103 at -10 dB and 4 of 97 at 0 dB. The test
+on M at the zone's edges found 101 of 103 and 97 of 97, with no false report.
