@@ -83,9 +83,10 @@ root's zones:
   window of the first or second order, nor its mainlobe, falls into a zone of the same root,
 * THRESHOLD is 0x575C (0.030, about 16 times the mean metric of noise alone),
 * FRACTION is 3. A preamble with Doppler pairs its first sidelobe with the first sidelobe of its alias,
-  which reaches 0.06 to 0.09 of the peak, above the sixteenth that a FRACTION of 4 lets through. The
-  strong case has no frequency offset and keeps FRACTION 4. Over 97 occasions at 0 dB a bin, FRACTION 4
-  gave 13 false reports and FRACTION 3 none.
+  which reaches 0.06 to 0.09 of the peak, above the sixteenth that a FRACTION of 4 lets through. Over 97
+  occasions at 0 dB a bin, FRACTION 4 gave 13 false reports and FRACTION 3 none. The strong and handoff
+  cases have no noise and use FRACTION 1, and the last occasion of the zero case uses FRACTION 8, so that
+  a wrong FRACTION shows in the reports.
 
 A true preamble counts as found when a detection report carries its root, preamble number and doppler sign
 and its timing within one delay (exactly, without noise). At 0 dB a bin the timing is exact with one
