@@ -13,3 +13,9 @@ tools-present:
 	@for tool in gatesyn $(LAYOUT) $(VIEWER) $(SIGNOFF); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# The layout tool's own settings for a level, sourced by that level's floorplan hook. At the top, the tool
+# puts repeaters against coupling noise on every long wire over the partitions, which no limit asks for:
+# 10,900 buffers that overflowed global routing.
+LAYOUT_SETTINGS_prach_top := $(CURDIR)/tools/layout_top.tcl
+
