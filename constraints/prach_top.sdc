@@ -56,8 +56,10 @@ set_output_delay {*}$core -min 0 $report_out
 
 # core reset
 # rst_n is asserted asynchronously and released through the reset synchronizer, whose recovery check it
-# meets within one period from the port; hold is not checked against an asynchronous release.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# meets within one period from the port; hold is not checked against an asynchronous release. Its delay
+# counts from the clock's edge, not from the tree's mean arrival, so that the bound holds from the port:
+# the synchronizer's asynchronous clear passes the assertion on to the port gates and stages of the strip.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 

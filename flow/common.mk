@@ -12,6 +12,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/rc.tcl
 
 # SYNTHESIS
 # The netlist comes from the project's own synthesis step, and the flow only reads it
@@ -35,10 +36,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
+# REPAIR
+export SETUP_SLACK_MARGIN = 20
+
 # CLOCK TREE
+# BUFx12 throughout, with skew bounded so that the tree builder does not spend it on timing
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 40 -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/post_cts.tcl
 
-# REPAIR
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 30
+# HOLD
+# Flat timing reads hold inside a partition up to 6 ps worse than the partition alone. A margin of 10 ps
+# covers that; at 20 ps two scan links in five took a delay cell.
+export HOLD_SLACK_MARGIN = 10

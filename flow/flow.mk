@@ -20,73 +20,196 @@ MACROS_prach_top :=
 BLACKBOXES_prach_top := prach_slice prach_combiner
 
 # The top is a 4:1 strip whose channel cells vanish at partition scale
-IMAGE_PIXELS_prach_top := 3200
+IMAGE_PIXELS_prach_top := 1400
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_BUILD)/$(1) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+  WORK_HOME=$(FLOW_BUILD)/$(1) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+  LAYOUT_SETTINGS="$(LAYOUT_SETTINGS_$(1))"
 rtl_files = $(or $(RTL_FILES_$(1)),$(shell python3 flow/rtl_files.py $(1) || echo missing-design-description))
 
-.PHONY: synth floorplan place early images
+# STAGE STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: each stage's stamp holds a
+# checksum of its scripts and of the settings that it is the first to read, and is rewritten only when that
+# checksum changes. The earlier stage's database is an input too, and is rewritten only when that stage runs.
+stamp = $(FLOW_BUILD)/$(1)/stamps/$(2)
+SETTINGS = flow/common.mk flow/$(1)/config.mk
+PLACE_NAMES := PLACE_DENSITY* GPL_* *GLOBAL_PLACE* *DETAIL_PLACE* SETUP_SLACK_MARGIN
+CTS_NAMES := CTS_* *_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
+GRT_NAMES := *GLOBAL_ROUTE* FASTROUTE_TCL SKIP_INCREMENTAL_REPAIR *ANTENNAS_ITER_GRT RECOVER_POWER
+ROUTE_NAMES := *DETAIL_ROUTE* *DETAILED_ROUTE* *FILLCELL* FILL_CELLS *ANTENNAS_ITER_DRT *ANTENNA_REPAIR_POST_DRT OR_SEED
+FINAL_NAMES := *FINAL_REPORT* *DENSITY_FILL* USE_FILL GDS_* ADDITIONAL_GDS
+LATER_NAMES := $(PLACE_NAMES) $(CTS_NAMES) $(GRT_NAMES) $(ROUTE_NAMES) $(FINAL_NAMES)
+quoted = $(foreach name,$(1),'$(name)')
+
+FLOORPLAN_SCRIPTS = flow/rc.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn_partition.tcl \
+  flow/pins.tcl flow/macros.tcl $(wildcard flow/$(1)/*.tcl) $(LAYOUT_SETTINGS_$(1))
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/post_cts.tcl $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/port_tree.tcl)
+GRT_SCRIPTS :=
+ROUTE_SCRIPTS :=
+FINAL_SCRIPTS :=
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan place cts grt route final views images early signoff
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+grt: $(addprefix grt-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+views: $(addprefix views-,$(PARTITIONS))
+images: $(addprefix image-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) early-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) early-$(1) image-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/$(1).place.def
+cts-$(1): $(FLOW_BUILD)/$(1)/$(1).cts.rpt
+grt-$(1): $(FLOW_BUILD)/$(1)/$(1).grt.rpt
+route-$(1): $(call results,$(1))/5_route.odb
+final-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/$(1).final.rpt
 early-$(1): $(FLOW_BUILD)/$(1)/$(1).place.def
-	$(SIGNOFF) run signoff/$(1).toml --early $$<
+	$(SIGNOFF) run signoff/$(1).toml --early $$< --out build/signoff/$(1).early
 image-$(1): doc/images/$(1).png
 
-$(FLOW_BUILD)/$(1)/synth/$(1).v: $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl
+$(call stamp,$(1),synth): FORCE
+	@python3 flow/stamp.py $$@ $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl \
+	  --value "$(SLOW_CELLS)" "$(CELL_LEFS)" "$(DONT_USE)" "$(MACROS_$(1))" "$(BLACKBOXES_$(1))"
+$(call stamp,$(1),floorplan): FORCE
+	@python3 flow/stamp.py $$@ $(call FLOORPLAN_SCRIPTS,$(1)) constraints/$(1).sdc \
+	  --settings $(call SETTINGS,$(1)) --except $(call quoted,$(LATER_NAMES)) --value "$(DONT_USE)"
+$(call stamp,$(1),place): FORCE
+	@python3 flow/stamp.py $$@ $(PLACE_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(PLACE_NAMES))
+$(call stamp,$(1),cts): FORCE
+	@python3 flow/stamp.py $$@ $(call CTS_SCRIPTS,$(1)) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(CTS_NAMES))
+$(call stamp,$(1),grt): FORCE
+	@python3 flow/stamp.py $$@ $(GRT_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(GRT_NAMES))
+$(call stamp,$(1),route): FORCE
+	@python3 flow/stamp.py $$@ $(ROUTE_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(ROUTE_NAMES))
+$(call stamp,$(1),final): FORCE
+	@python3 flow/stamp.py $$@ $(FINAL_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(FINAL_NAMES))
+
+# SYNTHESIS
+# The netlist is replaced only when it differs, so that a synthesis that gives the same netlist redoes
+# no later stage
+$(FLOW_BUILD)/$(1)/synth/$(1).v: $(FLOW_BUILD)/$(1)/synth/$(1).done ;
+$(FLOW_BUILD)/$(1)/synth/$(1).done: $(call stamp,$(1),synth)
 	mkdir -p $$(@D)
-	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(1) SYNTH_NETLIST=$$(@D)/$(1).new.v SYNTH_REPORTS=$$(@D) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_CELLS)" SYNTH_MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib)" \
 	SYNTH_LEFS="$(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_FILES="$(call rtl_files,$(1))" SYNTH_SDC=constraints/$(1).sdc \
 	$(SYNTHESIS) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
 	grep -E "FLOW-04|^cells|^registers|^area|slack" $$(@D)/synth.log
+	cmp -s $$(@D)/$(1).new.v $$(@D)/$(1).v && rm $$(@D)/$(1).new.v || mv $$(@D)/$(1).new.v $$(@D)/$(1).v
+	touch $$@
 
-$(call results,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/synth/$(1).v $(wildcard flow/*.tcl flow/$(1)/*) flow/common.mk
+# FLOORPLAN AND PLACEMENT
+$(call results,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/synth/$(1).v $(call stamp,$(1),floorplan)
 	mkdir -p $$(@D)
 	cp $$< $$(@D)/1_2_yosys.v
 	cp constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
 	$(call orfs,$(1)) do-1_synth do-floorplan
 
-$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(call stamp,$(1),place)
 	$(call orfs,$(1)) do-place
 
-$(FLOW_BUILD)/$(1)/$(1).place.def: $(call results,$(1))/3_place.odb flow/report_place.tcl
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
-	  PLACED_DEF=$$@ PLACED_REPORT=$(FLOW_BUILD)/$(1)/$(1).place.rpt
+$(FLOW_BUILD)/$(1)/$(1).place.def: $(call results,$(1))/3_place.odb flow/report_layout.tcl
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_layout.tcl RUN_LOG_NAME_STEM=3_report \
+	  LAYOUT_STAGE=3_place LAYOUT_DEF=$$@ LAYOUT_REPORT=$(FLOW_BUILD)/$(1)/$(1).place.rpt
 
-doc/images/$(1).png: $(FLOW_BUILD)/$(1)/$(1).place.def flow/image.tcl
+# CLOCK TREE
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(call stamp,$(1),cts)
+	$(call orfs,$(1)) do-cts
+
+$(FLOW_BUILD)/$(1)/$(1).cts.rpt: $(call results,$(1))/4_cts.odb flow/report_layout.tcl
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_layout.tcl RUN_LOG_NAME_STEM=4_report \
+	  LAYOUT_STAGE=4_cts LAYOUT_REPORT=$$@
+
+# ROUTING
+# Global routing is judged on its own report before detailed routing starts
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(call stamp,$(1),grt)
+	$(call orfs,$(1)) do-5_1_grt
+
+$(FLOW_BUILD)/$(1)/$(1).grt.rpt: $(call results,$(1))/5_1_grt.odb flow/report_layout.tcl
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_layout.tcl RUN_LOG_NAME_STEM=5_report \
+	  LAYOUT_STAGE=5_1_grt LAYOUT_REPORT=$$@
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(call stamp,$(1),route)
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL REPORT AND GDS
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(call stamp,$(1),final)
+	$(call orfs,$(1)) do-finish
+	$(call orfs,$(1)) do-gds
+
+$(FLOW_BUILD)/$(1)/$(1).final.rpt: $(call results,$(1))/6_final.gds flow/report_layout.tcl
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_layout.tcl RUN_LOG_NAME_STEM=6_layout_report \
+	  LAYOUT_STAGE=6_final LAYOUT_REPORT=$$@
+
+# PICTURE OF THE ROUTED LEVEL
+doc/images/$(1).png: $(call results,$(1))/6_final.gds flow/image.tcl
 	mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE=$$(shell command -v $(VIEWER)) \
-	  RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_image PLACED_DEF=$$< IMAGE=$(CURDIR)/$$@ \
-	  IMAGE_PIXELS=$(or $(IMAGE_PIXELS_$(1)),600)
+	  RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image LAYOUT_DEF=$(call results,$(1))/6_final.def \
+	  IMAGE=$(CURDIR)/$$@ IMAGE_PIXELS=$(or $(IMAGE_PIXELS_$(1)),420)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-images: $(addprefix image-,$(LEVELS))
-
 # PARTITION VIEWS
-# Abstracts of the placed partitions, from which the top is floorplanned and placed before they are routed
+# Abstract and timing views of the routed partitions, from which the top is floorplanned, placed and timed.
+# Each corner's view is written in a session of its own.
 views = $(FLOW_BUILD)/$(1)/views
 define view_rules
-$(call views,$(1))/$(1).lef: $(call results,$(1))/3_place.odb flow/abstract.tcl constraints/$(1).sdc
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=3_views_slow CORNERS=slow \
+.PHONY: views-$(1)
+views-$(1): $(call views,$(1))/$(1).lef
+
+$(call views,$(1))/$(1).lef: $(call results,$(1))/6_final.gds flow/abstract.tcl constraints/$(1).sdc
+	mkdir -p $(call views,$(1))
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast \
 	  VIEWS_DIR=$(call views,$(1))
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=3_views_fast CORNERS=fast \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_views_typical CORNERS=typical \
 	  VIEWS_DIR=$(call views,$(1))
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=3_views_typical CORNERS=typical \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow \
 	  VIEWS_DIR=$(call views,$(1))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(call views,$(level))/$(level).lef)
+PARTITION_GDS := $(foreach level,$(PARTITIONS),$(call results,$(level))/6_final.gds)
 $(call results,prach_top)/2_floorplan.odb: $(PARTITION_VIEWS)
+$(call results,prach_top)/6_final.gds: $(PARTITION_GDS)
+
+# SIGN-OFF
+# One whole run at a time, partitions first, each into its own folder. A level's verdict is kept beside
+# its folder, so that every level runs even when an earlier one fails, and make signoff fails at the end.
+# OWN_CHECKS names the target of the project's own check scripts, which read what sign-off leaves and so
+# run after it.
+OWN_CHECKS ?= checks
+signoff_out = build/signoff/$(1)
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): final-$(1) image-$(1)
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(1).toml --out $(call signoff_out,$(1)) > $(call signoff_out,$(1)).log 2>&1; \
+	  echo $$$$? > $(call signoff_out,$(1)).status
+	tail -3 $(call signoff_out,$(1)).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+signoff-prach_top: views
+
+.NOTPARALLEL: signoff
+signoff: $(addprefix signoff-,$(LEVELS))
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  status=$$(cat $(call signoff_out,$$level).status); echo "$$level: sign-off exit $$status"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS) || failed="$$failed $(OWN_CHECKS)";) \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -36,13 +36,31 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Snake through a strip of flops: north along its west half, back south along its east half
-proc snake {flops} {
-  set by_x [lsort -integer -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  return [concat $west $east]
+# Serpentine through a strip of flops: bands as tall as the strip is wide, up to one channel's 12 um,
+# taken west to east and east to west in turn. A partition's strips are narrow, so its chains climb in
+# short steps; the top's strips are long stretches of channel, which a band takes end to end.
+proc serpentine {flops} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set band [expr {max(2 * $micron, min($width, 12 * $micron))}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set bands [dict create]
+  foreach flop $flops {
+    dict lappend bands [expr {int(([lindex $flop 2] - $bottom) / $band)}] $flop
+  }
+  set order {}
+  set eastward 1
+  foreach index [lsort -integer [dict keys $bands]] {
+    if {$eastward} {
+      lappend order {*}[lsort -integer -index 1 [dict get $bands $index]]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 1 [dict get $bands $index]]
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
 }
 
 proc net_of_bterm {name} {
@@ -148,7 +166,7 @@ dict for {root indexes} $chains {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members {}
-    foreach member [snake [lrange $flops $first $last]] {
+    foreach member [serpentine [lrange $flops $first $last]] {
       lappend members $member
       set inst [lindex $member 0]
       if {[dict exists $followers $inst]} {

@@ -2,3 +2,18 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,synth_cells,placed_i
 trial,prach_slice,place,42.1,0,-0.1,n/a,n/a,3434.8,21433,24765,49.3,0,05e65b7
 trial,prach_combiner,place,39.2,0,4.4,n/a,n/a,4883.1,27767,31895,53.8,0,05e65b7
 trial,prach_top,place,33.2,0,16.1,n/a,n/a,2528.6,10850,23173,78.4,0,05e65b7
+partition_outlines,prach_combiner,grt,22.7,0,13.1,0,n/a,5179.3,27767,35803,55.53,0,bbbf7cd
+partition_outlines,prach_slice,grt,27.4,0,20.0,0,n/a,3548.5,21433,26083,50.06,0,bbbf7cd
+partition_outlines,prach_combiner,final,21.5,0,10.8,0,0,5128.1,27767,35290,51.11,0,bbbf7cd
+partition_outlines,prach_slice,final,37.1,0,11.7,0,0,3519.7,21433,25763,48.88,0,bbbf7cd
+top_channels,prach_slice,final,26.9,0,1.8,0,0,3545.7,21427,25707,49.06,0,bbbf7cd
+top_channels,prach_combiner,final,11.8,0,7.1,0,0,5145.8,27761,35451,51.21,0,bbbf7cd
+top_channels,prach_top,grt,failed,n/a,n/a,68329,n/a,n/a,10850,n/a,n/a,0,bbbf7cd
+top_channels,prach_top,grt,-119.7,-32777,8.7,3417,n/a,2708.3,10850,27065,78.78,0,bbbf7cd
+top_channels,prach_top,grt,-73.4,-967.1,13.4,3904,n/a,2640.2,10850,25483,78.72,0,bbbf7cd
+top_channels,prach_top,final,0.8,0,2.1,1614,0,2656.6,10850,25599,78.73,0,bbbf7cd
+partition_signoff,prach_slice,signoff,42.6,0,9.6,0,0,3467.8,21427,23977,48.88,0,bbbf7cd
+partition_signoff,prach_slice,signoff,27.2,0,2.3,0,0,3493.8,21427,23921,49.06,0,bbbf7cd
+partition_signoff,prach_combiner,signoff,15.8,0,7.7,0,0,5065.7,27761,32697,51.21,0,bbbf7cd
+top_channels,prach_top,final,30.6,0,13.7,584,0,2587.1,10850,24681,78.67,0,bbbf7cd
+top_channels,prach_top,final,22.0,0,11.8,970,0,2579.2,10845,25387,78.66,0,bbbf7cd

@@ -3,7 +3,8 @@ design = "designs/prach_combiner.json"
 
 [files]
 synth = "build/flow/prach_combiner/synth/prach_combiner.v"
-def = "build/flow/prach_combiner/prach_combiner.place.def"
+def = "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def"
+gds = "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +31,31 @@ input_pct = [0, 70]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# The top bench that tests the combiner in place also builds the slices, whose lag-sum store needs this model
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# The partition has no reset synchronizer, so test_mode has nothing to bypass here; the port keeps the
+# scan interface of every partition alike
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer in the partition for test_mode to bypass; the port completes the common scan interface"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "prach_twiddle_rom"
+text = ["default: {tone_re, tone_im}"]
+reason = "with U and C in the ranges that software must keep, every tone and rotator phase is reduced modulo 839, so the codes 839 to 1023 never reach the table"
+
+[[coverage.exclude]]
+module = "prach_normalizer"
+text = ["end else if (exponent > 9'sd31) begin"]
+reason = "|S(d)| is at most 24 * (E / 2^12) plus rounding, so no metric exceeds about 576 (a noise-free peak, exponent 25) and the exponent never passes 31 for any input"
+
+[[coverage.exclude]]
+module = "prach_peak_pair"
+text = ["end else if (fraction_total[12] && sum_exponent == 5'd31) begin"]
+reason = "a paired metric adds two metrics below 2^10, so no sum carries out of exponent 31"

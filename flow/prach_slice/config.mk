@@ -6,10 +6,13 @@ export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/f
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # OUTLINE
-# 21,433 synthesized cells at 0.165 um2 a placed cell and six SRAMs (3,531 um2) fill half of a
-# 108.216 x 130.68 um core (2,004 sites, 484 rows), inset by 0.54 um in a 109.296 x 132.0 um die
-export DIE_AREA = 0 0 109.296 132.0
-export CORE_AREA = 0.54 0.54 108.756 131.22
+# Placement gives 3,435 um2 of standard cells (taps and buffers included) beside six SRAMs of 3,531 um2,
+# and the clock tree, hold cells and repair add about 170 um2 by global routing. 2,044 sites (110.376 um)
+# by 484 rows (130.68 um) give 14,424 um2 of core, for about 49.5% routed against the specification's 50%.
+# The layout measured 48.4% placed and 49.1% routed. The core is inset by 0.54 um in a 111.456 x 132.0 um
+# die.
+export DIE_AREA = 0 0 111.456 132.0
+export CORE_AREA = 0.54 0.54 110.916 131.22
 export PLACE_DENSITY = 0.52
 
 # LAYERS

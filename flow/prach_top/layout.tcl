@@ -19,13 +19,15 @@ proc partition_order {} {
   return [concat [lrange $slices 0 1] $combiner [lrange $slices 2 3]]
 }
 
-# Lower-left x of each partition, by name
+# Lower-left x of each partition, by name. Each x is rounded down to the 48 nm pitch of M5, on which the
+# partitions' north and south pins stand, so that every pin meets a routing track of the top.
 proc partition_places {channel} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set places {}
   set x $channel
   foreach name [partition_order] {
+    set x [expr {floor($x / 0.048 + 1e-6) * 0.048}]
     dict set places $name $x
     set width [expr {[[[$block findInst $name] getMaster] getWidth] / $micron}]
     set x [expr {$x + $width + $channel}]

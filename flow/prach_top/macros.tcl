@@ -8,13 +8,14 @@ dict for {name x} $places {
 }
 
 # CHANNEL REGIONS
-# Each unit of the top is held to the channel that the data flow gives it: AHB registers and crossing
-# in the west channel, the tone generator east of the combiner, the spectrum, command and status stages
-# under their slice, and the report stage over the combiner. The registers carry their unit's path in the
-# flat netlist, and its logic follows them.
-# The gather stages are left free in the north channel, since each spans from its slice to the combiner
-# and regions may not overlap. The sequencer is left free too: held to the channel west of the combiner
-# it stretched over 132 um and lost 180 ps at placement, while free it settles round that channel.
+# The spectrum, command and status stages are held under their slice, the report stage over the combiner
+# and the reset synchronizer under it. The registers carry their unit's path in the flat netlist, and its
+# logic follows them.
+# The AHB registers, the configuration crossing and the sequencer are left free. They hold 1,500 flops, and
+# the crossing's 299-bit staging, hold and shadow sets feed the sequencer, whose loads lie along the whole
+# strip. Held to the west channel, to the channel west of the combiner or to the north-west corner, the
+# group overflowed global routing by 60,000 to 310,000 tracks. The tone generator is left free as well,
+# and the gather stages, since each spans from its slice to the combiner and regions may not overlap.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -51,9 +52,11 @@ set combiner [lindex $order 2]
 set combiner_x [dict get $places $combiner]
 set combiner_end [expr {$combiner_x + [partition_width $combiner]}]
 
-channel_region fabric 0 $row_y $channel $north_y {u_ahb_regs u_config_cdc}
-channel_region tones $combiner_end $row_y [expr {$combiner_end + $channel}] $north_y u_tone_generator
-channel_region report $combiner_x $north_y $combiner_end $die_height u_report_stage
+# The report stage keeps to the middle third over the combiner, between its report pins and the die's; at
+# the combiner's north-east corner it crowded the gather buses of slices 2 and 3 on their way to its pins
+set report_x [expr {$combiner_x + [partition_width $combiner] / 3}]
+set report_end [expr {$combiner_x + 2 * [partition_width $combiner] / 3}]
+channel_region report $report_x $north_y $report_end $die_height u_report_stage
 
 # The reset synchronizer and port gate sit under the combiner, next to the clock and reset pins and
 # midway to the units that their synchronous reset reaches

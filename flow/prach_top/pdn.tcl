@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Channel cells get M1 rails and M2 followpins, reached from the M7 straps by via stacks. M7 runs over
 # the whole die; the M8 and M9 mesh above it carries the bumps, VDD and VSS straps 4 um apart so that
-# every 16 um pad covers two of its own rail. Cut pitches keep the V6 and V8 arrays to the deck's spacing.
+# every 16 um pad covers two of its own rail. Cut pitches keep the V6 and V8 arrays to the deck's spacing;
+# without one, the via stacks from M2 to M7 in the channels broke the V6 spacing rule 24,000 times.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,7 +16,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
