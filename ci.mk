@@ -18,7 +18,7 @@ ci-model:
 ci-bench: $(addprefix ci-bench-,$(CI_LEVELS))
 
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-$*
 
 ci-flow: place-prach_slice
 	mkdir -p $(CI_DIR)/gate

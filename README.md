@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` at every level, synthesis and the
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, synthesis and the
 flow through placement of prach_slice with its checks, the equivalence of that netlist with the RTL,
 `signoff run --early` at every level and the floorplan and scan target check.
 
