@@ -29,3 +29,19 @@ prach_slice,setup_slack_ns,0.02721
 prach_slice,synth_cells,21427
 prach_slice,timed_endpoints,12912
 prach_slice,wire_length_um,158514
+prach_top,bench_occasion_cycles,336958
+prach_top,bench_pass_overhead_cycles,8
+prach_top,bench_stream_cycles,81320
+prach_top,cell_area_um2,2363.7
+prach_top,core_area_um2,101748
+prach_top,die_area_um2,102765
+prach_top,excepted_endpoints,3670
+prach_top,exceptions,10
+prach_top,hold_slack_ns,0.012371
+prach_top,max_delays_ns,10.98
+prach_top,period_ns,0.98
+prach_top,power_mw,158.555
+prach_top,setup_slack_ns,0.054088
+prach_top,synth_cells,10845
+prach_top,timed_endpoints,13191
+prach_top,wire_length_um,309003

@@ -144,9 +144,26 @@ inputs are now listed in the top's configuration with their reasons.
      - 0
      - +11.8
      - 0
+   * - the same layout, second whole sign-off
+     - sign-off
+     - 970
+     - +54.1
+     - 0
+     - +12.4
+     - 0
+
+The second whole run passed every check of the design: setup +54.1 ps and hold +12.4 ps at every
+corner, port skew 39 ps against 49, clock slew 57 ps against 60, IR drop 1.53% on VDD against the top's
+2.5%, no router, DRC or LVS marker, and the levels check on both partitions' passing runs. Only the faults
+of the project's own checks failed, as below.
 
 What failed or went unchecked
 -----------------------------
+
+The fault runs of the project's own flat-timing and level checks fail in their clean copy, before any
+fault is planted: they read the top's own sign-off results (its final netlist and IR drop), which the run
+has emptied and not yet written when the faults run, and a project over 3 GB is copied without its
+larger built files. The top's clock slew (57 ps) is within 3 ps of its limit.
 
 The top's figures rest on the partitions' Liberty views and are not flat timing; the project's own flat
 timing check reads both levels together. Sign-off figures of the last top run are in signoff_prach_top.txt.

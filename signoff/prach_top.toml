@@ -109,7 +109,9 @@ name = "slice_parasitics_empty"
 build = "python3 tests/faults/empty_slice_parasitics.py"
 command = "make --no-print-directory flat-timing"
 says = "FLAT TIMING FAIL: empty input: build/signoff/prach_slice/parasitics/SS.spef"
-needs = ["build/signoff/prach_slice/layout/final.v", "build/signoff/prach_slice/parasitics/SS.spef",
+needs = ["build/signoff/prach_top/layout/final.v", "build/signoff/prach_top/parasitics/SS.spef",
+         "build/signoff/prach_top/parasitics/FF.spef",
+         "build/signoff/prach_slice/layout/final.v", "build/signoff/prach_slice/parasitics/SS.spef",
          "build/signoff/prach_slice/parasitics/FF.spef", "build/signoff/prach_combiner/layout/final.v",
          "build/signoff/prach_combiner/parasitics/SS.spef", "build/signoff/prach_combiner/parasitics/FF.spef"]
 
@@ -118,7 +120,8 @@ name = "top_drop_high"
 build = "python3 tests/faults/lower_top_voltage.py"
 command = "make --no-print-directory check-levels"
 says = "FAIL ir sum VDD"
-needs = ["build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
+needs = ["build/signoff/prach_top/ir/VDD.voltage.csv", "build/signoff/prach_top/ir/VSS.voltage.csv",
+         "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
          "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
          "build/signoff/prach_slice/ir/VDD.voltage.csv", "build/signoff/prach_slice/ir/VSS.voltage.csv",
          "build/signoff/prach_combiner/ir/VDD.voltage.csv", "build/signoff/prach_combiner/ir/VSS.voltage.csv"]

@@ -9,8 +9,9 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 ![placed slice](doc/images/prach_slice.png)
 
-**Status: not signed off.** Both partitions give SIGNOFF PASS at 980 ps. The top is routed, and its first
-whole sign-off failed on the items in signoff/pending. The 940 ps ECO has not started. The RTL is frozen
+**Status: not signed off.** Both partitions give SIGNOFF PASS at 980 ps. The top's second whole sign-off
+passes 29 checks and fails only the fault test of two own checks, and the own level check fails on the
+bump offset (signoff/pending). The 940 ps ECO has not started. The RTL is frozen
 at commit a51cf33 (tag rtl-freeze-1): from there on an RTL change needs a reason from a report, a review or
 a failing test.
 
@@ -23,8 +24,8 @@ that crosses an SRAM rests on its typical-only view and is an estimate.
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | sign-off, partitions | SIGNOFF PASS | prach_slice PASS (28 checks), prach_combiner PASS (27 checks) | partition_signoff (7e03043) |
-| sign-off, top | SIGNOFF PASS | FAIL on the first whole run: structure, crossings, port skew, V6 via spacing in the grid, faults, record; see signoff/pending | top_channels (7e03043) |
-| main clock, base | 980 ps at SS with OCV, and at FF | setup +27.2 / +15.8 / +54.1 ps and hold +2.3 / +7.7 / +12.4 ps (slice / combiner / top, the top timed on the partitions' views) | partition_signoff, top timing rerun (7e03043) |
+| sign-off, top | SIGNOFF PASS | FAIL: 29 checks pass, faults fails (two own checks' fault tests); the first run's structure, crossings, port skew and V6 spacing misses are mended | top_channels (7e03043) |
+| main clock, base | 980 ps at SS with OCV, and at FF | setup +27.2 / +15.8 / +54.1 ps and hold +2.3 / +7.7 / +12.4 ps (slice / combiner / top on the partitions' views); flat +35.7 ps setup, +7.9 ps hold | partition_signoff, top_channels, flat_timing (7e03043) |
 | main clock, ECO | 940 ps in at most four rounds | not started | |
 | fabric clock | 400 MHz | met in the top's sign-off timing (hclk paths pass at SS and FF) | top_channels (7e03043) |
 | scan shift | 100 MHz | shift-mode setup slack +2.72 ns (slice) and +2.72 ns (combiner) at SS; hold as in func | partition_signoff (7e03043) |
@@ -32,7 +33,7 @@ that crosses an SRAM rests on its typical-only view and is an estimate.
 | cells | 24,000 a slice, 18,000 combiner, 10,000 top | 21,427, 27,761, 10,845 synthesized; 23,921, 32,697 placed in the partitions | partition_signoff (7e03043) |
 | utilization | 50% slice, 52% combiner | 49.06%, 51.21% at the final layout | partition_signoff (7e03043) |
 | top channels | at most 12 um | 12 um | top_channels (7e03043) |
-| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | 0.45% slice, 0.26% combiner (estimates on the SRAMs' stated power); the top's share passed sign-off ir, the sum is not yet measured by the own check | partition_signoff (7e03043) |
+| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.53%, slice 0.45%, combiner 0.26%; summed VDD 1.99%, VSS 1.44% (estimates on the SRAMs' stated power); bump offset 23.7 um against 25 um | top_channels, check-levels (7e03043) |
 | SLVT share | at most 28%, 15% planned in the base | 0% at every level | partition_signoff (7e03043) |
 | bench, mutants, coverage | sign-off bars | bench passes; mutants 29/30, 29/30, 30/30; lines and branches 100% at every level | bench (25ea05b) |
 
