@@ -28,7 +28,7 @@ in a partition that is 7 um, at the top 110 um of channel, so consecutive flops 
 anywhere along it. The chains now run as a serpentine in bands as tall as the strip is wide, at most one
 channel, which takes a channel end to end. The partitions were rebuilt with it too.
 
-The laypnr repair then put 10,900 buffers on long wires over the partitions against coupling noise, which
+The layout tool's repair then put 10,900 buffers on long wires over the partitions against coupling noise, which
 no limit asks for, and the overflow grew again. That cure is now off at the top (tools/layout_top.tcl).
 Holding the configuration group to the north-west corner instead overflowed by 310,000 tracks, since the
 sequencer's loads lie along the whole strip, so the group stays free.
@@ -76,7 +76,7 @@ The first whole run passed timing (setup +62 ps, hold +10 ps), IR drop (1.5% on 
     fail unread_input: 12 unread inputs not listed under [[allow]]
     fail unlisted/func: 1235 crossings with no [[crossing]] entry
 
-The tree reached the port stages under the far slices through one more BUFx12 than the rest. laypnr's
+The tree reached the port stages under the far slices through one more BUFx12 than the rest. The layout tool's
 tree repair changed nothing there (skew 140 ps before and after), so a step after the tree now moves the
 input of each leaf buffer that clocks a port register over 25 ps late one level up the tree, in up to
 three timed passes (flow/prach_top/port_tree.tcl): 51 leaves moved, and the port registers came within
