@@ -15,6 +15,7 @@ top_channels,prach_top,final,0.8,0,2.1,1614,0,2656.6,10850,25599,78.73,0,bbbf7cd
 partition_signoff,prach_slice,signoff,42.6,0,9.6,0,0,3467.8,21427,23977,48.88,0,bbbf7cd
 partition_signoff,prach_slice,signoff,27.2,0,2.3,0,0,3493.8,21427,23921,49.06,0,bbbf7cd
 partition_signoff,prach_combiner,signoff,15.8,0,7.7,0,0,5065.7,27761,32697,51.21,0,bbbf7cd
-top_channels,prach_top,final,30.6,0,13.7,584,0,2587.1,10850,24681,78.67,0,bbbf7cd
+top_channels,prach_top,final,30.6,0,13.7,584,0,2587.1,10845,24681,78.67,0,bbbf7cd
+top_channels,prach_top,signoff,62.2,0,10.3,584,24090,2371.6,10845,n/a,78.67,0,bbbf7cd
 top_channels,prach_top,final,22.0,0,11.8,970,0,2579.2,10845,25387,78.66,0,bbbf7cd
 top_channels,prach_top,signoff,54.1,0,12.4,970,0,2364.0,10845,17992,78.66,0,7e03043
