@@ -56,3 +56,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 1020408
+
+[[goal]]
+figure = "die_area_um2"
+max = 102766
