@@ -7,7 +7,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
+  # The base clock; the timing ECO of the next stepping times the same design at CLK_PERIOD_PS = 940
   set clk_period 980
+  if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) }
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [all_clocks]

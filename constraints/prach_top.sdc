@@ -8,7 +8,9 @@ if {$mode eq "shift"} {
   set clk_period 10000
   set hclk_period 10000
 } else {
+  # The base clock; the timing ECO of the next stepping times the same design at CLK_PERIOD_PS = 940
   set clk_period 980
+  if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) }
   set hclk_period 2500
 }
 create_clock -name clk -period $clk_period [get_ports clk]

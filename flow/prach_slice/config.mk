@@ -19,3 +19,8 @@ export PLACE_DENSITY = 0.52
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_FLOW)/pdn_partition.tcl
+
+# HOLD
+# At a margin of 10 ps the slice signed off with hold +2.3 ps at FF on a scan link (run partition_signoff);
+# the ECO speeds paths up and must keep hold at FF, so the slice repairs hold to 15 ps.
+export HOLD_SLACK_MARGIN = 15
