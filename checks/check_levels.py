@@ -1,7 +1,6 @@
 import argparse
 import csv
 import json
-import math
 import re
 import sys
 import tomllib
@@ -82,7 +81,7 @@ def ir_sum(folder, volts, layouts, findings):
         try:
             drops[level] = {rail: rail_drop(folder, level, rail, volts, layouts[level]) for rail in RAILS}
         except CheckError as error:
-            findings.result(f"ir {level}", False, f"{error} (a whole sign-off run of {level} writes it)")
+            findings.result(f"ir {level}", False, f"{error} (make keeps it from {level}'s sign-off run)")
     if len(drops) != 1 + len(PARTITIONS):
         findings.result("ir sum", False, "missing input: the drop of every level is needed for the sum")
         return
@@ -95,14 +94,16 @@ def ir_sum(folder, volts, layouts, findings):
 
 
 # REVIEW FINDING B1
+# The bump centres come from the bump definitions (flow/bumps.py), which also wrote the top's sign-off
+# sources; each source must lie under a pad of its own rail's bumps, and each bump must feed some strap
 
-def circular_offset(values):
-    """Offset on the bump grid that the points share, and the farthest point from it (um)."""
-    angles = [2 * math.pi * (value % BUMP_PITCH_UM) / BUMP_PITCH_UM for value in values]
-    mean = math.atan2(sum(math.sin(angle) for angle in angles), sum(math.cos(angle) for angle in angles))
-    offset = (mean / (2 * math.pi) * BUMP_PITCH_UM) % BUMP_PITCH_UM
-    spread = max(abs((value - offset + BUMP_PITCH_UM / 2) % BUMP_PITCH_UM - BUMP_PITCH_UM / 2) for value in values)
-    return offset, spread
+def bump_grid(die):
+    sys.path.insert(0, str(Path(__file__).parent.parent / "flow"))
+    try:
+        import bumps
+    except ImportError as error:
+        raise CheckError(f"the bump definitions can't be read: {error}")
+    return bumps, {rail: bumps.centres(rail, die[0], die[1]) for rail in RAILS}
 
 
 def configuration(path):
@@ -126,7 +127,7 @@ def configuration(path):
     return merged
 
 
-def review_b1(findings):
+def review_b1(findings, die):
     shares = {}
     for level in (TOP, *PARTITIONS):
         limits = configuration(f"signoff/{level}.toml").get("limits", {})
@@ -138,34 +139,55 @@ def review_b1(findings):
                     f"top {shares[TOP]:g}% + partition {max(shares[level] for level in PARTITIONS):g}% = {total:g}% "
                     f"of {IR_RAIL_PCT:g}% a rail")
 
-    sources = configuration(f"signoff/{TOP}.toml").get("power", {}).get("sources", {})
-    offsets = {}
+    bumps, grid = bump_grid(die)
     problems = []
+    for rail in RAILS:
+        if not grid[rail]:
+            problems.append(f"no {rail} bump fits on the die")
+    if not problems:
+        for axis in (0, 1):
+            apart = (grid["VSS"][0][axis] - grid["VDD"][0][axis]) % BUMP_PITCH_UM
+            apart = min(apart, BUMP_PITCH_UM - apart)
+            if abs(apart - BUMP_PITCH_UM / 2) > 0.01:
+                problems.append(f"VDD and VSS bumps stand {apart:.1f} um apart in {'xy'[axis]}, not half a pitch")
+        for rail in RAILS:
+            xs = sorted({x for x, _ in grid[rail]})
+            ys = sorted({y for _, y in grid[rail]})
+            steps = {round(b - a, 3) for a, b in zip(xs, xs[1:])} | {round(b - a, 3) for a, b in zip(ys, ys[1:])}
+            if steps - {BUMP_PITCH_UM}:
+                problems.append(f"{rail} bumps stand {sorted(steps)} um apart, not on a {BUMP_PITCH_UM:g} um grid")
+            if bumps.PAD_UM != PAD_UM:
+                problems.append(f"the bump pad is {bumps.PAD_UM:g} um, and the plan gives {PAD_UM:g}")
+
+    sources = configuration(f"signoff/{TOP}.toml").get("power", {}).get("sources", {})
+    fed = {}
     for rail in RAILS:
         points = sources.get(rail) or []
         if not points:
             problems.append(f"no bump sources for {rail}, so its drop is measured with the grid fed over every strap")
             continue
-        x_offset, x_spread = circular_offset([float(point[1]) for point in points])
-        y_offset, y_spread = circular_offset([float(point[2]) for point in points])
-        offsets[rail] = (x_offset, y_offset)
-        if max(x_spread, y_spread) > PAD_UM / 2 + 0.5:
-            problems.append(f"{rail} sources stray {max(x_spread, y_spread):.1f} um from a {BUMP_PITCH_UM:g} um grid")
-    if len(offsets) == 2:
-        for axis in (0, 1):
-            apart = (offsets["VDD"][axis] - offsets["VSS"][axis]) % BUMP_PITCH_UM
-            apart = min(apart, BUMP_PITCH_UM - apart)
-            if abs(apart - BUMP_PITCH_UM / 2) > 1.0:
-                problems.append(f"VDD and VSS bumps stand {apart:.1f} um apart in {'xy'[axis]}, not half a pitch")
+        fed[rail] = set()
+        for layer, x, y in points:
+            under = [index for index, (bx, by) in enumerate(grid[rail])
+                     if abs(float(x) - bx) <= PAD_UM / 2 and abs(float(y) - by) <= PAD_UM / 2]
+            if not under:
+                problems.append(f"{rail} source ({float(x):.3f}, {float(y):.3f}) lies under no {rail} bump")
+                break
+            fed[rail].update(under)
+        unfed = len(grid[rail]) - len(fed[rail])
+        if unfed:
+            problems.append(f"{unfed} of the {len(grid[rail])} {rail} bumps feed no strap in the sign-off sources")
+    counts = ", ".join(f"{len(grid[rail])} {rail}" for rail in RAILS)
     findings.result("B1 bumps", not problems,
-                    "each rail on its own 50 um grid, half a pitch apart" if not problems else "; ".join(problems))
+                    f"{counts} bumps, each rail on its own {BUMP_PITCH_UM:g} um grid, half a pitch apart, every "
+                    f"sign-off source under its own rail's pad" if not problems else "; ".join(problems))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="defs", nargs="+", required=True, help="LEVEL=DEF of every level")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--signoff", default="build/signoff/{level}")
+    parser.add_argument("--signoff", default="build/signoff-results/{level}")
     parser.add_argument("--supply-liberty", required=True, help="Liberty of the power corner, for its supply")
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -213,7 +235,9 @@ def main():
             if corner != "FF":
                 raise CheckError(f"the power corner of {level} is {corner}, and only the FF supply is given here")
         ir_sum(arguments.signoff, supply_volts(arguments.supply_liberty), layouts, findings)
-        review_b1(findings)
+        x0, y0, x1, y1 = designs[TOP].die
+        units = designs[TOP].units
+        review_b1(findings, ((x1 - x0) / units, (y1 - y0) / units))
     except CheckError as error:
         findings.result("input", False, str(error))
     return findings.finish()

@@ -81,7 +81,7 @@ def session(arguments, levels, netlists, spefs, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", default="build/signoff/{level}", help="sign-off folder of each level")
+    parser.add_argument("--signoff", default="build/signoff-results/{level}", help="sign-off folder of each level")
     parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--slow-libs", nargs="+", required=True)
@@ -106,17 +106,22 @@ def main():
         return 1
 
     # The top's sign-off times the partitions by their views; its slack is set beside the flat one. Inside
-    # the top's own run its report is not written yet.
+    # the top's own run only the report of its run of parasitics, power and ir is in place, which gives
+    # no slack.
     figures = {}
     summary = Path(arguments.signoff.format(level=TOP)) / "report.json"
-    if summary.is_file():
-        try:
-            figures = json.loads(summary.read_text()).get("figures", {})
-        except json.JSONDecodeError as error:
-            print(f"FLAT TIMING FAIL: {summary} is no JSON report: {error}")
-            return 1
+    try:
+        report = json.loads(need(summary, "the top's sign-off report").read_text())
+    except json.JSONDecodeError as error:
+        print(f"FLAT TIMING FAIL: {summary} is no JSON report: {error}")
+        return 1
+    except Missing as error:
+        print(f"FLAT TIMING FAIL: {error}")
+        return 1
+    if "slack" in report.get("checks", {}):
+        figures = report.get("figures", {})
     else:
-        print(f"note: no {summary} yet, so no sign-off slack to compare with")
+        print(f"note: {summary} is of a run without the slack check, so no sign-off slack to compare with")
     failures = []
     differences = []
     print(f"{'mode':6} {'corner':6} {'setup ns':>9} {'hold ns':>9} {'top setup':>10} {'top hold':>9} {'unannotated':>11}")

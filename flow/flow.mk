@@ -190,19 +190,36 @@ $(call results,prach_top)/6_final.gds: $(PARTITION_GDS)
 # One whole run at a time, partitions first, each into its own folder. A level's verdict is kept beside
 # its folder, so that every level runs even when an earlier one fails, and make signoff fails at the end.
 # OWN_CHECKS names the target of the project's own check scripts, which read what sign-off leaves and so
-# run after it.
+# run after it. SIGNOFF_FLAGS adds options to each whole run, such as --record.
 OWN_CHECKS ?= checks
+SIGNOFF_FLAGS ?=
 signoff_out = build/signoff/$(1)
+
+# SIGN-OFF RESULTS THAT THE OWN CHECKS READ
+# A run empties its folder first, so the own checks read a copy that make takes into a folder of its own:
+# each partition's from its whole run, and the top's from a run of parasitics, power and ir alone that comes
+# before its whole run, so that the top's own fault entries find them in place while that run goes on.
+# After the top's whole run its copy is taken again, with the whole report.
+SIGNOFF_RESULTS := build/signoff-results
+
 define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): final-$(1) image-$(1)
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(1).toml --out $(call signoff_out,$(1)) > $(call signoff_out,$(1)).log 2>&1; \
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(call signoff_out,$(1)) > $(call signoff_out,$(1)).log 2>&1; \
 	  echo $$$$? > $(call signoff_out,$(1)).status
 	tail -3 $(call signoff_out,$(1)).log
+	flow/keep_results.sh $(1) $(call signoff_out,$(1)) $(SIGNOFF_RESULTS) || echo 1 > $(call signoff_out,$(1)).status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
-signoff-prach_top: views
+signoff-prach_top: views signoff-inputs-prach_top
+
+.PHONY: signoff-inputs-prach_top
+signoff-inputs-prach_top: final-prach_top
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/prach_top.toml --only parasitics,power,ir --out build/signoff/prach_top.inputs \
+	  > build/signoff/prach_top.inputs.log 2>&1 || { tail -5 build/signoff/prach_top.inputs.log; exit 1; }
+	flow/keep_results.sh prach_top build/signoff/prach_top.inputs $(SIGNOFF_RESULTS)
 
 .NOTPARALLEL: signoff
 signoff: $(addprefix signoff-,$(LEVELS))

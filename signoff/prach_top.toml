@@ -104,27 +104,43 @@ command = "make --no-print-directory xcheck"
 says = "XCHECK FAIL on the RTL"
 needs = ["build/flow/prach_top/synth/prach_top.v"]
 
+# The own checks below read each level's sign-off results as make keeps them in build/signoff-results/: the
+# partitions' from their whole runs, the top's from its run of parasitics, power and ir that comes before
+# this whole run (flow/flow.mk)
 [[fault]]
 name = "slice_parasitics_empty"
 build = "python3 tests/faults/empty_slice_parasitics.py"
 command = "make --no-print-directory flat-timing"
-says = "FLAT TIMING FAIL: empty input: build/signoff/prach_slice/parasitics/SS.spef"
-needs = ["build/signoff/prach_top/layout/final.v", "build/signoff/prach_top/parasitics/SS.spef",
-         "build/signoff/prach_top/parasitics/FF.spef",
-         "build/signoff/prach_slice/layout/final.v", "build/signoff/prach_slice/parasitics/SS.spef",
-         "build/signoff/prach_slice/parasitics/FF.spef", "build/signoff/prach_combiner/layout/final.v",
-         "build/signoff/prach_combiner/parasitics/SS.spef", "build/signoff/prach_combiner/parasitics/FF.spef"]
+says = "FLAT TIMING FAIL: empty input: build/signoff-results/prach_slice/parasitics/SS.spef"
+needs = ["build/signoff-results/prach_top/layout/final.v", "build/signoff-results/prach_top/parasitics/SS.spef",
+         "build/signoff-results/prach_top/parasitics/FF.spef", "build/signoff-results/prach_top/report.json",
+         "build/signoff-results/prach_slice/layout/final.v", "build/signoff-results/prach_slice/parasitics/SS.spef",
+         "build/signoff-results/prach_slice/parasitics/FF.spef", "build/signoff-results/prach_combiner/layout/final.v",
+         "build/signoff-results/prach_combiner/parasitics/SS.spef", "build/signoff-results/prach_combiner/parasitics/FF.spef"]
 
 [[fault]]
 name = "top_drop_high"
 build = "python3 tests/faults/lower_top_voltage.py"
 command = "make --no-print-directory check-levels"
 says = "FAIL ir sum VDD"
-needs = ["build/signoff/prach_top/ir/VDD.voltage.csv", "build/signoff/prach_top/ir/VSS.voltage.csv",
+needs = ["build/signoff-results/prach_top/ir/VDD.voltage.csv", "build/signoff-results/prach_top/ir/VSS.voltage.csv",
+         "build/flow/prach_top/results/asap7/prach_top/base/6_final.def",
          "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
          "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
-         "build/signoff/prach_slice/ir/VDD.voltage.csv", "build/signoff/prach_slice/ir/VSS.voltage.csv",
-         "build/signoff/prach_combiner/ir/VDD.voltage.csv", "build/signoff/prach_combiner/ir/VSS.voltage.csv"]
+         "build/signoff-results/prach_slice/ir/VDD.voltage.csv", "build/signoff-results/prach_slice/ir/VSS.voltage.csv",
+         "build/signoff-results/prach_combiner/ir/VDD.voltage.csv", "build/signoff-results/prach_combiner/ir/VSS.voltage.csv"]
+
+[[fault]]
+name = "bump_grid_shifted"
+build = "python3 tests/faults/shift_bump_grid.py"
+command = "make --no-print-directory check-levels"
+says = "FAIL B1 bumps: VDD and VSS bumps stand 20.0 um apart in x"
+needs = ["build/signoff-results/prach_top/ir/VDD.voltage.csv", "build/signoff-results/prach_top/ir/VSS.voltage.csv",
+         "build/flow/prach_top/results/asap7/prach_top/base/6_final.def",
+         "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
+         "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
+         "build/signoff-results/prach_slice/ir/VDD.voltage.csv", "build/signoff-results/prach_slice/ir/VSS.voltage.csv",
+         "build/signoff-results/prach_combiner/ir/VDD.voltage.csv", "build/signoff-results/prach_combiner/ir/VSS.voltage.csv"]
 
 # UNREAD AHB BITS
 # The registers take only 32-bit word accesses and hold no field above bit 25, as the interface document
@@ -181,7 +197,8 @@ reason = "scan inputs are captured only in shift mode"
 
 # BUMPS
 # Each rail's bumps on its own 50 um grid, VDD from (15, 15) and VSS offset by half a pitch both ways; each
-# bump feeds the M9 straps of its rail under its 16 um pad. Written by flow/bumps.py from the final DEF.
+# bump feeds the M9 straps of its rail under its 16 um pad. Generated: written by flow/bumps.py, which
+# defines the bumps, from the top's final DEF.
 [power]
 sources.VDD = [["M9", 22.540, 8.000], ["M9", 22.540, 15.000], ["M9", 22.540, 22.000], ["M9", 14.540, 8.000], ["M9", 14.540, 15.000], ["M9", 14.540, 22.000], ["M9", 70.540, 8.000], ["M9", 70.540, 15.000], ["M9", 70.540, 22.000], ["M9", 62.540, 8.000], ["M9", 62.540, 15.000], ["M9", 62.540, 22.000], ["M9", 118.540, 8.000], ["M9", 118.540, 15.000], ["M9", 118.540, 22.000], ["M9", 110.540, 8.000], ["M9", 110.540, 15.000], ["M9", 110.540, 22.000], ["M9", 166.540, 8.000], ["M9", 166.540, 15.000], ["M9", 166.540, 22.000], ["M9", 158.540, 8.000], ["M9", 158.540, 15.000], ["M9", 158.540, 22.000], ["M9", 222.540, 8.000], ["M9", 222.540, 15.000], ["M9", 222.540, 22.000], ["M9", 214.540, 8.000], ["M9", 214.540, 15.000], ["M9", 214.540, 22.000], ["M9", 270.540, 8.000], ["M9", 270.540, 15.000], ["M9", 270.540, 22.000], ["M9", 262.540, 8.000], ["M9", 262.540, 15.000], ["M9", 262.540, 22.000], ["M9", 318.540, 8.000], ["M9", 318.540, 15.000], ["M9", 318.540, 22.000], ["M9", 310.540, 8.000], ["M9", 310.540, 15.000], ["M9", 310.540, 22.000], ["M9", 366.540, 8.000], ["M9", 366.540, 15.000], ["M9", 366.540, 22.000], ["M9", 358.540, 8.000], ["M9", 358.540, 15.000], ["M9", 358.540, 22.000], ["M9", 422.540, 8.000], ["M9", 422.540, 15.000], ["M9", 422.540, 22.000], ["M9", 414.540, 8.000], ["M9", 414.540, 15.000], ["M9", 414.540, 22.000], ["M9", 470.540, 8.000], ["M9", 470.540, 15.000], ["M9", 470.540, 22.000], ["M9", 462.540, 8.000], ["M9", 462.540, 15.000], ["M9", 462.540, 22.000], ["M9", 518.540, 8.000], ["M9", 518.540, 15.000], ["M9", 518.540, 22.000], ["M9", 510.540, 8.000], ["M9", 510.540, 15.000], ["M9", 510.540, 22.000], ["M9", 566.540, 8.000], ["M9", 566.540, 15.000], ["M9", 566.540, 22.000], ["M9", 558.540, 8.000], ["M9", 558.540, 15.000], ["M9", 558.540, 22.000], ["M9", 622.540, 8.000], ["M9", 622.540, 15.000], ["M9", 622.540, 22.000], ["M9", 614.540, 8.000], ["M9", 614.540, 15.000], ["M9", 614.540, 22.000], ["M9", 22.540, 58.000], ["M9", 22.540, 65.000], ["M9", 22.540, 72.000], ["M9", 14.540, 58.000], ["M9", 14.540, 65.000], ["M9", 14.540, 72.000], ["M9", 70.540, 58.000], ["M9", 70.540, 65.000], ["M9", 70.540, 72.000], ["M9", 62.540, 58.000], ["M9", 62.540, 65.000], ["M9", 62.540, 72.000], ["M9", 118.540, 58.000], ["M9", 118.540, 65.000], ["M9", 118.540, 72.000], ["M9", 110.540, 58.000], ["M9", 110.540, 65.000], ["M9", 110.540, 72.000], ["M9", 166.540, 58.000], ["M9", 166.540, 65.000], ["M9", 166.540, 72.000], ["M9", 158.540, 58.000], ["M9", 158.540, 65.000], ["M9", 158.540, 72.000], ["M9", 222.540, 58.000], ["M9", 222.540, 65.000], ["M9", 222.540, 72.000], ["M9", 214.540, 58.000], ["M9", 214.540, 65.000], ["M9", 214.540, 72.000], ["M9", 270.540, 58.000], ["M9", 270.540, 65.000], ["M9", 270.540, 72.000], ["M9", 262.540, 58.000], ["M9", 262.540, 65.000], ["M9", 262.540, 72.000], ["M9", 318.540, 58.000], ["M9", 318.540, 65.000], ["M9", 318.540, 72.000], ["M9", 310.540, 58.000], ["M9", 310.540, 65.000], ["M9", 310.540, 72.000], ["M9", 366.540, 58.000], ["M9", 366.540, 65.000], ["M9", 366.540, 72.000], ["M9", 358.540, 58.000], ["M9", 358.540, 65.000], ["M9", 358.540, 72.000], ["M9", 422.540, 58.000], ["M9", 422.540, 65.000], ["M9", 422.540, 72.000], ["M9", 414.540, 58.000], ["M9", 414.540, 65.000], ["M9", 414.540, 72.000], ["M9", 470.540, 58.000], ["M9", 470.540, 65.000], ["M9", 470.540, 72.000], ["M9", 462.540, 58.000], ["M9", 462.540, 65.000], ["M9", 462.540, 72.000], ["M9", 518.540, 58.000], ["M9", 518.540, 65.000], ["M9", 518.540, 72.000], ["M9", 510.540, 58.000], ["M9", 510.540, 65.000], ["M9", 510.540, 72.000], ["M9", 566.540, 58.000], ["M9", 566.540, 65.000], ["M9", 566.540, 72.000], ["M9", 558.540, 58.000], ["M9", 558.540, 65.000], ["M9", 558.540, 72.000], ["M9", 622.540, 58.000], ["M9", 622.540, 65.000], ["M9", 622.540, 72.000], ["M9", 614.540, 58.000], ["M9", 614.540, 65.000], ["M9", 614.540, 72.000], ["M9", 22.540, 108.000], ["M9", 22.540, 115.000], ["M9", 22.540, 122.000], ["M9", 14.540, 108.000], ["M9", 14.540, 115.000], ["M9", 14.540, 122.000], ["M9", 70.540, 108.000], ["M9", 70.540, 115.000], ["M9", 70.540, 122.000], ["M9", 62.540, 108.000], ["M9", 62.540, 115.000], ["M9", 62.540, 122.000], ["M9", 118.540, 108.000], ["M9", 118.540, 115.000], ["M9", 118.540, 122.000], ["M9", 110.540, 108.000], ["M9", 110.540, 115.000], ["M9", 110.540, 122.000], ["M9", 166.540, 108.000], ["M9", 166.540, 115.000], ["M9", 166.540, 122.000], ["M9", 158.540, 108.000], ["M9", 158.540, 115.000], ["M9", 158.540, 122.000], ["M9", 222.540, 108.000], ["M9", 222.540, 115.000], ["M9", 222.540, 122.000], ["M9", 214.540, 108.000], ["M9", 214.540, 115.000], ["M9", 214.540, 122.000], ["M9", 270.540, 108.000], ["M9", 270.540, 115.000], ["M9", 270.540, 122.000], ["M9", 262.540, 108.000], ["M9", 262.540, 115.000], ["M9", 262.540, 122.000], ["M9", 318.540, 108.000], ["M9", 318.540, 115.000], ["M9", 318.540, 122.000], ["M9", 310.540, 108.000], ["M9", 310.540, 115.000], ["M9", 310.540, 122.000], ["M9", 366.540, 108.000], ["M9", 366.540, 115.000], ["M9", 366.540, 122.000], ["M9", 358.540, 108.000], ["M9", 358.540, 115.000], ["M9", 358.540, 122.000], ["M9", 422.540, 108.000], ["M9", 422.540, 115.000], ["M9", 422.540, 122.000], ["M9", 414.540, 108.000], ["M9", 414.540, 115.000], ["M9", 414.540, 122.000], ["M9", 470.540, 108.000], ["M9", 470.540, 115.000], ["M9", 470.540, 122.000], ["M9", 462.540, 108.000], ["M9", 462.540, 115.000], ["M9", 462.540, 122.000], ["M9", 518.540, 108.000], ["M9", 518.540, 115.000], ["M9", 518.540, 122.000], ["M9", 510.540, 108.000], ["M9", 510.540, 115.000], ["M9", 510.540, 122.000], ["M9", 566.540, 108.000], ["M9", 566.540, 115.000], ["M9", 566.540, 122.000], ["M9", 558.540, 108.000], ["M9", 558.540, 115.000], ["M9", 558.540, 122.000], ["M9", 622.540, 108.000], ["M9", 622.540, 115.000], ["M9", 622.540, 122.000], ["M9", 614.540, 108.000], ["M9", 614.540, 115.000], ["M9", 614.540, 122.000]]
 sources.VSS = [["M9", 42.540, 33.000], ["M9", 42.540, 40.000], ["M9", 42.540, 47.000], ["M9", 34.540, 33.000], ["M9", 34.540, 40.000], ["M9", 34.540, 47.000], ["M9", 90.540, 33.000], ["M9", 90.540, 40.000], ["M9", 90.540, 47.000], ["M9", 82.540, 33.000], ["M9", 82.540, 40.000], ["M9", 82.540, 47.000], ["M9", 146.540, 33.000], ["M9", 146.540, 40.000], ["M9", 146.540, 47.000], ["M9", 138.540, 33.000], ["M9", 138.540, 40.000], ["M9", 138.540, 47.000], ["M9", 194.540, 33.000], ["M9", 194.540, 40.000], ["M9", 194.540, 47.000], ["M9", 186.540, 33.000], ["M9", 186.540, 40.000], ["M9", 186.540, 47.000], ["M9", 242.540, 33.000], ["M9", 242.540, 40.000], ["M9", 242.540, 47.000], ["M9", 234.540, 33.000], ["M9", 234.540, 40.000], ["M9", 234.540, 47.000], ["M9", 290.540, 33.000], ["M9", 290.540, 40.000], ["M9", 290.540, 47.000], ["M9", 282.540, 33.000], ["M9", 282.540, 40.000], ["M9", 282.540, 47.000], ["M9", 346.540, 33.000], ["M9", 346.540, 40.000], ["M9", 346.540, 47.000], ["M9", 338.540, 33.000], ["M9", 338.540, 40.000], ["M9", 338.540, 47.000], ["M9", 394.540, 33.000], ["M9", 394.540, 40.000], ["M9", 394.540, 47.000], ["M9", 386.540, 33.000], ["M9", 386.540, 40.000], ["M9", 386.540, 47.000], ["M9", 442.540, 33.000], ["M9", 442.540, 40.000], ["M9", 442.540, 47.000], ["M9", 434.540, 33.000], ["M9", 434.540, 40.000], ["M9", 434.540, 47.000], ["M9", 490.540, 33.000], ["M9", 490.540, 40.000], ["M9", 490.540, 47.000], ["M9", 482.540, 33.000], ["M9", 482.540, 40.000], ["M9", 482.540, 47.000], ["M9", 546.540, 33.000], ["M9", 546.540, 40.000], ["M9", 546.540, 47.000], ["M9", 538.540, 33.000], ["M9", 538.540, 40.000], ["M9", 538.540, 47.000], ["M9", 594.540, 33.000], ["M9", 594.540, 40.000], ["M9", 594.540, 47.000], ["M9", 586.540, 33.000], ["M9", 586.540, 40.000], ["M9", 586.540, 47.000], ["M9", 642.540, 33.000], ["M9", 642.540, 40.000], ["M9", 642.540, 47.000], ["M9", 634.540, 33.000], ["M9", 634.540, 40.000], ["M9", 634.540, 47.000], ["M9", 42.540, 83.000], ["M9", 42.540, 90.000], ["M9", 42.540, 97.000], ["M9", 34.540, 83.000], ["M9", 34.540, 90.000], ["M9", 34.540, 97.000], ["M9", 90.540, 83.000], ["M9", 90.540, 90.000], ["M9", 90.540, 97.000], ["M9", 82.540, 83.000], ["M9", 82.540, 90.000], ["M9", 82.540, 97.000], ["M9", 146.540, 83.000], ["M9", 146.540, 90.000], ["M9", 146.540, 97.000], ["M9", 138.540, 83.000], ["M9", 138.540, 90.000], ["M9", 138.540, 97.000], ["M9", 194.540, 83.000], ["M9", 194.540, 90.000], ["M9", 194.540, 97.000], ["M9", 186.540, 83.000], ["M9", 186.540, 90.000], ["M9", 186.540, 97.000], ["M9", 242.540, 83.000], ["M9", 242.540, 90.000], ["M9", 242.540, 97.000], ["M9", 234.540, 83.000], ["M9", 234.540, 90.000], ["M9", 234.540, 97.000], ["M9", 290.540, 83.000], ["M9", 290.540, 90.000], ["M9", 290.540, 97.000], ["M9", 282.540, 83.000], ["M9", 282.540, 90.000], ["M9", 282.540, 97.000], ["M9", 346.540, 83.000], ["M9", 346.540, 90.000], ["M9", 346.540, 97.000], ["M9", 338.540, 83.000], ["M9", 338.540, 90.000], ["M9", 338.540, 97.000], ["M9", 394.540, 83.000], ["M9", 394.540, 90.000], ["M9", 394.540, 97.000], ["M9", 386.540, 83.000], ["M9", 386.540, 90.000], ["M9", 386.540, 97.000], ["M9", 442.540, 83.000], ["M9", 442.540, 90.000], ["M9", 442.540, 97.000], ["M9", 434.540, 83.000], ["M9", 434.540, 90.000], ["M9", 434.540, 97.000], ["M9", 490.540, 83.000], ["M9", 490.540, 90.000], ["M9", 490.540, 97.000], ["M9", 482.540, 83.000], ["M9", 482.540, 90.000], ["M9", 482.540, 97.000], ["M9", 546.540, 83.000], ["M9", 546.540, 90.000], ["M9", 546.540, 97.000], ["M9", 538.540, 83.000], ["M9", 538.540, 90.000], ["M9", 538.540, 97.000], ["M9", 594.540, 83.000], ["M9", 594.540, 90.000], ["M9", 594.540, 97.000], ["M9", 586.540, 83.000], ["M9", 586.540, 90.000], ["M9", 586.540, 97.000], ["M9", 642.540, 83.000], ["M9", 642.540, 90.000], ["M9", 642.540, 97.000], ["M9", 634.540, 83.000], ["M9", 634.540, 90.000], ["M9", 634.540, 97.000], ["M9", 42.540, 133.000], ["M9", 42.540, 140.000], ["M9", 42.540, 147.000], ["M9", 34.540, 133.000], ["M9", 34.540, 140.000], ["M9", 34.540, 147.000], ["M9", 90.540, 133.000], ["M9", 90.540, 140.000], ["M9", 90.540, 147.000], ["M9", 82.540, 133.000], ["M9", 82.540, 140.000], ["M9", 82.540, 147.000], ["M9", 146.540, 133.000], ["M9", 146.540, 140.000], ["M9", 146.540, 147.000], ["M9", 138.540, 133.000], ["M9", 138.540, 140.000], ["M9", 138.540, 147.000], ["M9", 194.540, 133.000], ["M9", 194.540, 140.000], ["M9", 194.540, 147.000], ["M9", 186.540, 133.000], ["M9", 186.540, 140.000], ["M9", 186.540, 147.000], ["M9", 242.540, 133.000], ["M9", 242.540, 140.000], ["M9", 242.540, 147.000], ["M9", 234.540, 133.000], ["M9", 234.540, 140.000], ["M9", 234.540, 147.000], ["M9", 290.540, 133.000], ["M9", 290.540, 140.000], ["M9", 290.540, 147.000], ["M9", 282.540, 133.000], ["M9", 282.540, 140.000], ["M9", 282.540, 147.000], ["M9", 346.540, 133.000], ["M9", 346.540, 140.000], ["M9", 346.540, 147.000], ["M9", 338.540, 133.000], ["M9", 338.540, 140.000], ["M9", 338.540, 147.000], ["M9", 394.540, 133.000], ["M9", 394.540, 140.000], ["M9", 394.540, 147.000], ["M9", 386.540, 133.000], ["M9", 386.540, 140.000], ["M9", 386.540, 147.000], ["M9", 442.540, 133.000], ["M9", 442.540, 140.000], ["M9", 442.540, 147.000], ["M9", 434.540, 133.000], ["M9", 434.540, 140.000], ["M9", 434.540, 147.000], ["M9", 490.540, 133.000], ["M9", 490.540, 140.000], ["M9", 490.540, 147.000], ["M9", 482.540, 133.000], ["M9", 482.540, 140.000], ["M9", 482.540, 147.000], ["M9", 546.540, 133.000], ["M9", 546.540, 140.000], ["M9", 546.540, 147.000], ["M9", 538.540, 133.000], ["M9", 538.540, 140.000], ["M9", 538.540, 147.000], ["M9", 594.540, 133.000], ["M9", 594.540, 140.000], ["M9", 594.540, 147.000], ["M9", 586.540, 133.000], ["M9", 586.540, 140.000], ["M9", 586.540, 147.000], ["M9", 642.540, 133.000], ["M9", 642.540, 140.000], ["M9", 642.540, 147.000], ["M9", 634.540, 133.000], ["M9", 634.540, 140.000], ["M9", 634.540, 147.000]]

@@ -1,8 +1,8 @@
-# Deliberate test bug: one cell of the top sees VDD 2.9% low in its sign-off run's static drop.
+# Deliberate test bug: one cell of the top sees VDD 2.9% low in its sign-off static drop, as make keeps it for the own checks.
 import csv
 from pathlib import Path
 
-voltages = Path("build/signoff/prach_top/ir/VDD.voltage.csv")
+voltages = Path("build/signoff-results/prach_top/ir/VDD.voltage.csv")
 with open(voltages) as stream:
     rows = list(csv.DictReader(stream))
 if not rows:
