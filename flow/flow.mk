@@ -204,7 +204,7 @@ SIGNOFF_RESULTS := build/signoff-results
 
 define signoff_rules
 .PHONY: signoff-$(1)
-signoff-$(1): final-$(1) image-$(1)
+signoff-$(1): final-$(1) image-$(1) place-$(1)
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(call signoff_out,$(1)) > $(call signoff_out,$(1)).log 2>&1; \
 	  echo $$$$? > $(call signoff_out,$(1)).status

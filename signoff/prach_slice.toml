@@ -1,4 +1,4 @@
-include = "signoff/prach_slice.limits.toml"
+include = ["signoff/prach_slice.limits.toml", "signoff/prach_slice.design.toml"]
 design = "designs/prach_slice.json"
 
 [files]
@@ -13,41 +13,6 @@ sdc = ["constraints/prach_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/prach_slice.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
-
-# Partition port budgets: every port is registered on both sides, and the top's side takes 70% of the period
-[[timing.port]]
-name = "*"
-input_pct = [0, 70]
-output_pct = [0, 70]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-# The partition has no reset synchronizer, so test_mode has nothing to bypass here; the port keeps the
-# scan interface of every partition alike
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "no reset synchronizer in the partition for test_mode to bypass; the port completes the common scan interface"
-
-# COVERAGE EXCLUSIONS
-[[coverage.exclude]]
-module = "prach_slice_control"
-text = ["end else if (run_pass) begin"]
-reason = "a skipped pass is always the last pass of its stream, because a zero-root occasion issues one skipped pass a stream, so a pass command that neither runs nor releases never comes"
 
 # FAULTS IN THE PROJECT'S OWN CHECKS
 [[fault]]
