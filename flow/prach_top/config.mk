@@ -33,6 +33,7 @@ export PDN_TCL = $(PROJECT_FLOW)/prach_top/pdn.tcl
 # The top's registers stand along 660 um of channels; a tighter bound keeps the stages that face the
 # partitions and the ports within the port-skew limit of the mean arrival
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 20 -max_slew 45
+export PRE_CTS_TCL = $(PROJECT_FLOW)/prach_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/prach_top/post_cts.tcl
 
 # GDS

@@ -9,8 +9,8 @@ dict for {name x} $places {
 
 # CHANNEL REGIONS
 # The spectrum, command and status stages are held under their slice, the report stage over the combiner
-# and the reset synchronizer under it. The registers carry their unit's path in the flat netlist, and its
-# logic follows them.
+# and the reset synchronizer under it. The registers carry their unit's path in the flat netlist, and the
+# inverters on their outputs join them.
 # The AHB registers, the configuration crossing and the sequencer are left free. They hold 1,500 flops, and
 # the crossing's 299-bit staging, hold and shadow sets feed the sequencer, whose loads lie along the whole
 # strip. Held to the west channel, to the channel west of the combiner or to the north-west corner, the
@@ -44,7 +44,27 @@ proc channel_region {name x0 y0 x1 y1 prefixes} {
   if {!$members} {
     utl::error FLW 905 "No instance of $prefixes for region $name"
   }
-  utl::info FLW 906 "Region $name: $members instances"
+
+  # A region keeps every other cell out, so the inverters that give the stage's flops their true outputs
+  # join it; left out, they piled up at its edges
+  set followers 0
+  foreach inst [$region getRegionInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set follower [$load getInst]
+        if {[$load isInputSignal] && [$follower getRegion] eq "NULL" &&
+            [string match INV* [[$follower getMaster] getName]]} {
+          $region addInst $follower
+          incr followers
+        }
+      }
+    }
+  }
+  utl::info FLW 906 "Region $name: $members instances and $followers inverters"
 }
 
 set order [partition_order]
@@ -52,19 +72,25 @@ set combiner [lindex $order 2]
 set combiner_x [dict get $places $combiner]
 set combiner_end [expr {$combiner_x + [partition_width $combiner]}]
 
-# The report stage keeps to the middle third over the combiner, between its report pins and the die's; at
-# the combiner's north-east corner it crowded the gather buses of slices 2 and 3 on their way to its pins
-set report_x [expr {$combiner_x + [partition_width $combiner] / 3}]
-set report_end [expr {$combiner_x + 2 * [partition_width $combiner] / 3}]
+# The report stage keeps to the span of the report pins, which the die's and the combiner's share. Left
+# free, it was placed at the combiner's north-east corner among the gather buses of slices 2 and 3.
+set report_x [expr {$combiner_x + 0.41 * [partition_width $combiner]}]
+set report_end [expr {$combiner_x + 0.59 * [partition_width $combiner]}]
 channel_region report $report_x $north_y $report_end $die_height u_report_stage
 
 # The reset synchronizer and port gate sit under the combiner, next to the clock and reset pins and
 # midway to the units that their synchronous reset reaches
 channel_region reset $combiner_x 0 $combiner_end $channel {u_reset_sync u_port_gate}
 
+# Each spectrum stage keeps to the span of its slice's spectrum pins, which the die's pins share, and the
+# command and status stages to the span of its sequencer and tone pins. Held anywhere under the slice, the
+# spectrum stages of slices 2 and 3 packed at the slice's west corner, so that every spectrum bit ran west
+# and back east across the command bus of those slices.
 foreach index {0 1 2 3} slice [lreplace $order 2 2] {
   set x0 [dict get $places $slice]
-  set x1 [expr {$x0 + [partition_width $slice]}]
-  channel_region south$index $x0 0 $x1 $channel \
-    [list u_fft_stage$index u_command_stage$index u_status_stage$index]
+  set width [partition_width $slice]
+  channel_region spectrum$index [expr {$x0 + 0.03 * $width}] 0 [expr {$x0 + 0.41 * $width}] $channel \
+    [list u_fft_stage$index]
+  channel_region command$index [expr {$x0 + 0.49 * $width}] 0 [expr {$x0 + 0.89 * $width}] $channel \
+    [list u_command_stage$index u_status_stage$index]
 }
