@@ -1,4 +1,5 @@
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include ci.mk
 include checks/checks.mk

@@ -129,6 +129,14 @@ flat-timing: $(FLAT_SEQ_LIBS)
 	  --fast-libs $(call corner_libs,FF,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
 	  --out $(CHECKS_DIR)/flat --jobs 4
 
+# The timing ECO's revision, timed flat at its period from its own sign-off runs
+.PHONY: flat-timing-$(ECO_PERIOD_PS) check-levels-$(ECO_PERIOD_PS)
+flat-timing-$(ECO_PERIOD_PS): $(FLAT_SEQ_LIBS)
+	@CLK_PERIOD_PS=$(ECO_PERIOD_PS) python3 checks/flat_timing.py --timer "$(FLAT_TIMER)" --lefs $(CHECK_LEFS) \
+	  --slow-libs $(call corner_libs,SS,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
+	  --fast-libs $(call corner_libs,FF,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
+	  --signoff "build/signoff-results/{level}-$(ECO_PERIOD_PS)" --out $(CHECKS_DIR)/flat-$(ECO_PERIOD_PS) --jobs 4
+
 # TARGETS ACROSS THE LEVELS
 # The static drops come from the voltages that each level's sign-off run wrote, so that the check also runs
 # inside the top's own run, before its report exists
@@ -137,3 +145,9 @@ check-levels:
 	@python3 checks/check_levels.py --def $(foreach level,$(CHECK_LEVELS),$(level)=$(call level_def,$(level))) \
 	  --lef $(CHECK_LEFS) $(CHECK_VIEWS) --supply-liberty $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
 	  --report $(CHECKS_DIR)/levels.txt
+
+check-levels-$(ECO_PERIOD_PS):
+	@mkdir -p $(CHECKS_DIR)
+	@python3 checks/check_levels.py --def $(foreach level,$(CHECK_LEVELS),$(level)=build/eco/$(level)/final/6_final.def) \
+	  --lef $(CHECK_LEFS) $(CHECK_VIEWS) --supply-liberty $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+	  --signoff "build/signoff-results/{level}-$(ECO_PERIOD_PS)" --report $(CHECKS_DIR)/levels-$(ECO_PERIOD_PS).txt

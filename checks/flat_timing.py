@@ -76,7 +76,14 @@ def session(arguments, levels, netlists, spefs, mode, corner):
         raise Missing(f"the {mode} {corner} session timed no path: {found[0].group(0)}")
     if unannotated is None:
         raise Missing(f"the {mode} {corner} session gave no parasitic annotation summary")
-    return setup / 1000.0, hold / 1000.0, int(unannotated.group(1))
+    if "FLAT UNPARSED" in text:
+        raise Missing(f"the {mode} {corner} session could not place an unannotated driver: "
+                      f"{text[text.index('FLAT UNPARSED'):].splitlines()[0]}")
+    listing = need(f"{report}.unannotated.tsv", "the list of unannotated drivers").read_text().splitlines()
+    rows = [line.split("\t") for line in listing[1:]]
+    if len(rows) != int(unannotated.group(1)) or any(len(row) != 6 for row in rows):
+        raise Missing(f"{report}.unannotated.tsv lists {len(rows)} drivers, the summary {unannotated.group(1)}")
+    return setup / 1000.0, hold / 1000.0, rows
 
 
 def main():
@@ -125,14 +132,26 @@ def main():
     failures = []
     differences = []
     print(f"{'mode':6} {'corner':6} {'setup ns':>9} {'hold ns':>9} {'top setup':>10} {'top hold':>9} {'unannotated':>11}")
-    for (mode, corner), (setup, hold, unannotated) in slacks.items():
+    timed = []
+    for (mode, corner), (setup, hold, rows) in slacks.items():
         top = [figures.get(f"{word}_slack_{mode}_{corner}_ns") for word in ("setup", "hold")]
         shown = [f"{value:.4f}" if isinstance(value, (int, float)) else "none" for value in top]
-        print(f"{mode:6} {corner:6} {setup:9.4f} {hold:9.4f} {shown[0]:>10} {shown[1]:>9} {unannotated:>11}")
+        print(f"{mode:6} {corner:6} {setup:9.4f} {hold:9.4f} {shown[0]:>10} {shown[1]:>9} {len(rows):>11}")
         if setup < 0 or hold < 0:
             failures.append(f"{mode} {corner}")
         if figures and None in top:
             differences.append(f"{mode} {corner}")
+        timed += [f"{row[0]} ({mode} {corner})" for row in rows if row[5] == "1"]
+
+    # Drivers without parasitics, by class; one that carries a timed path is a gap in the inputs
+    classes = {}
+    for row in next(iter(slacks.values()))[2]:
+        classes[row[4]] = classes.get(row[4], 0) + 1
+    print("unannotated drivers by class: " + (", ".join(f"{name} {count}" for name, count in sorted(classes.items()))
+                                             or "none"))
+    if timed:
+        print(f"FLAT TIMING FAIL: {len(timed)} unannotated drivers carry timed paths, such as {', '.join(timed[:3])}")
+        return 1
     if differences:
         print(f"FLAT TIMING FAIL: the top's sign-off report gives no slack for {', '.join(differences)}")
         return 1

@@ -53,7 +53,7 @@ FINAL_SCRIPTS :=
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts grt route final views images early signoff
+.PHONY: synth floorplan place cts grt route final views images early
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
@@ -215,14 +215,18 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 signoff-prach_top: views signoff-inputs-prach_top
 
 .PHONY: signoff-inputs-prach_top
-signoff-inputs-prach_top: final-prach_top
+signoff-inputs-prach_top: build/signoff/prach_top.inputs.done
+build/signoff/prach_top.inputs.done: $(call results,prach_top)/6_final.gds $(PARTITION_VIEWS) signoff/prach_top.toml \
+  signoff/prach_top.design.toml
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/prach_top.toml --only parasitics,power,ir --out build/signoff/prach_top.inputs \
 	  > build/signoff/prach_top.inputs.log 2>&1 || { tail -5 build/signoff/prach_top.inputs.log; exit 1; }
 	flow/keep_results.sh prach_top build/signoff/prach_top.inputs $(SIGNOFF_RESULTS)
+	touch $@
 
-.NOTPARALLEL: signoff
-signoff: $(addprefix signoff-,$(LEVELS))
+.NOTPARALLEL: signoff-980
+.PHONY: signoff-980
+signoff-980: $(addprefix signoff-,$(LEVELS))
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  status=$$(cat $(call signoff_out,$$level).status); echo "$$level: sign-off exit $$status"; \

@@ -1,0 +1,146 @@
+# TIMING ECO TO 940 PS
+# Each round is a stage on the previous round's routed database, the base's for the first. It writes the
+# round's routed database as a flow variant of its own, which the flow's last stage then finishes, fills
+# and streams like the base. The partitions' rounds come first, and their views feed the top's round.
+ECO_PERIOD_PS := 940
+ECO_LEVELS := prach_slice prach_combiner prach_top
+
+# ROUNDS AND MARGINS
+# Rounds taken at each level, and the slack that each round aims for beyond the limit
+ECO_ROUNDS_prach_slice := 0
+ECO_ROUNDS_prach_combiner := 2
+ECO_ROUNDS_prach_top := 1
+ECO_SETUP_MARGIN := 40
+ECO_HOLD_MARGIN := none
+
+# A round loads the slow corner alone. With the fast corner loaded too, setup repair also mended hold misses
+# that sign-off, one corner at a time, does not find, and its hold buffers on the input ports cost 4 ps.
+
+# Rounds swap thresholds in place, one step of threshold a round; a round may also size and buffer
+# (ECO_MOVES_level_round = size,vt_swap,buffer), which moves cells and reroutes their nets
+eco_moves = $(or $(ECO_MOVES_$(1)_$(2)),vt_swap)
+
+eco_variant = eco$(ECO_PERIOD_PS)r$(2)
+eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call eco_variant,$(1),$(2))
+eco_previous = $(word $(2),0 1 2 3)
+eco_start = $(if $(filter 1,$(2)),$(call results,$(1))/6_final.odb,$(call eco_results,$(1),$(call eco_previous,$(1),$(2)))/6_final.odb)
+# A level that meets the ECO period unchanged takes no round, and its last layout is the base's
+eco_last = $(if $(filter 0,$(ECO_ROUNDS_$(1))),$(call results,$(1)),$(call eco_results,$(1),$(ECO_ROUNDS_$(1))))
+eco_last_variant = $(if $(filter 0,$(ECO_ROUNDS_$(1))),base,$(call eco_variant,$(1),$(ECO_ROUNDS_$(1))))
+eco_views = $(FLOW_BUILD)/$(1)/views-$(ECO_PERIOD_PS)
+ECO_DIR := build/eco
+relative = $(patsubst $(CURDIR)/%,%,$(1))
+
+# The top's rounds read the partitions' last rounds, by their views and layouts
+eco_top_settings = PARTITION_VIEWS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level)))" \
+  ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$(call eco_last,$(level))/6_final.gds)"
+# SLVT, which the base leaves out, is open to the rounds
+eco_settings = ASAP7_USE_VT="RVT LVT SLVT" $(if $(filter prach_top,$(1)),$(eco_top_settings))
+
+# A round is redone when the content of its script or settings changes, as the flow's stages are
+define eco_round_rules
+$(call stamp,$(1),eco$(2)): FORCE
+	@python3 flow/stamp.py $$@ eco/round.tcl --value "$(ECO_PERIOD_PS)" "$(ECO_SETUP_MARGIN)" "$(ECO_HOLD_MARGIN)" \
+	  "$(call eco_moves,$(1),$(2))"
+
+$(call eco_results,$(1),$(2))/6_final.gds: $(call eco_start,$(1),$(2)) $(call stamp,$(1),eco$(2)) $(if $(filter prach_top,$(1)),$(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef))
+	mkdir -p $(call eco_results,$(1),$(2))
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_MOVES=$(call eco_moves,$(1),$(2)) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_eco FLOW_VARIANT=$(call eco_variant,$(1),$(2)) \
+	  ECO_START=$(call eco_start,$(1),$(2)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS=slow \
+	  $(call eco_settings,$(1))
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-finish FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-gds FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
+
+$(ECO_DIR)/$(1)/round$(2).txt: $(call eco_results,$(1),$(2))/6_final.gds eco/check_round.py
+	mkdir -p $$(@D)
+	python3 eco/check_round.py --level $(1) --start $$(patsubst %.odb,%.def,$(call eco_start,$(1),$(2))) \
+	  --round $(call eco_results,$(1),$(2))/6_final.def --report $$@ --json $$(@:.txt=.json)
+endef
+
+define eco_level_rules
+.PHONY: eco-$(1)
+eco-$(1): $(ECO_DIR)/$(1)/frozen.toml $(ECO_DIR)/$(1)/final/6_final.gds $(ECO_DIR)/designs/$(1).json
+
+# The layout that the ECO's sign-off reads
+$(ECO_DIR)/$(1)/final/6_final.gds: $(call eco_last,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp -p $(foreach kind,def gds v spef sdc odb,$(call eco_last,$(1))/6_final.$(kind)) $$(@D)/
+
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round))))
+
+# The sign-off's frozen table compares the last round with the base
+$(ECO_DIR)/$(1)/frozen.toml: $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(ECO_DIR)/$(1)/round$(round).txt) eco/frozen.py \
+  $(call eco_last,$(1))/6_final.gds
+	python3 eco/frozen.py --level $(1) --start $(call relative,$(call results,$(1)))/6_final.def --round $(call eco_last,$(1))/6_final.def \
+	  --out $$@
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
+
+# VIEWS OF THE PARTITIONS' LAST ROUNDS
+define eco_view_rules
+$(call eco_views,$(1))/$(1).lef: $(call eco_last,$(1))/6_final.gds flow/abstract.tcl constraints/$(1).sdc
+	mkdir -p $(call eco_views,$(1))
+	$(foreach corner,fast typical slow,CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	  RUN_LOG_NAME_STEM=6_views_$(corner) FLOW_VARIANT=$(call eco_last_variant,$(1)) CORNERS=$(corner) \
+	  VIEWS_DIR=$(call eco_views,$(1)) $(call eco_settings,$(1));)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call eco_view_rules,$(level))))
+
+.PHONY: eco
+eco: $(addprefix eco-,$(ECO_LEVELS))
+
+# DESIGN DESCRIPTIONS AT THE ECO PERIOD
+eco_design = $(if $(filter prach_top,$(1)),design.json,designs/$(1).json)
+$(ECO_DIR)/designs/%.json: eco/design.py design.json designs/prach_slice.json designs/prach_combiner.json
+	python3 eco/design.py $(call eco_design,$*) $(ECO_PERIOD_PS) $@
+
+# STARTING POINT
+# The base's routed layouts timed at the ECO period, with the ECO's sign-off configuration and a frozen
+# table that compares the base with itself
+define eco_start_rules
+.PHONY: eco-start-$(1)
+eco-start-$(1): $(ECO_DIR)/designs/$(1).json final-$(1)
+	mkdir -p $(ECO_DIR)/$(1)/start build/signoff
+	printf '[frozen]\nstart = "%s"\nkeep = ["outline"]\n' $(call relative,$(call results,$(1)))/6_final.def > $(ECO_DIR)/$(1)/start/frozen.toml
+	$(SIGNOFF) run signoff/$(1)-$(ECO_PERIOD_PS).toml -D eco=$(ECO_DIR)/$(1)/start -D layout=$(call relative,$(call results,$(1))) \
+	  --only slack,clocks,electrical --out build/signoff/$(1)-$(ECO_PERIOD_PS).start > build/signoff/$(1)-$(ECO_PERIOD_PS).start.log 2>&1; \
+	  tail -4 build/signoff/$(1)-$(ECO_PERIOD_PS).start.log
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_rules,$(level))))
+
+# SIGN-OFF OF THE ECO REVISION
+# One whole run at a time, as for the base; the own checks then read the kept results of these runs
+define eco_signoff_rules
+.PHONY: signoff-$(ECO_PERIOD_PS)-$(1)
+signoff-$(ECO_PERIOD_PS)-$(1): eco-$(1)
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(1)-$(ECO_PERIOD_PS).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1)-$(ECO_PERIOD_PS) \
+	  > build/signoff/$(1)-$(ECO_PERIOD_PS).log 2>&1; echo $$$$? > build/signoff/$(1)-$(ECO_PERIOD_PS).status
+	tail -3 build/signoff/$(1)-$(ECO_PERIOD_PS).log
+	flow/keep_results.sh $(1)-$(ECO_PERIOD_PS) build/signoff/$(1)-$(ECO_PERIOD_PS) $(SIGNOFF_RESULTS) \
+	  || echo 1 > build/signoff/$(1)-$(ECO_PERIOD_PS).status
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_rules,$(level))))
+signoff-$(ECO_PERIOD_PS)-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
+eco-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
+
+.NOTPARALLEL: signoff-$(ECO_PERIOD_PS)
+.PHONY: signoff-$(ECO_PERIOD_PS)
+signoff-$(ECO_PERIOD_PS): $(addprefix signoff-$(ECO_PERIOD_PS)-,$(ECO_LEVELS))
+	@failed=""; \
+	for level in $(ECO_LEVELS); do \
+	  status=$$(cat build/signoff/$$level-$(ECO_PERIOD_PS).status); echo "$$level-$(ECO_PERIOD_PS): sign-off exit $$status"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$level-$(ECO_PERIOD_PS)"; \
+	done; \
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory flat-timing-$(ECO_PERIOD_PS) check-levels-$(ECO_PERIOD_PS) || failed="$$failed own-checks";) \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# BOTH REVISIONS
+# The base first, then the ECO's; each revision's runs and own checks go on when one fails, and make signoff
+# fails at the end
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-980 || failed="$$failed 980"; \
+	$(MAKE) --no-print-directory signoff-$(ECO_PERIOD_PS) || failed="$$failed $(ECO_PERIOD_PS)"; \
+	if [ -n "$$failed" ]; then echo "revisions failed:$$failed"; exit 1; fi

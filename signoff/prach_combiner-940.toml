@@ -1,0 +1,21 @@
+include = ["signoff/prach_combiner.limits.toml", "signoff/prach_combiner.design.toml", "$eco/frozen.toml"]
+design = "build/eco/designs/prach_combiner.json"
+
+# The ECO's folder of this level, and the layout that it signs off
+[vars]
+eco = "build/eco/prach_combiner"
+layout = "build/eco/prach_combiner/final"
+
+[files]
+synth = "build/flow/prach_combiner/synth/prach_combiner.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_combiner.sdc"]
+vars = { CLK_PERIOD_PS = "940" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_combiner.sdc"]

@@ -1,0 +1,21 @@
+include = ["signoff/prach_slice.limits.toml", "signoff/prach_slice.design.toml", "$eco/frozen.toml"]
+design = "build/eco/designs/prach_slice.json"
+
+# The ECO's folder of this level, and the layout that it signs off
+[vars]
+eco = "build/eco/prach_slice"
+layout = "build/eco/prach_slice/final"
+
+[files]
+synth = "build/flow/prach_slice/synth/prach_slice.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_slice.sdc"]
+vars = { CLK_PERIOD_PS = "940" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_slice.sdc"]

@@ -1,0 +1,35 @@
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml", "$eco/frozen.toml"]
+design = "build/eco/designs/prach_top.json"
+
+# The ECO's folder of this level, and the layout that it signs off
+[vars]
+eco = "build/eco/prach_top"
+layout = "build/eco/prach_top/final"
+
+[files]
+synth = "build/flow/prach_top/synth/prach_top.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_top.sdc"]
+vars = { CLK_PERIOD_PS = "940" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_top.sdc"]
+
+# HARDENED PARTITIONS
+# Their last ECO rounds, by the views written from those layouts at 940 ps
+[[macro]]
+name = "prach_slice"
+lef = "build/flow/prach_slice/views-940/prach_slice.lef"
+gds = "build/eco/prach_slice/final/6_final.gds"
+lib = { slow = "build/flow/prach_slice/views-940/prach_slice_slow.lib", typical = "build/flow/prach_slice/views-940/prach_slice_typical.lib", fast = "build/flow/prach_slice/views-940/prach_slice_fast.lib" }
+
+[[macro]]
+name = "prach_combiner"
+lef = "build/flow/prach_combiner/views-940/prach_combiner.lef"
+gds = "build/eco/prach_combiner/final/6_final.gds"
+lib = { slow = "build/flow/prach_combiner/views-940/prach_combiner_slow.lib", typical = "build/flow/prach_combiner/views-940/prach_combiner_typical.lib", fast = "build/flow/prach_combiner/views-940/prach_combiner_fast.lib" }
