@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include eco/eco.mk
 include ci.mk
 include checks/checks.mk

@@ -65,6 +65,7 @@ eco-$(1): $(ECO_DIR)/$(1)/frozen.toml $(ECO_DIR)/$(1)/final/6_final.gds $(ECO_DI
 $(ECO_DIR)/$(1)/final/6_final.gds: $(call eco_last,$(1))/6_final.gds
 	mkdir -p $$(@D)
 	cp -p $(foreach kind,def gds v spef sdc odb,$(call eco_last,$(1))/6_final.$(kind)) $$(@D)/
+$(ECO_DIR)/$(1)/final/6_final.odb: $(ECO_DIR)/$(1)/final/6_final.gds ;
 
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round))))
 
