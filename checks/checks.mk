@@ -151,3 +151,16 @@ check-levels-$(ECO_PERIOD_PS):
 	@python3 checks/check_levels.py --def $(foreach level,$(CHECK_LEVELS),$(level)=build/eco/$(level)/final/6_final.def) \
 	  --lef $(CHECK_LEFS) $(CHECK_VIEWS) --supply-liberty $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
 	  --signoff "build/signoff-results/{level}-$(ECO_PERIOD_PS)" --report $(CHECKS_DIR)/levels-$(ECO_PERIOD_PS).txt
+
+# PATH CLASSES AT THE ECO PERIOD
+# The worst slack of each path class of a level's layout, from its sign-off netlist and parasitics;
+# CLASS_RESULTS names the folder of kept results (the base's by default)
+CLASS_RESULTS ?= build/signoff-results/$*
+path-classes-%: $(FLAT_SEQ_LIBS)
+	@python3 eco/path_classes.py $* --timer "$(FLAT_TIMER)" --netlist $(CLASS_RESULTS)/layout/final.v \
+	  --spef $(CLASS_RESULTS)/parasitics/SS.spef --lefs $(CHECK_LEFS) $(if $(filter prach_top,$*),$(CLASS_VIEWS)) \
+	  --libs $(call corner_libs,SS,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
+	    $(if $(filter prach_top,$*),$(CLASS_VIEW_LIBS)) \
+	  --sdc constraints/$*.sdc --period-ps $(ECO_PERIOD_PS) --out $(CHECKS_DIR)/paths-$(notdir $(CLASS_RESULTS))
+CLASS_VIEWS ?= $(CHECK_VIEWS)
+CLASS_VIEW_LIBS ?= $(foreach level,$(CHECK_PARTITIONS),build/flow/$(level)/views-$(ECO_PERIOD_PS)/$(level)_slow.lib)

@@ -1,0 +1,221 @@
+Timing ECO to 940 ps
+====================
+
+The next stepping runs the main clock at 940 ps. We timed the base's routed layouts at 940 ps with the
+ECO's sign-off configurations (signoff/LEVEL-940.toml, the same locked limits, the SDC read with
+CLK_PERIOD_PS = 940, so that the port budgets keep their share of the period), planned the rounds from
+the failing paths, and ran them as scripted stages on the routed databases (eco/round.tcl, eco/eco.mk).
+
+Starting point
+--------------
+
+``make eco-start-LEVEL`` runs sign-off's slack, clocks and electrical checks on the base layouts at 940 ps
+(commit 4ae61a8). The top is timed with the partitions' views at 940 ps, the combiner's from its first
+round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS (ps)
+     - TNS (ps)
+     - hold FF (ps)
+     - failing endpoints
+     - SLVT
+     - placed instances
+   * - prach_slice
+     - +12.4
+     - 0
+     - +3.7
+     - none
+     - 0%
+     - 25,788
+   * - prach_combiner
+     - -3.1
+     - -3.2
+     - +7.7
+     - 2, in the normalizer (step to high_low)
+     - 0%
+     - 35,451
+   * - prach_top
+     - +15.3
+     - 0
+     - +11.0
+     - the combiner view's minimum period, 943.96 ps after its first round
+     - 0%
+     - 26,381
+
+``make path-classes-LEVEL`` (eco/path_classes.py) times every endpoint of the main clock at 940 ps, func
+mode, SS, from the level's sign-off netlist and parasitics, and files each worst path under the first class
+whose pattern its startpoint or endpoint matches. Slacks are in ps; the figures agree with sign-off's
+within 1.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - endpoints
+     - WNS
+     - TNS
+     - failing
+   * - prach_slice
+     - lag lanes (multiply, derotate, accumulate)
+     - 2,281
+     - +12.2
+     - 0
+     - 0
+   * -
+     - energy
+     - 540
+     - +25.3
+     - 0
+     - 0
+   * -
+     - gather link
+     - 170
+     - +27.1
+     - 0
+     - 0
+   * -
+     - tone bus
+     - 76
+     - +51.9
+     - 0
+     - 0
+   * -
+     - port stages
+     - 140
+     - +69.5
+     - 0
+     - 0
+   * -
+     - SRAM reads
+     - 448
+     - +156.1
+     - 0
+     - 0
+   * - prach_combiner
+     - normalizer
+     - 1,340
+     - -4.3
+     - -7.7
+     - 2
+   * -
+     - rotators
+     - 2,076
+     - +1.9
+     - 0
+     - 0
+   * -
+     - gather link
+     - 7,859
+     - +3.8
+     - 0
+     - 0
+   * -
+     - port stages
+     - 435
+     - +13.2
+     - 0
+     - 0
+   * -
+     - peak-pairing loop
+     - 1,203
+     - +46.7
+     - 0
+     - 0
+   * -
+     - SRAM reads
+     - 450
+     - +174.3
+     - 0
+     - 0
+   * - prach_top
+     - port stages
+     - 2,192
+     - +15.3
+     - 0
+     - 0
+   * -
+     - tone bus
+     - 926
+     - +29.3
+     - 0
+     - 0
+   * -
+     - gather link
+     - 870
+     - +208.1
+     - 0
+     - 0
+
+The combiner's view gives the top a minimum clock period from its internal register paths, which reads
+about 12 ps more than the combiner's own sign-off: after a first round with +8.4 ps in sign-off, the view
+still asked for 943.96 ps.
+
+The plan: the slice meets 940 ps unchanged and takes no round. The combiner swaps thresholds on the
+normalizer, rotator and gather paths under the margin, within each cell's footprint, so that no cell moves
+and no wire changes, RVT to LVT in a first round and LVT to SLVT in a second. Both stay far inside 2% of its
+35,451 instances and 28% SLVT. The top takes one
+round on its own paths with its partitions' new views, and streams them into its GDS.
+
+Rounds
+------
+
+A round swaps thresholds on the endpoints under a 40 ps margin in the layout tool's timing, with the slow
+corner alone loaded, then legalizes with every unchanged cell locked, routes again only the nets of new,
+moved or refootprinted cells, fills and is finished by the flow's last stage. The first version of the
+script also sized and buffered, and loaded both corners. Its setup repair then mended hold misses that
+only the multi-corner session reads (sign-off, one corner at a time, has none), and the hold buffers that it
+put on the gather inputs cost 4 ps of setup (combiner +4.5 ps after two rounds against +8.4 ps after one).
+Swaps keep the footprint and pins, so their wires stay and the timing that the round aimed at holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, round
+     - moves
+     - added
+     - resized (Vt swaps)
+     - moved
+     - changed share
+     - SLVT
+     - setup SS (ps)
+     - hold FF (ps)
+   * - prach_combiner, 1
+     - RVT to LVT
+     - 0
+     - 214 (214)
+     - 0
+     - 0.00%
+     - 0%
+     - +11.2
+     - +7.7
+   * - prach_combiner, 2
+     - LVT to SLVT
+     - 2
+     - 1,214 (1,164)
+     - 0
+     - 0.01%
+     - 2.48%
+     - +38.2
+     - +2.1
+   * - prach_top, 1
+     - none needed
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - 0%
+     - see the sign-off below
+     - see the sign-off below
+
+Each round's counts come from eco/check_round.py against the round's start (build/eco/LEVEL/roundN.txt),
+and its sign-off slack from ``signoff run --only slack`` on that round's layout. The combiner's second round
+took its view's minimum period from 943.96 ps to 900.56 ps.
+
+Sign-off of the 940 ps revision
+-------------------------------
+
+The whole runs of the revision are recorded in runs/signoff_940.rst.
