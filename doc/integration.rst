@@ -228,7 +228,7 @@ states under Exceptions. The chip may run clk and hclk from unrelated sources.
 
 The tree of each partition is built inside it, and the top's tree reaches the partitions' clock pins
 about 220 ps before its own registers, by the insertion delay in their views (run top_channels). The top's
-second whole sign-off reports a clock latency of 507 ps (run top_channels, commit 7e03043). The
+whole sign-off of the base reports a clock latency of 551 ps at SS (run base_signoff, commit 2ff9ac5). The
 top's Liberty model holds the clock tree delays in its arcs, so the chip's tree builder and timer see this
 insertion at the clk pin.
 
@@ -287,9 +287,9 @@ minimum delay of 0.
 In shift mode the same shares hold of the 10 ns period. The chip's clock must reach its own registers on
 these paths in step with the block's port registers, that is, with the block's insertion delay at its clk
 pin. Sign-off holds the block's port registers within 5% of the period of their mean arrival at every
-corner (49 ps at 980 ps, 47 ps at 940 ps). The top's second whole sign-off measured 39.3 ps (run
-top_channels, commit 7e03043), and the partitions 9.8 ps (slice) and 18.8 ps (combiner) (run
-partition_signoff). For the 940 ps revision these figures are not yet measured.
+corner (49 ps at 980 ps, 47 ps at 940 ps). The base's whole sign-off measured 21.4 ps at the top, 10.2 ps
+in the slice and 18.8 ps in the combiner (run base_signoff). The 940 ps revision keeps the same clock tree,
+and its figures are in the run record of its sign-off (run signoff_940).
 
 Inside the block, every partition port is registered on both sides, and the top's side of each partition
 edge takes 70% of the period. The Port budgets document derives that split and states it for both
@@ -325,29 +325,29 @@ the top and 0.5% in each partition, judged at FF.
      - run
    * - prach_top
      - 2.5%
-     - 1.53% (VDD)
-     - top_channels, commit 7e03043
+     - 1.52% (VDD)
+     - base_signoff, commit 2ff9ac5
    * - prach_slice
      - 0.5%
      - 0.45%
-     - partition_signoff
+     - base_signoff
    * - prach_combiner
      - 0.5%
      - 0.26%
-     - partition_signoff
+     - base_signoff
    * - top and worst partition
      - 3%
-     - 1.99% (VDD), 1.44% (VSS)
-     - level check on the runs above, commit 7e03043
+     - 1.97% (VDD), 1.62% (VSS)
+     - level check on the runs above, commit 93f1e56
 
 These drops rest on stated SRAM powers, which sign-off adds for each macro on top of what its Liberty
 charges in the cycles that its clock runs: 2.0 mW for each fakeram_256x64 and 1.2 mW for each
 fakeram7_128x64 (``power.macro_mw`` in the locked limits). The block holds 30 SRAMs, 4 x 256x64 and
 2 x 128x64 in each slice and 6 x 256x64 in the combiner, so the stated power is 53.6 mW in all. The
 Liberty already charges each clocked SRAM, so the drops are pessimistic by that share. Sign-off put the
-block's power at FF at 158.6 mW, with 31.9 mW a slice and 22.6 mW for the combiner (runs top_channels and
-partition_signoff). Power and IR drop are therefore estimates. For the 940 ps revision they are not yet
-measured.
+block's power at FF at 158.5 mW, with 31.9 mW a slice and 22.6 mW for the combiner (run base_signoff).
+Power and IR drop are therefore estimates. The 940 ps revision's figures are in its run record (run
+signoff_940).
 
 SRAM views
 ----------

@@ -215,6 +215,20 @@ Each round's counts come from eco/check_round.py against the round's start (buil
 and its sign-off slack from ``signoff run --only slack`` on that round's layout. The combiner's second round
 took its view's minimum period from 943.96 ps to 900.56 ps.
 
+Weaknesses
+----------
+
+- The round times the design with the layout tool's estimates, not with its extraction: the tool keeps
+  its estimates until the extraction is written and read back as SPEF (LPN-0014 in the round's log), which
+  the round does not do. Its printed slacks therefore differ from sign-off's (the top's round printed
+  -34.4 ps after filling a layout that sign-off times at +15.3 ps), and its 40 ps margin is set against
+  those estimates. Sign-off measured every result above. A later round script should write and read the
+  SPEF before it repairs.
+- Only the last round of each level was signed off whole. The combiner's first round had sign-off's slack
+  check alone (+11.2 ps setup, +7.7 ps hold).
+- The view of the combiner asks the top for a minimum period about 12 ps above what the combiner's own
+  sign-off reads, and we did not find which pessimism the view's writer adds.
+
 Sign-off of the 940 ps revision
 -------------------------------
 

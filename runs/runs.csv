@@ -19,3 +19,22 @@ top_channels,prach_top,final,30.6,0,13.7,584,0,2587.1,10845,24681,78.67,0,bbbf7c
 top_channels,prach_top,signoff,62.2,0,10.3,584,24090,2371.6,10845,n/a,78.67,0,bbbf7cd
 top_channels,prach_top,final,22.0,0,11.8,970,0,2579.2,10845,25387,78.66,0,bbbf7cd
 top_channels,prach_top,signoff,54.1,0,12.4,970,0,2364.0,10845,17992,78.66,0,7e03043
+top_congestion,prach_top,grt,26.5,0,11.8,388,n/a,2410.0,10845,23238,78.49,0,72dd6aa
+top_congestion,prach_top,grt,62.7,0,12.8,918,n/a,2501.5,10845,24138,78.58,0,72dd6aa
+top_congestion,prach_top,grt,44.4,0,11.9,958,n/a,n/a,10845,n/a,n/a,0,72dd6aa
+top_congestion,prach_top,grt,-3.1,-3.1,12.8,2233,n/a,n/a,10845,n/a,n/a,0,72dd6aa
+top_congestion,prach_top,grt,-247.5,-9923.8,13.0,0,n/a,n/a,10845,n/a,n/a,0,72dd6aa
+top_congestion,prach_top,grt,45.5,0,10.9,1,n/a,n/a,10845,n/a,n/a,0,72dd6aa
+top_congestion,prach_top,final,29.1,0,9.2,1,158,2593.3,10845,25316,78.67,0,72dd6aa
+top_congestion,prach_top,final,24.3,0,9.9,16,0,2690.3,10845,26381,78.77,0,2ff9ac5
+base_signoff,prach_slice,signoff,38.8,0,3.7,0,0,3496.0,21427,24002,49.08,0,e01c025
+base_signoff,prach_combiner,signoff,15.8,0,7.7,0,0,5065.7,27761,32697,51.21,0,e01c025
+base_signoff,prach_top,signoff,39.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,2ff9ac5
+eco_start,prach_slice,signoff-940,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,4ae61a8
+eco_start,prach_combiner,signoff-940,-3.1,-3.2,7.7,0,0,5065.7,27761,32697,51.21,0,4ae61a8
+eco_start,prach_top,signoff-940,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,4ae61a8
+eco_round1,prach_combiner,signoff-940,11.2,0,7.7,0,0,n/a,27761,n/a,51.21,0.00,4ae61a8
+eco_round2,prach_combiner,signoff-940,38.2,0,2.1,0,0,n/a,27761,n/a,51.21,2.48,4ae61a8
+signoff_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,db3a03a
+signoff_940,prach_combiner,signoff,38.2,0,2.1,0,0,5065.8,27761,32699,51.21,2.48,db3a03a
+base_signoff,prach_top,signoff,39.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,93f1e56

@@ -14,34 +14,64 @@ prach_combiner,setup_slack_ns,0.015792
 prach_combiner,synth_cells,27761
 prach_combiner,timed_endpoints,26974
 prach_combiner,wire_length_um,206683
+prach_combiner-940,bench_occasion_cycles,336962
+prach_combiner-940,bench_pass_overhead_cycles,8
+prach_combiner-940,bench_stream_cycles,81320
+prach_combiner-940,cell_area_um2,5065.79
+prach_combiner-940,core_area_um2,18276.9
+prach_combiner-940,die_area_um2,18604.1
+prach_combiner-940,excepted_endpoints,8
+prach_combiner-940,exceptions,3
+prach_combiner-940,hold_slack_ns,0.002123
+prach_combiner-940,period_ns,0.94
+prach_combiner-940,power_mw,23.0768
+prach_combiner-940,setup_slack_ns,0.03815
+prach_combiner-940,synth_cells,27761
+prach_combiner-940,timed_endpoints,26974
+prach_combiner-940,wire_length_um,206703
 prach_slice,bench_occasion_cycles,336958
 prach_slice,bench_pass_overhead_cycles,8
 prach_slice,bench_stream_cycles,81320
-prach_slice,cell_area_um2,3493.78
+prach_slice,cell_area_um2,3496.02
 prach_slice,core_area_um2,14423.9
 prach_slice,die_area_um2,14712.2
 prach_slice,excepted_endpoints,8
 prach_slice,exceptions,3
-prach_slice,hold_slack_ns,0.002347
+prach_slice,hold_slack_ns,0.003735
 prach_slice,period_ns,0.98
-prach_slice,power_mw,31.9213
-prach_slice,setup_slack_ns,0.02721
+prach_slice,power_mw,31.8855
+prach_slice,setup_slack_ns,0.038752
 prach_slice,synth_cells,21427
 prach_slice,timed_endpoints,12912
-prach_slice,wire_length_um,158514
+prach_slice,wire_length_um,159506
+prach_slice-940,bench_occasion_cycles,336962
+prach_slice-940,bench_pass_overhead_cycles,8
+prach_slice-940,bench_stream_cycles,81320
+prach_slice-940,cell_area_um2,3496.02
+prach_slice-940,core_area_um2,14423.9
+prach_slice-940,die_area_um2,14712.2
+prach_slice-940,excepted_endpoints,8
+prach_slice-940,exceptions,3
+prach_slice-940,hold_slack_ns,0.003735
+prach_slice-940,period_ns,0.94
+prach_slice-940,power_mw,32.7665
+prach_slice-940,setup_slack_ns,0.012435
+prach_slice-940,synth_cells,21427
+prach_slice-940,timed_endpoints,12912
+prach_slice-940,wire_length_um,159506
 prach_top,bench_occasion_cycles,336958
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2363.7
+prach_top,cell_area_um2,2474.85
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
 prach_top,excepted_endpoints,3670
 prach_top,exceptions,10
-prach_top,hold_slack_ns,0.012371
+prach_top,hold_slack_ns,0.011
 prach_top,max_delays_ns,10.98
 prach_top,period_ns,0.98
-prach_top,power_mw,158.555
-prach_top,setup_slack_ns,0.054088
+prach_top,power_mw,158.543
+prach_top,setup_slack_ns,0.03929
 prach_top,synth_cells,10845
 prach_top,timed_endpoints,13191
-prach_top,wire_length_um,309003
+prach_top,wire_length_um,312395

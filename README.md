@@ -7,38 +7,45 @@ pairs peaks across the main and two alias windows. It reports preamble, timing a
 valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four slice partitions, a combiner
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
-![placed slice](doc/images/prach_slice.png)
+![routed top](doc/images/prach_top.png)
 
-**Status: not signed off.** Both partitions give SIGNOFF PASS at 980 ps. The top's second whole sign-off
-passes 29 checks and fails only the fault test of two own checks, and the own level check fails on the
-bump offset (signoff/pending). The 940 ps ECO has not started. The RTL is frozen
-at commit a51cf33 (tag rtl-freeze-1): from there on an RTL change needs a reason from a report, a review or
-a failing test.
+**Status.** The 980 ps base is signed off: SIGNOFF PASS at prach_slice, prach_combiner and prach_top, and
+every own check passes (runs/base_signoff.rst). The 940 ps revision: SIGNOFF PASS at prach_slice and
+prach_combiner, the top's run is recorded in runs/signoff_940.rst. The runs were made level by level from an
+empty build folder, not as one `make signoff` from a fresh clone, and the release bars (`--release`) have
+not been run. The RTL is frozen at commit a51cf33 (tag rtl-freeze-1). signoff/pending lists every miss
+that stands.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; runs/runs.csv holds them all, and runs/*.rst the
-records. Placed figures are at placement with ideal clocks and estimated parasitics, and every figure
-that crosses an SRAM rests on its typical-only view and is an estimate.
+records. Every figure that crosses an SRAM rests on its typical-only view and is an estimate, as are power
+and IR drop, which rest on the SRAMs' stated power.
 
-| target | specification | measured | run (commit) |
-|---|---|---|---|
-| sign-off, partitions | SIGNOFF PASS | prach_slice PASS (28 checks), prach_combiner PASS (27 checks) | partition_signoff (7e03043) |
-| sign-off, top | SIGNOFF PASS | FAIL: 29 checks pass, faults fails (two own checks' fault tests); the first run's structure, crossings, port skew and V6 spacing misses are mended | top_channels (7e03043) |
-| main clock, base | 980 ps at SS with OCV, and at FF | setup +27.2 / +15.8 / +54.1 ps and hold +2.3 / +7.7 / +12.4 ps (slice / combiner / top on the partitions' views); flat +35.7 ps setup, +7.9 ps hold | partition_signoff, top_channels, flat_timing (7e03043) |
-| main clock, ECO | 940 ps in at most four rounds | not started | |
-| fabric clock | 400 MHz | met in the top's sign-off timing (hclk paths pass at SS and FF) | top_channels (7e03043) |
-| scan shift | 100 MHz | shift-mode setup slack +2.72 ns (slice) and +2.72 ns (combiner) at SS; hold as in func | partition_signoff (7e03043) |
-| occasion time | at most 1,020,408 cycles (1 ms) | 336,958 cycles, pass overhead 8 cycles | bench test=workload (25ea05b) |
-| cells | 24,000 a slice, 18,000 combiner, 10,000 top | 21,427, 27,761, 10,845 synthesized; 23,921, 32,697 placed in the partitions | partition_signoff (7e03043) |
-| utilization | 50% slice, 52% combiner | 49.06%, 51.21% at the final layout | partition_signoff (7e03043) |
-| top channels | at most 12 um | 12 um | top_channels (7e03043) |
-| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.53%, slice 0.45%, combiner 0.26%; summed VDD 1.99%, VSS 1.44% (estimates on the SRAMs' stated power); bump offset 23.7 um against 25 um | top_channels, check-levels (7e03043) |
-| SLVT share | at most 28%, 15% planned in the base | 0% at every level | partition_signoff (7e03043) |
-| bench, mutants, coverage | sign-off bars | bench passes; mutants 29/30, 29/30, 30/30; lines and branches 100% at every level | bench (25ea05b) |
+| target | specification | 980 ps base | 940 ps ECO | run (commit) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | PASS at every level | slice PASS, combiner PASS | base_signoff (e01c025, 2ff9ac5), signoff_940 (db3a03a) |
+| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | slice +12.4, combiner +38.2, top +15.3 ps at the start | base_signoff, eco (4ae61a8) |
+| main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | slice +3.7, combiner +2.1 ps | base_signoff, signoff_940 |
+| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 2 (214 and 1,214 cells resized, 2 added, none moved; SLVT 2.48%); top 1 (no change) | eco (4ae61a8) |
+| fabric clock | 400 MHz | met at SS and FF | met | base_signoff |
+| scan shift | 100 MHz | shift setup +2.74 / +2.72 / +4.03 ns | as base | base_signoff |
+| occasion time | at most 1,020,408 cycles (1 ms at 980 ps) | 336,958 cycles, pass overhead 8 | same RTL | base_signoff |
+| cells | 24,000 a slice, 18,000 combiner (planned 28,000 since the trial), 10,000 top | 21,427, 27,761, 10,845 synthesized; 24,002, 32,697, 18,986 placed (sign-off count) | +2 cells in the combiner | base_signoff |
+| utilization | 50% slice, 52% combiner | 49.08%, 51.21% | same | base_signoff |
+| top channels | at most 12 um | 12 um | same | base_signoff |
+| top global route | no overflow | 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean | same layout | top_congestion (2ff9ac5) |
+| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | slice 0.47%, combiner 0.27% | base_signoff, signoff_940 |
+| clock slew, port skew (top) | 60 ps, 49 ps | 36.1 ps, 21.4 ps | see runs/signoff_940.rst | base_signoff |
+| SLVT share | at most 28%, 15% planned | 0% at every level | combiner 2.48%, others 0% | eco |
+| bench, mutants, coverage | sign-off bars | bench passes; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | base_signoff |
 
-Figures that cross an SRAM rest on its typical-only view derated by 10%, and power and IR on the stated
-macro powers, so they are estimates.
+## Hand-off
+
+`make handoff` writes each revision's views into `build/handoff/REVISION/LEVEL/` (980 and 940; prach_slice,
+prach_combiner, prach_top): the routed database and GDS (the top's merged with its partitions'), the LEF
+abstract, Liberty and SPEF at SS, TT and FF, the netlist, and the SDC of each mode as the timer writes it.
+doc/integration.rst holds the integration notes.
 
 ## Layout of the repository
 
@@ -49,9 +56,11 @@ macro powers, so they are estimates.
 | model/ | bit-exact Python model and the generator of the bench's cases |
 | tb/ | the self-checking top-level testbench and SRAM models |
 | tests/ | model tests and the generated cases (tests/cases/) |
-| constraints/ | SDC per level, both modes |
+| constraints/ | SDC per level, both modes; the ECO's period through CLK_PERIOD_PS |
 | flow/ | floorplan, pins, power grid, scan and placement scripts and settings per level |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
+| eco/ | the timing ECO's rounds, its round check, frozen table and path classes |
+| checks/ | the project's own checks (scan flush, four-state reset, flat timing, level sums, targets) |
+| signoff/ | sign-off configurations of both revisions, the locked limits and the pending list |
 | runs/ | the run table and the records of runs that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 
@@ -71,5 +80,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, synthesis and the
 flow through placement of prach_slice with its checks, the equivalence of that netlist with the RTL,
 `signoff run --early` at every level and the floorplan and scan target check.
+
+`make signoff` builds every level of both revisions to GDS, the ECO's rounds included, signs each level off
+in turn and runs the own checks; `make signoff-980` and `make signoff-940` take one revision.
 
 `build/` is a link to a folder under /var/cache on the development machine and an empty folder in CI.
