@@ -21,3 +21,8 @@ port budgets, which are tighter than the real top-level drivers), and the worst 
 Both are met. The columns "top setup" and "top hold" are empty because the script ran while the top's
 sign-off was still running and had not written its report. 202 nets are not annotated: we have not yet
 read which they are, and list that as unchecked.
+
+On the rebuilt base (run base_signoff) the script ran on finished results and filled every column: setup
++35.7 ps at SS and hold +7.8 ps at FF in func mode, beside the top's +39.3 and +11.0 ps. It now lists each
+unannotated driver with its class; the 205 of that run are unused outputs (188), unread AHB inputs (12)
+and tie cells (5), and none carries a timed path. The record base_signoff gives the classes in full.
