@@ -21,15 +21,18 @@ name = "shift"
 sdc = ["constraints/prach_top.sdc"]
 
 # HARDENED PARTITIONS
-# Their last ECO rounds, by the views written from those layouts at 940 ps
+# Their last ECO rounds, by the views written from those layouts at 940 ps, judged by the partitions' own
+# 940 ps runs as make keeps their reports
 [[macro]]
 name = "prach_slice"
 lef = "build/flow/prach_slice/views-940/prach_slice.lef"
+report = "build/signoff-results/prach_slice-940/report.json"
 gds = "build/eco/prach_slice/final/6_final.gds"
 lib = { slow = "build/flow/prach_slice/views-940/prach_slice_slow.lib", typical = "build/flow/prach_slice/views-940/prach_slice_typical.lib", fast = "build/flow/prach_slice/views-940/prach_slice_fast.lib" }
 
 [[macro]]
 name = "prach_combiner"
 lef = "build/flow/prach_combiner/views-940/prach_combiner.lef"
+report = "build/signoff-results/prach_combiner-940/report.json"
 gds = "build/eco/prach_combiner/final/6_final.gds"
 lib = { slow = "build/flow/prach_combiner/views-940/prach_combiner_slow.lib", typical = "build/flow/prach_combiner/views-940/prach_combiner_typical.lib", fast = "build/flow/prach_combiner/views-940/prach_combiner_fast.lib" }
