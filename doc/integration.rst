@@ -289,7 +289,7 @@ these paths in step with the block's port registers, that is, with the block's i
 pin. Sign-off holds the block's port registers within 5% of the period of their mean arrival at every
 corner (49 ps at 980 ps, 47 ps at 940 ps). The base's whole sign-off measured 21.4 ps at the top, 10.2 ps
 in the slice and 18.8 ps in the combiner (run base_signoff). The 940 ps revision keeps the same clock tree,
-and its figures are in the run record of its sign-off (run signoff_940).
+and its sign-off measured the same 21.4 ps at the top (run signoff_940).
 
 Inside the block, every partition port is registered on both sides, and the top's side of each partition
 edge takes 70% of the period. The Port budgets document derives that split and states it for both
@@ -346,8 +346,8 @@ fakeram7_128x64 (``power.macro_mw`` in the locked limits). The block holds 30 SR
 2 x 128x64 in each slice and 6 x 256x64 in the combiner, so the stated power is 53.6 mW in all. The
 Liberty already charges each clocked SRAM, so the drops are pessimistic by that share. Sign-off put the
 block's power at FF at 158.5 mW, with 31.9 mW a slice and 22.6 mW for the combiner (run base_signoff).
-Power and IR drop are therefore estimates. The 940 ps revision's figures are in its run record (run
-signoff_940).
+Power and IR drop are therefore estimates. At 940 ps the block's power is 136.3 mW at FF, the top's
+drop 1.57% and the summed drops VDD 2.04% and VSS 1.67% (run signoff_940).
 
 SRAM views
 ----------

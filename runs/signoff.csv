@@ -75,3 +75,19 @@ prach_top,setup_slack_ns,0.03929
 prach_top,synth_cells,10845
 prach_top,timed_endpoints,13191
 prach_top,wire_length_um,312395
+prach_top-940,bench_occasion_cycles,336962
+prach_top-940,bench_pass_overhead_cycles,8
+prach_top-940,bench_stream_cycles,81320
+prach_top-940,cell_area_um2,2474.85
+prach_top-940,core_area_um2,101748
+prach_top-940,die_area_um2,102765
+prach_top-940,excepted_endpoints,3670
+prach_top-940,exceptions,10
+prach_top-940,hold_slack_ns,0.011
+prach_top-940,max_delays_ns,10.94
+prach_top-940,period_ns,0.94
+prach_top-940,power_mw,136.31
+prach_top-940,setup_slack_ns,0.01529
+prach_top-940,synth_cells,10845
+prach_top-940,timed_endpoints,13191
+prach_top-940,wire_length_um,312395

@@ -15,6 +15,14 @@ Verdicts
 
     SIGNOFF PASS prach_slice-940: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL prach_top-940 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+            fail prach_combiner: no run of its own has judged this GDS; see 'signoff help levels'
+
+The top's levels check looks for a partition's own run under build/signoff/NAME, which holds the base's
+run of the base's GDS. The 940 ps configuration now names each partition's 940 ps report as make keeps it
+([[macro]] report, commit 2318105), and ``signoff run --only levels`` then passes (2 of 2).
+Every other check of the top passed at 940 ps in that first run; its whole second run is recorded below
+once finished.
 
 The first runs of both partitions failed only their frozen check, and taught two rules of sign-off's
 [frozen] table that eco/frozen.py now keeps:
@@ -38,27 +46,39 @@ Figures
    * - figure
      - prach_slice
      - prach_combiner
+     - prach_top (first run)
    * - setup SS (ps)
      - +12.4
      - +38.2
+     - +15.3
    * - hold FF (ps)
      - +3.7
      - +2.1
+     - +11.0
    * - SLVT share
      - 0%
      - 2.48%
+     - 0%
    * - cells added, resized, moved (frozen check)
      - no round
      - 2, 1,338, 0 (1,744 nets rerouted)
+     - no change
    * - static IR drop
      - 0.47%
      - 0.27%
+     - 1.57%
    * - power (mW, FF, estimate)
      - 32.8
      - 23.1
-   * - clock slew, port skew (ps)
+     - 136.3 (whole block)
+   * - clock slew, port skew of clk (ps)
      - 30.4, 10.2
      - 30.8, 18.8
+     - 36.1, 21.4
+
+Own checks at 940 ps (``make signoff-940``, on the kept results): flat timing setup +12.2 ps at SS and
+hold +2.1 ps at FF in func mode, beside the top's +15.3 and +11.0 ps, with the same 205 unannotated drivers
+as the base and none on a timed path; level sums VDD 2.04% and VSS 1.67% of 3%; SLVT 0%, 2.5% and 0%.
 
 The combiner's hold at FF fell from +7.7 ps to +2.1 ps, because threshold swaps also speed the short paths
 that share cells with the long ones. It passes, and the ECO kept hold at FF without a hold round.

@@ -11,10 +11,11 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 **Status.** The 980 ps base is signed off: SIGNOFF PASS at prach_slice, prach_combiner and prach_top, and
 every own check passes (runs/base_signoff.rst). The 940 ps revision: SIGNOFF PASS at prach_slice and
-prach_combiner, the top's run is recorded in runs/signoff_940.rst. The runs were made level by level from an
-empty build folder, not as one `make signoff` from a fresh clone, and the release bars (`--release`) have
-not been run. The RTL is frozen at commit a51cf33 (tag rtl-freeze-1). signoff/pending lists every miss
-that stands.
+prach_combiner and every own check passes; the top's first run failed only its levels check, which looked for
+the combiner's run in the wrong place, and its rerun with the fix is in runs/signoff_940.rst. The runs were
+made level by level from an empty build folder, not as one `make signoff` from a fresh clone, and the release
+bars (`--release`) have not been run. The RTL is frozen at commit a51cf33 (tag rtl-freeze-1). signoff/pending
+lists every miss that stands.
 
 ## Targets and measured results
 
@@ -24,9 +25,9 @@ and IR drop, which rest on the SRAMs' stated power.
 
 | target | specification | 980 ps base | 940 ps ECO | run (commit) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at every level | slice PASS, combiner PASS | base_signoff (e01c025, 2ff9ac5), signoff_940 (db3a03a) |
-| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | slice +12.4, combiner +38.2, top +15.3 ps at the start | base_signoff, eco (4ae61a8) |
-| main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | slice +3.7, combiner +2.1 ps | base_signoff, signoff_940 |
+| sign-off | SIGNOFF PASS at every level | PASS at every level | slice PASS, combiner PASS; top: 28 checks pass, levels failed (fixed in 2318105) | base_signoff (e01c025, 2ff9ac5), signoff_940 (db3a03a) |
+| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | +12.4 / +38.2 / +15.3 ps; flat +12.2 ps | base_signoff, signoff_940 |
+| main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | +3.7 / +2.1 / +11.0 ps; flat +2.1 ps | base_signoff, signoff_940 |
 | ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 2 (214 and 1,214 cells resized, 2 added, none moved; SLVT 2.48%); top 1 (no change) | eco (4ae61a8) |
 | fabric clock | 400 MHz | met at SS and FF | met | base_signoff |
 | scan shift | 100 MHz | shift setup +2.74 / +2.72 / +4.03 ns | as base | base_signoff |
@@ -35,8 +36,8 @@ and IR drop, which rest on the SRAMs' stated power.
 | utilization | 50% slice, 52% combiner | 49.08%, 51.21% | same | base_signoff |
 | top channels | at most 12 um | 12 um | same | base_signoff |
 | top global route | no overflow | 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean | same layout | top_congestion (2ff9ac5) |
-| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | slice 0.47%, combiner 0.27% | base_signoff, signoff_940 |
-| clock slew, port skew (top) | 60 ps, 49 ps | 36.1 ps, 21.4 ps | see runs/signoff_940.rst | base_signoff |
+| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.57%, slice 0.47%, combiner 0.27%; summed VDD 2.04%, VSS 1.67% | base_signoff, signoff_940 |
+| clock slew, port skew (top) | 60 ps, 49 ps (47 ps at 940) | 36.1 ps, 21.4 ps | 36.1 ps, 21.4 ps | base_signoff, signoff_940 |
 | SLVT share | at most 28%, 15% planned | 0% at every level | combiner 2.48%, others 0% | eco |
 | bench, mutants, coverage | sign-off bars | bench passes; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | base_signoff |
 
