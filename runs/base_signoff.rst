@@ -103,6 +103,9 @@ timed path:
 - 12 unread inputs: the AHB address, size, transfer and write-data bits listed under [[allow]],
 - 5 tie cells: one TIELO in each slice and one in the top.
 
+The check fails when an unannotated driver carries a timed path. That branch has not yet been seen to
+fail on a planted input; the fault entry of the top plants an empty SPEF, which fails the check earlier.
+
 The six clock buffers with no load cost area and a little leakage and are left in place. The top's tree
 left them behind, and removing them would change the tree that the ECO keeps frozen.
 

@@ -48,7 +48,8 @@ round.
 ``make path-classes-LEVEL`` (eco/path_classes.py) times every endpoint of the main clock at 940 ps, func
 mode, SS, from the level's sign-off netlist and parasitics, and files each worst path under the first class
 whose pattern its startpoint or endpoint matches. Slacks are in ps; the figures agree with sign-off's
-within 1.2 ps.
+within 1.2 ps. The script fails on a missing or empty input (seen with an empty results folder) and on a
+line of the timer's report that it cannot read.
 
 .. list-table::
    :header-rows: 1
