@@ -39,3 +39,4 @@ signoff_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,db3a03
 signoff_940,prach_combiner,signoff,38.2,0,2.1,0,0,5065.8,27761,32699,51.21,2.48,db3a03a
 base_signoff,prach_top,signoff,39.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,93f1e56
 signoff_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,db3a03a
+signoff_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,2318105

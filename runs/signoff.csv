@@ -86,7 +86,7 @@ prach_top-940,exceptions,10
 prach_top-940,hold_slack_ns,0.011
 prach_top-940,max_delays_ns,10.94
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,136.31
+prach_top-940,power_mw,162.91
 prach_top-940,setup_slack_ns,0.01529
 prach_top-940,synth_cells,10845
 prach_top-940,timed_endpoints,13191

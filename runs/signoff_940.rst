@@ -21,8 +21,14 @@ Verdicts
 The top's levels check looks for a partition's own run under build/signoff/NAME, which holds the base's
 run of the base's GDS. The 940 ps configuration now names each partition's 940 ps report as make keeps it
 ([[macro]] report, commit 2318105), and ``signoff run --only levels`` then passes (2 of 2).
-Every other check of the top passed at 940 ps in that first run; its whole second run is recorded below
-once finished.
+Every other check of the top passed at 940 ps in that first run. The whole second run, on the same layout
+with that configuration, signed off:
+
+::
+
+    SIGNOFF PASS prach_top-940: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With it every level of the 940 ps revision gives SIGNOFF PASS, and its own checks pass (below).
 
 The first runs of both partitions failed only their frozen check, and taught two rules of sign-off's
 [frozen] table that eco/frozen.py now keeps:
@@ -46,7 +52,7 @@ Figures
    * - figure
      - prach_slice
      - prach_combiner
-     - prach_top (first run)
+     - prach_top
    * - setup SS (ps)
      - +12.4
      - +38.2

@@ -9,13 +9,12 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 ![routed top](doc/images/prach_top.png)
 
-**Status.** The 980 ps base is signed off: SIGNOFF PASS at prach_slice, prach_combiner and prach_top, and
-every own check passes (runs/base_signoff.rst). The 940 ps revision: SIGNOFF PASS at prach_slice and
-prach_combiner and every own check passes; the top's first run failed only its levels check, which looked for
-the combiner's run in the wrong place, and its rerun with the fix is in runs/signoff_940.rst. The runs were
-made level by level from an empty build folder, not as one `make signoff` from a fresh clone, and the release
-bars (`--release`) have not been run. The RTL is frozen at commit a51cf33 (tag rtl-freeze-1). signoff/pending
-lists every miss that stands.
+**Status.** Both revisions are signed off at every level. The 980 ps base gives SIGNOFF PASS at prach_slice,
+prach_combiner and prach_top, and every own check passes (runs/base_signoff.rst). The 940 ps revision, after
+the timing ECO, gives SIGNOFF PASS at prach_slice-940, prach_combiner-940 and prach_top-940, and its own
+checks pass (runs/signoff_940.rst). The runs were made level by level from an empty build folder, not as one
+`make signoff` from a fresh clone, and the release bars (`--release`) have not been run, so no release is
+tagged. The RTL is frozen at commit a51cf33 (tag rtl-freeze-1). signoff/pending is empty.
 
 ## Targets and measured results
 
@@ -25,7 +24,7 @@ and IR drop, which rest on the SRAMs' stated power.
 
 | target | specification | 980 ps base | 940 ps ECO | run (commit) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at every level | slice PASS, combiner PASS; top: 28 checks pass, levels failed (fixed in 2318105) | base_signoff (e01c025, 2ff9ac5), signoff_940 (db3a03a) |
+| sign-off | SIGNOFF PASS at every level | PASS at every level | PASS at every level | base_signoff (e01c025, 93f1e56), signoff_940 (db3a03a, 2318105) |
 | main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | +12.4 / +38.2 / +15.3 ps; flat +12.2 ps | base_signoff, signoff_940 |
 | main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | +3.7 / +2.1 / +11.0 ps; flat +2.1 ps | base_signoff, signoff_940 |
 | ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 2 (214 and 1,214 cells resized, 2 added, none moved; SLVT 2.48%); top 1 (no change) | eco (4ae61a8) |
