@@ -115,7 +115,7 @@ define eco_signoff_rules
 .PHONY: signoff-$(ECO_PERIOD_PS)-$(1)
 signoff-$(ECO_PERIOD_PS)-$(1): eco-$(1)
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(1)-$(ECO_PERIOD_PS).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1)-$(ECO_PERIOD_PS) \
+	$(whole_run) signoff/$(1)-$(ECO_PERIOD_PS).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1)-$(ECO_PERIOD_PS) \
 	  > build/signoff/$(1)-$(ECO_PERIOD_PS).log 2>&1; echo $$$$? > build/signoff/$(1)-$(ECO_PERIOD_PS).status
 	tail -3 build/signoff/$(1)-$(ECO_PERIOD_PS).log
 	flow/keep_results.sh $(1)-$(ECO_PERIOD_PS) build/signoff/$(1)-$(ECO_PERIOD_PS) $(SIGNOFF_RESULTS) \
@@ -124,8 +124,10 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_rules,$(level))))
 signoff-$(ECO_PERIOD_PS)-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
 eco-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
+ifeq ($(SIGNOFF_ORDER),levels)
+signoff-$(ECO_PERIOD_PS)-prach_top: $(addprefix signoff-$(ECO_PERIOD_PS)-,$(PARTITIONS))
+endif
 
-.NOTPARALLEL: signoff-$(ECO_PERIOD_PS)
 .PHONY: signoff-$(ECO_PERIOD_PS)
 signoff-$(ECO_PERIOD_PS): $(addprefix signoff-$(ECO_PERIOD_PS)-,$(ECO_LEVELS))
 	@failed=""; \
@@ -137,11 +139,11 @@ signoff-$(ECO_PERIOD_PS): $(addprefix signoff-$(ECO_PERIOD_PS)-,$(ECO_LEVELS))
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # BOTH REVISIONS
-# The base first, then the ECO's; each revision's runs and own checks go on when one fails, and make signoff
-# fails at the end
+# Both revisions in one make with SIGNOFF_JOBS jobs: the layouts of every level and round are built side by
+# side at the flow's pinned thread count, and each whole run starts when its layout is ready and the lock
+# is free, a partition's before its top. Each revision's runs and own checks go on when one fails, and make
+# signoff fails at the end.
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-980 || failed="$$failed 980"; \
-	$(MAKE) --no-print-directory signoff-$(ECO_PERIOD_PS) || failed="$$failed $(ECO_PERIOD_PS)"; \
-	if [ -n "$$failed" ]; then echo "revisions failed:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) -Otarget SIGNOFF_ORDER=levels signoff-980 signoff-$(ECO_PERIOD_PS)

@@ -195,6 +195,11 @@ OWN_CHECKS ?= checks
 SIGNOFF_FLAGS ?=
 signoff_out = build/signoff/$(1)
 
+# Whole runs take this lock, so that only one runs at a time, while make goes on with the flows and the
+# partial runs beside it (make signoff, which runs with several jobs)
+SIGNOFF_LOCK := build/signoff/whole-run.lock
+whole_run = mkdir -p build/signoff && flock $(SIGNOFF_LOCK) $(SIGNOFF) run
+
 # SIGN-OFF RESULTS THAT THE OWN CHECKS READ
 # A run empties its folder first, so the own checks read a copy that make takes into a folder of its own:
 # each partition's from its whole run, and the top's from a run of parasitics, power and ir alone that comes
@@ -206,13 +211,18 @@ define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): final-$(1) image-$(1) place-$(1)
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(call signoff_out,$(1)) > $(call signoff_out,$(1)).log 2>&1; \
+	$(whole_run) signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(call signoff_out,$(1)) > $(call signoff_out,$(1)).log 2>&1; \
 	  echo $$$$? > $(call signoff_out,$(1)).status
 	tail -3 $(call signoff_out,$(1)).log
 	flow/keep_results.sh $(1) $(call signoff_out,$(1)) $(SIGNOFF_RESULTS) || echo 1 > $(call signoff_out,$(1)).status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 signoff-prach_top: views signoff-inputs-prach_top
+# The top's levels check and its fault entries read the partitions' whole runs: with several jobs, these
+# come first
+ifeq ($(SIGNOFF_ORDER),levels)
+signoff-prach_top: $(addprefix signoff-,$(PARTITIONS))
+endif
 
 .PHONY: signoff-inputs-prach_top
 signoff-inputs-prach_top: build/signoff/prach_top.inputs.done
@@ -224,7 +234,6 @@ build/signoff/prach_top.inputs.done: $(call results,prach_top)/6_final.gds $(PAR
 	flow/keep_results.sh prach_top build/signoff/prach_top.inputs $(SIGNOFF_RESULTS)
 	touch $@
 
-.NOTPARALLEL: signoff-980
 .PHONY: signoff-980
 signoff-980: $(addprefix signoff-,$(LEVELS))
 	@failed=""; \
