@@ -50,6 +50,8 @@ $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_start,$(1),$(2)) $(call st
 	  $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-finish FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-gds FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
+# The round's database, which the next round starts from, comes with its GDS
+$(call eco_results,$(1),$(2))/6_final.odb: $(call eco_results,$(1),$(2))/6_final.gds ;
 
 $(ECO_DIR)/$(1)/round$(2).txt: $(call eco_results,$(1),$(2))/6_final.gds eco/check_round.py
 	mkdir -p $$(@D)
@@ -82,7 +84,7 @@ define eco_view_rules
 $(call eco_views,$(1))/$(1).lef: $(call eco_last,$(1))/6_final.gds flow/abstract.tcl constraints/$(1).sdc
 	mkdir -p $(call eco_views,$(1))
 	$(foreach corner,fast typical slow,CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	  RUN_LOG_NAME_STEM=6_views_$(corner) FLOW_VARIANT=$(call eco_last_variant,$(1)) CORNERS=$(corner) \
+	  RUN_LOG_NAME_STEM=6_views_$(ECO_PERIOD_PS)_$(corner) FLOW_VARIANT=$(call eco_last_variant,$(1)) CORNERS=$(corner) \
 	  VIEWS_DIR=$(call eco_views,$(1)) $(call eco_settings,$(1));)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call eco_view_rules,$(level))))
