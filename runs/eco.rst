@@ -187,7 +187,7 @@ Swaps keep the footprint and pins, so their wires stay and the timing that the r
    * - prach_combiner, 1
      - RVT to LVT
      - 0
-     - 214 (214)
+     - 214 (194)
      - 0
      - 0.00%
      - 0%
@@ -212,8 +212,11 @@ Swaps keep the footprint and pins, so their wires stay and the timing that the r
      - see the sign-off below
      - see the sign-off below
 
-Each round's counts come from eco/check_round.py against the round's start (build/eco/LEVEL/roundN.txt),
-and its sign-off slack from ``signoff run --only slack`` on that round's layout. The combiner's second round
+Each round's counts come from eco/check_round.py against the round's start (build/eco/LEVEL/roundN.txt).
+A resized cell that keeps its drive strength is a Vt swap; the others (20 in the first round, 50 in the
+second) took another drive strength of the same footprint, such as INVx1 for INVxp33, and changed their
+threshold too. This table first gave the first round 214 swaps, which the round check's report does not
+say. Each round's setup and hold are from its whole sign-off run (below). The combiner's second round
 took its view's minimum period from 943.96 ps to 900.56 ps.
 
 Weaknesses
@@ -225,10 +228,26 @@ Weaknesses
   -34.4 ps after filling a layout that sign-off times at +15.3 ps), and its 40 ps margin is set against
   those estimates. Sign-off measured every result above. A later round script should write and read the
   SPEF before it repairs.
-- Only the last round of each level was signed off whole. The combiner's first round had sign-off's slack
-  check alone (+11.2 ps setup, +7.7 ps hold).
 - The view of the combiner asks the top for a minimum period about 12 ps above what the combiner's own
   sign-off reads, and we did not find which pessimism the view's writer adds.
+
+Sign-off of the combiner's first round
+--------------------------------------
+
+At first the combiner's first round was judged by sign-off's slack check alone. Its layout was then
+signed off whole with its own configuration (signoff/prach_combiner-940-round.toml, ``make
+signoff-940-prach_combiner-round1``, commit 0e7255c), on the round's routed database in the development build folder, whose DEF
+is byte for byte the one that the fresh-clone build of the release made (runs/release.rst), with a frozen
+table against the base, and with --record under its own name
+(runs/signoff_prach_combiner-940-round1.txt):
+
+::
+
+    SIGNOFF PASS prach_combiner-940-round1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +11.2 ps at SS, hold +7.7 ps at FF, 0 cells added, 214 resized, 0 moved (frozen), SLVT 0%. Every
+round of every level is now signed off whole: the combiner's two, the top's one, and the slice, which takes
+none, on its base layout.
 
 Sign-off of the 940 ps revision
 -------------------------------
