@@ -25,11 +25,12 @@ clock tree, so the abstract, the bumps and every port below hold for both.
    * - 980
      - 980 ps
      - the flow's final layout, ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb`` and ``.gds``
-     - the base; the partitions pass sign-off, the top's state is in the README
+     - the base, signed off at every level (release 1.0)
    * - 940
      - 940 ps
      - the timing ECO's layout, ``build/eco/LEVEL/final/6_final.odb`` and ``.gds``
-     - after the timing ECO, which only resizes, swaps threshold and buffers
+     - after the timing ECO, which only resizes, swaps threshold and buffers; signed off at every level
+       (release 1.0)
 
 ``make signoff`` rebuilds every level to GDS and signs it off. ``make handoff`` then writes the views of
 both revisions, and ``make handoff-980`` or ``make handoff-940`` one of them. Until the ECO has written its
@@ -346,8 +347,8 @@ fakeram7_128x64 (``power.macro_mw`` in the locked limits). The block holds 30 SR
 2 x 128x64 in each slice and 6 x 256x64 in the combiner, so the stated power is 53.6 mW in all. The
 Liberty already charges each clocked SRAM, so the drops are pessimistic by that share. Sign-off put the
 block's power at FF at 158.5 mW, with 31.9 mW a slice and 22.6 mW for the combiner (run base_signoff).
-Power and IR drop are therefore estimates. At 940 ps the block's power is 136.3 mW at FF, the top's
-drop 1.57% and the summed drops VDD 2.04% and VSS 1.67% (run signoff_940).
+Power and IR drop are therefore estimates. At 940 ps the block's power is 162.9 mW at FF, the top's
+drop 1.58% and the summed drops VDD 2.05% and VSS 1.69% (run release, commit dc67323).
 
 SRAM views
 ----------

@@ -41,3 +41,9 @@ base_signoff,prach_top,signoff,39.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,93f1e
 signoff_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,db3a03a
 signoff_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,2318105
 eco_round1,prach_combiner,signoff-940,11.2,0,7.7,0,0,5065.7,27761,32697,51.21,0.00,0e7255c
+release,prach_slice,signoff,38.8,0,3.7,0,0,3496.0,21427,24002,49.08,0,dc67323
+release,prach_combiner,signoff,15.8,0,7.7,0,0,5065.7,27761,32697,51.21,0,dc67323
+release,prach_top,signoff,39.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,dc67323
+release_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,dc67323
+release_940,prach_combiner,signoff,38.2,0,2.1,0,0,5065.8,27761,32699,51.21,2.48,dc67323
+release_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,dc67323

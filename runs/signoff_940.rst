@@ -72,11 +72,11 @@ Figures
    * - static IR drop
      - 0.47%
      - 0.27%
-     - 1.57%
+     - 1.58%
    * - power (mW, FF, estimate)
      - 32.8
      - 23.1
-     - 136.3 (whole block)
+     - 162.9 (whole block)
    * - clock slew, port skew of clk (ps)
      - 30.4, 10.2
      - 30.8, 18.8
@@ -84,7 +84,13 @@ Figures
 
 Own checks at 940 ps (``make signoff-940``, on the kept results): flat timing setup +12.2 ps at SS and
 hold +2.1 ps at FF in func mode, beside the top's +15.3 and +11.0 ps, with the same 205 unannotated drivers
-as the base and none on a timed path; level sums VDD 2.04% and VSS 1.67% of 3%; SLVT 0%, 2.5% and 0%.
+as the base and none on a timed path; level sums VDD 2.05% and VSS 1.69% of 3%; SLVT 0%, 2.5% and 0%.
+
+Correction (release run, runs/release.rst): this record first gave the top 1.57% of drop, 136.3 mW and
+level sums of 2.04% and 1.67%. The level sums were computed at 02:31 UTC on sign-off results that a later
+run rewrote (the kept IR files now date from 02:58 and 03:06), so they came from the top's earlier run and
+not from the whole second run, which is the one signed off. That run's report and the release run's both
+give 1.579% and 162.9 mW, and the level sums on its results are 2.052% (VDD) and 1.686% (VSS).
 
 The combiner's hold at FF fell from +7.7 ps to +2.1 ps, because threshold swaps also speed the short paths
 that share cells with the long ones. It passes, and the ECO kept hold at FF without a hold round.

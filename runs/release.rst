@@ -1,0 +1,122 @@
+Release 1.0: one make signoff from a fresh clone
+================================================
+
+The release run: a fresh clone of commit dc67323 into a new folder, with build/ a link to an empty folder,
+and one command,
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which built both revisions of every level to GDS, the ECO's rounds included, ran each level's whole
+sign-off with the release bars (every check, nothing open, every main figure compared with runs/signoff.csv),
+and then each revision's own checks. It started at 04:20 UTC on 2026-12-21 and ended at 07:48 UTC, after 3 hours 28 minutes.
+Every level's sign-off status was 0, and make reported no failed target (its exit status itself was not
+kept by the wrapper that ran it).
+
+Verdicts
+--------
+
+In the order in which the runs took the lock (runs/signoff_release_NAME.txt holds each run's checks):
+
+::
+
+    SIGNOFF PASS prach_slice-940: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS prach_combiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prach_combiner-940: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS prach_top-940: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks of the 980 ps base, from the same make (floorplan and scan targets on the placed layouts, scan
+flush, four-state reset check, flat timing, level sums)::
+
+    TARGETS PASS prach_combiner
+    TARGETS PASS prach_slice
+    TARGETS PASS prach_top
+    SCAN FLUSH PASS prach_slice: 8 chains, 435 cycles
+    SCAN FLUSH PASS prach_combiner: 8 chains, 873 cycles
+    SCAN FLUSH PASS prach_top: 44 chains, 873 cycles
+    RTL top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    synthesized top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    FLAT TIMING PASS: 4 modes and corners
+    LEVELS PASS prach_top prach_slice prach_combiner
+    OWN CHECKS PASS
+
+Own checks of the 940 ps revision (flat timing at 940 ps in both modes, level sums on the ECO's layouts)::
+
+    PASS slvt prach_slice: 0.0% (0 of 25782 cells), limit 28%
+    PASS slvt prach_combiner: 2.5% (879 of 35447 cells), limit 28%
+    PASS slvt prach_top: 0.0% (0 of 26376 cells), limit 28%
+    PASS channels: 8 channels, widest 12 um, limit 12 um
+    PASS ir sum VDD: 2.052% = top 1.579% + prach_slice 0.473%, limit 3%
+    PASS ir sum VSS: 1.686% = top 1.312% + prach_slice 0.374%, limit 3%
+    PASS B1 bumps: 39 VDD, 39 VSS bumps, each rail on its own 50 um grid, half a pitch apart, every sign-off source under its own rail's pad
+    LEVELS PASS prach_top prach_slice prach_combiner
+    mode   corner  setup ns   hold ns  top setup  top hold unannotated
+    func   SS        0.0122    0.0121     0.0153    0.0381         205
+    func   FF        0.2540    0.0021     0.2475    0.0110         205
+    shift  SS        4.0250    0.0121     4.0257    0.0381         205
+    shift  FF        4.4481    0.0021     4.4490    0.0110         205
+    unannotated drivers by class: tie 5, unread_input 12, unused_output 188
+    FLAT TIMING PASS: 4 modes and corners
+
+signoff/pending was empty, as a release requires.
+
+Checks that had nothing to judge
+--------------------------------
+
+- lock, at the two slice runs: the clone's folder had no copy of the locked limits beside it, so the
+  command compared nothing. A copy was put beside the clone before the other four runs began, and each of
+  them passed lock. ``signoff lock`` in the clone at the same commit then printed ``LOCK PASS`` (0 of 3
+  locked files missing or changed). The slices' configurations include the same locked limits file.
+- frozen: the base's configurations freeze nothing; the slice takes no ECO round, so its 940 ps layout is
+  its base's own DEF, and a frozen table whose start is the final layout itself is refused; the top's ECO
+  round changed no cell, for the same reason. The combiner's 940 ps run judged its frozen table (passed).
+- antenna: the kit has no antenna rules.
+- rebuilt: no committed view is compared with a built one.
+- levels, at the partitions: they hold no hardened block. Both tops passed it.
+- faults, at the 940 ps configurations and the combiner: they plant no fault of their own; the slice's
+  three and the base top's four faults were caught.
+
+The 980 ps base's flat timing reads +35.7 ps setup at SS and +7.8 ps hold at FF in func mode, the 940 ps
+revision's +12.2 ps and +2.1 ps. The level sums of the 940 ps revision (VDD 2.052%, VSS 1.686%) correct the
+2.04% and 1.67% that runs/signoff_940.rst first gave (see its correction).
+
+Record
+------
+
+Every whole run passed its record check (17 of 17 main figures within 2% of runs/signoff.csv, which the
+earlier recorded runs wrote). The figures are the same as those runs' to the last digit: setup and hold at
+every level, cell area, placed cells and utilization. The combiner's base, first-round and second-round
+DEFs are byte for byte those of the development build, and the top's global route ends with the same 16
+tracks of overflow. The flow repeats exactly at its pinned eight threads.
+
+Time
+----
+
+With the flows of every level built side by side, all layouts of both revisions, the three ECO rounds and
+the partitions' views of both revisions were ready 12.5 minutes after the start (04:32). The whole runs then
+took the lock one at a time: prach_slice-940 30 minutes, prach_slice 20, prach_combiner 15, the combiner's
+first ECO round (a run from another work tree, which waited for the same lock) 18, prach_combiner-940 19,
+prach_top 53, prach_top-940 50. The top's run of parasitics, power and IR that its fault entries
+read went on beside the slice's first run. The own checks ran beside the next whole run.
+
+Two earlier starts of this run were stopped in their first minutes and do not count: with several jobs,
+make found no rule for the combiner's first-round database, which the second round starts from (serially it
+existed by then), and a sign-off process left over from that start wrote into the second start's folder of
+prach_slice-940, which the command then refused. Commit dc67323 added the rule; the run above began from an
+empty build folder with no process left over.
+
+Hand-off
+--------
+
+``make -j2 handoff`` in the same clone, started at 06:15 while the base top's whole run went on, wrote both
+revisions' views of every level into build/handoff/ in 2.6 minutes and exited 0. It rebuilt nothing of the
+layouts.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of commit 0e7255c (the release commit's make files and the
+intermediate rounds' sign-off target) passed in about 22 minutes, while the release run went on.

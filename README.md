@@ -9,25 +9,27 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 ![routed top](doc/images/prach_top.png)
 
-**Status.** Both revisions are signed off at every level. The 980 ps base gives SIGNOFF PASS at prach_slice,
-prach_combiner and prach_top, and every own check passes (runs/base_signoff.rst). The 940 ps revision, after
-the timing ECO, gives SIGNOFF PASS at prach_slice-940, prach_combiner-940 and prach_top-940, and its own
-checks pass (runs/signoff_940.rst). The runs were made level by level from an empty build folder, not as one
-`make signoff` from a fresh clone, and the release bars (`--release`) have not been run, so no release is
-tagged. The RTL is frozen at commit a51cf33 (tag rtl-freeze-1). signoff/pending is empty.
+**Status.** Release 1.0 is commit dc67323 (tag v1.0). Both revisions are signed off at every level: one
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit, with build/ empty, built every
+level of both revisions to GDS, the ECO's rounds included, and gave SIGNOFF PASS under the release bars at
+prach_slice, prach_combiner and prach_top (980 ps) and at prach_slice-940, prach_combiner-940 and
+prach_top-940, and every own check of both revisions passed (runs/release.rst). signoff/pending is empty.
+The top still ends global routing with 32 tracks over the router's adjusted capacity (none over the
+physical tracks, and detailed routing is clean), which misses the aim of no overflow (runs/top_congestion.rst).
+The RTL is frozen at commit a51cf33 (tag rtl-freeze-1).
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; runs/runs.csv holds them all, and runs/*.rst the
-records. Every figure that crosses an SRAM rests on its typical-only view and is an estimate, as are power
+records. The release run (dc67323) reproduced every sign-off figure below to the last digit. Every figure that crosses an SRAM rests on its typical-only view and is an estimate, as are power
 and IR drop, which rest on the SRAMs' stated power.
 
 | target | specification | 980 ps base | 940 ps ECO | run (commit) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at every level | PASS at every level | base_signoff (e01c025, 93f1e56), signoff_940 (db3a03a, 2318105) |
+| sign-off | SIGNOFF PASS at every level | PASS at every level, release bars | PASS at every level, release bars | release (dc67323); first passes base_signoff (e01c025, 93f1e56), signoff_940 (db3a03a, 2318105) |
 | main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | +12.4 / +38.2 / +15.3 ps; flat +12.2 ps | base_signoff, signoff_940 |
 | main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | +3.7 / +2.1 / +11.0 ps; flat +2.1 ps | base_signoff, signoff_940 |
-| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 2 (214 and 1,214 cells resized, 2 added, none moved; SLVT 2.48%); top 1 (no change) | eco (4ae61a8) |
+| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 2 (214 and 1,214 cells resized, 2 added, none moved; SLVT 0% then 2.48%), each signed off whole; top 1 (no change) | eco (4ae61a8, 0e7255c) |
 | fabric clock | 400 MHz | met at SS and FF | met | base_signoff |
 | scan shift | 100 MHz | shift setup +2.74 / +2.72 / +4.03 ns | as base | base_signoff |
 | occasion time | at most 1,020,408 cycles (1 ms at 980 ps) | 336,958 cycles, pass overhead 8 | same RTL | base_signoff |
@@ -35,7 +37,7 @@ and IR drop, which rest on the SRAMs' stated power.
 | utilization | 50% slice, 52% combiner | 49.08%, 51.21% | same | base_signoff |
 | top channels | at most 12 um | 12 um | same | base_signoff |
 | top global route | no overflow | 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean | same layout | top_congestion (2ff9ac5) |
-| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.57%, slice 0.47%, combiner 0.27%; summed VDD 2.04%, VSS 1.67% | base_signoff, signoff_940 |
+| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.58%, slice 0.47%, combiner 0.27%; summed VDD 2.05%, VSS 1.69% | base_signoff, release (dc67323) |
 | clock slew, port skew (top) | 60 ps, 49 ps (47 ps at 940) | 36.1 ps, 21.4 ps | 36.1 ps, 21.4 ps | base_signoff, signoff_940 |
 | SLVT share | at most 28%, 15% planned | 0% at every level | combiner 2.48%, others 0% | eco |
 | bench, mutants, coverage | sign-off bars | bench passes; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | base_signoff |
@@ -82,6 +84,10 @@ flow through placement of prach_slice with its checks, the equivalence of that n
 `signoff run --early` at every level and the floorplan and scan target check.
 
 `make signoff` builds every level of both revisions to GDS, the ECO's rounds included, signs each level off
-in turn and runs the own checks; `make signoff-980` and `make signoff-940` take one revision.
+and runs the own checks; `make signoff-980` and `make signoff-940` take one revision. It builds the layouts
+side by side (SIGNOFF_JOBS, 6 by default, each flow at eight threads) while whole sign-off runs go one at a
+time under a lock, a partition's before its top. `SIGNOFF_FLAGS=--release` applies the release bars and
+`--record` writes runs/signoff.csv. `make signoff-940-prach_combiner-round1` signs off the combiner's
+earlier ECO round.
 
 `build/` is a link to a folder under /var/cache on the development machine and an empty folder in CI.
