@@ -13,6 +13,9 @@ which would have taken the session's last hours. No committed file that these ru
 except signoff/pending, whose rows the top's first run asked us to remove. The top's second run
 overlapped the 940 ps revision's partition runs.
 
+Later, one uninterrupted ``make signoff`` under the release bars from a fresh clone of commit dc67323 gave
+the same verdicts and figures at every level (runs/release.rst).
+
 Verdicts
 --------
 
