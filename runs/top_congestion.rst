@@ -103,3 +103,8 @@ edges over slice 1's north channel and in the channel west of the combiner, and 
 all of them have free tracks. Detailed routing ended with no violation, and the flow's final report gives
 setup +24.3 ps and hold +9.9 ps. The 32 tracks over the adjusted capacity stand, so the top does not yet
 reach detailed routing with no overflow by that measure.
+
+This miss stands in signoff/pending as the project's own row top_global_route_overflow, with this figure
+and cause; no check of the sign-off command measures it. Every run above attacked a different cause that
+the previous map showed. A further attempt changes the top's layout, so it needs new whole runs of both
+tops and was not made before release 1.0, whose layouts are the final run's.

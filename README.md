@@ -13,9 +13,11 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit, with build/ empty, built every
 level of both revisions to GDS, the ECO's rounds included, and gave SIGNOFF PASS under the release bars at
 prach_slice, prach_combiner and prach_top (980 ps) and at prach_slice-940, prach_combiner-940 and
-prach_top-940, and every own check of both revisions passed (runs/release.rst). signoff/pending is empty.
-The top still ends global routing with 32 tracks over the router's adjusted capacity (none over the
-physical tracks, and detailed routing is clean), which misses the aim of no overflow (runs/top_congestion.rst).
+prach_top-940, and every own check of both revisions passed (runs/release.rst). signoff/pending was empty
+at the release commit and holds no sign-off row now. Its one row is the project's own: the top still ends
+global routing with 32 tracks over the router's adjusted capacity (none over the physical tracks, and
+detailed routing is clean), which misses the aim of no overflow after six runs on its causes
+(runs/top_congestion.rst).
 The RTL is frozen at commit a51cf33 (tag rtl-freeze-1).
 
 ## Targets and measured results
