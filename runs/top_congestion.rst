@@ -104,7 +104,14 @@ all of them have free tracks. Detailed routing ended with no violation, and the 
 setup +24.3 ps and hold +9.9 ps. The 32 tracks over the adjusted capacity stand, so the top does not yet
 reach detailed routing with no overflow by that measure.
 
+A seventh run, after the release, tried to lower the pin density in the channels by padding every top cell
+one site on each side in global and detailed placement (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT and
+CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1, on a copy of the release build, commit 9bf58fe): 301 tracks of
+overflow in the main route against 16, mostly on M4 (116) and M6 (75), the tightest gcells at
+x = 455 um, y = 143 um in the north channel. The channels have no room to spread into, so the padding only
+packed their cells tighter. It was not adopted.
+
 This miss stands in signoff/pending as the project's own row top_global_route_overflow, with this figure
 and cause; no check of the sign-off command measures it. Every run above attacked a different cause that
-the previous map showed. A further attempt changes the top's layout, so it needs new whole runs of both
-tops and was not made before release 1.0, whose layouts are the final run's.
+the previous map showed, the last one pin density. A further attempt changes the top's layout, so it
+needs new whole runs of both tops; release 1.0 keeps the layouts of the final run in the table.

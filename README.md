@@ -16,7 +16,7 @@ prach_slice, prach_combiner and prach_top (980 ps) and at prach_slice-940, prach
 prach_top-940, and every own check of both revisions passed (runs/release.rst). signoff/pending was empty
 at the release commit and holds no sign-off row now. Its one row is the project's own: the top still ends
 global routing with 32 tracks over the router's adjusted capacity (none over the physical tracks, and
-detailed routing is clean), which misses the aim of no overflow after six runs on its causes
+detailed routing is clean), which misses the aim of no overflow after seven runs on its causes
 (runs/top_congestion.rst).
 The RTL is frozen at commit a51cf33 (tag rtl-freeze-1).
 
