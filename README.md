@@ -23,8 +23,10 @@ The RTL is frozen at commit a51cf33 (tag rtl-freeze-1).
 ## Targets and measured results
 
 Figures come from the runs named in the last column; runs/runs.csv holds them all, and runs/*.rst the
-records. The release run (dc67323) reproduced every sign-off figure below to the last digit. Every figure that crosses an SRAM rests on its typical-only view and is an estimate, as are power
-and IR drop, which rest on the SRAMs' stated power.
+records. The release run (dc67323) reproduced every sign-off figure below to the last digit; the 940 ps
+level sums of IR drop are its own checks' (an earlier record had misread them). Every figure that crosses
+an SRAM rests on its typical-only view and is an estimate, as are power and IR drop, which rest on the
+SRAMs' stated power.
 
 | target | specification | 980 ps base | 940 ps ECO | run (commit) |
 |---|---|---|---|---|
@@ -38,7 +40,7 @@ and IR drop, which rest on the SRAMs' stated power.
 | cells | 24,000 a slice, 18,000 combiner (planned 28,000 since the trial), 10,000 top | 21,427, 27,761, 10,845 synthesized; 24,002, 32,697, 18,986 placed (sign-off count) | +2 cells in the combiner | base_signoff |
 | utilization | 50% slice, 52% combiner | 49.08%, 51.21% | same | base_signoff |
 | top channels | at most 12 um | 12 um | same | base_signoff |
-| top global route | no overflow | 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean | same layout | top_congestion (2ff9ac5) |
+| top global route | no overflow | missed: 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean; on signoff/pending after seven runs | same layout | top_congestion (2ff9ac5, 9bf58fe), release (dc67323) |
 | static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.58%, slice 0.47%, combiner 0.27%; summed VDD 2.05%, VSS 1.69% | base_signoff, release (dc67323) |
 | clock slew, port skew (top) | 60 ps, 49 ps (47 ps at 940) | 36.1 ps, 21.4 ps | 36.1 ps, 21.4 ps | base_signoff, signoff_940 |
 | SLVT share | at most 28%, 15% planned | 0% at every level | combiner 2.48%, others 0% | eco |
