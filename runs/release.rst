@@ -119,4 +119,5 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a clean clone of commit 0e7255c (the release commit's make files and the
-intermediate rounds' sign-off target) passed in about 22 minutes, while the release run went on.
+intermediate rounds' sign-off target) passed in about 22 minutes, while the release run went on, and on a
+clean clone of dc32d94, which adds this record, in 14.5 minutes.
