@@ -19,3 +19,7 @@ tools-present:
 # 10,900 buffers that overflowed global routing.
 LAYOUT_SETTINGS_prach_top := $(CURDIR)/tools/layout_top.tcl
 
+
+# The layout tool's timer switches a gate's inputs that carry one signal together, which sign-off's timer
+# does not; the ECO round's timing turns that off
+LAYOUT_TIMING := $(CURDIR)/tools/layout_timing.tcl
