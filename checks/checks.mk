@@ -137,6 +137,26 @@ flat-timing-$(ECO_PERIOD_PS): $(FLAT_SEQ_LIBS)
 	  --fast-libs $(call corner_libs,FF,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
 	  --signoff "build/signoff-results/{level}-$(ECO_PERIOD_PS)" --out $(CHECKS_DIR)/flat-$(ECO_PERIOD_PS) --jobs 4
 
+# PARTITION VIEWS AGAINST THEIR OWN SIGN-OFF
+# Each partition's view, in a top of its own, against the partition timed on its sign-off parasitics: every
+# port path and the minimum period at SS and FF. VIEW_REVISION is 980 or 940; VIEW_RESULTS names the kept
+# sign-off results of that revision.
+VIEW_REVISION ?= 980
+view_folder = build/flow/$(1)/views-$(VIEW_REVISION)
+view_results = $(or $(VIEW_RESULTS),build/signoff-results/$(1)$(if $(filter 940,$(VIEW_REVISION)),-940))
+.PHONY: view-check $(addprefix view-check-,$(CHECK_PARTITIONS))
+view-check:
+	@failed=""; \
+	for level in $(CHECK_PARTITIONS); do $(MAKE) --no-print-directory view-check-$$level || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "VIEW CHECK FAIL:$$failed"; exit 1; fi
+$(addprefix view-check-,$(CHECK_PARTITIONS)): view-check-%: $(FLAT_SEQ_LIBS)
+	@echo "$* at $(VIEW_REVISION) ps: $(call view_folder,$*) against $(call view_results,$*)"
+	@python3 checks/view_check.py $* --results $(call view_results,$*) --views $(call view_folder,$*) \
+	  --sdc constraints/$*.sdc --period $(VIEW_REVISION) --timer "$(CHECK_OPENROAD) -no_splash" --cell-lefs $(CHECK_LEFS) \
+	  --slow-libs $(call corner_libs,SS,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
+	  --fast-libs $(call corner_libs,FF,$(CHECK_LIBERTY)) $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib) \
+	  --out $(CHECKS_DIR)/views-$(VIEW_REVISION)/$*
+
 # TARGETS ACROSS THE LEVELS
 # The static drops come from the voltages that each level's sign-off run wrote, so that the check also runs
 # inside the top's own run, before its report exists

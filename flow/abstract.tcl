@@ -8,7 +8,7 @@ set ::env(BLOCK_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)

@@ -25,7 +25,7 @@ IMAGE_PIXELS_prach_top := 1400
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-  LAYOUT_SETTINGS="$(LAYOUT_SETTINGS_$(1))"
+  LAYOUT_SETTINGS="$(LAYOUT_SETTINGS_$(1))" LAYOUT_TIMING=$(LAYOUT_TIMING)
 rtl_files = $(or $(RTL_FILES_$(1)),$(shell python3 flow/rtl_files.py $(1) || echo missing-design-description))
 
 # STAGE STAMPS
@@ -163,24 +163,49 @@ doc/images/$(1).png: $(call results,$(1))/6_final.gds flow/image.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# PARASITICS FOR THE TIMING VIEWS
+# The layout tool's own extraction gave about 9% more wire capacitance than sign-off's, and views written
+# from it asked the top for up to 10 ps more than the partition's own sign-off. The timing views therefore
+# read the open extractor's SPEF, made with the platform's rules and cut resistances as sign-off makes it;
+# one rule set serves every corner.
+EXTRACT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+EXTRACT_SETTINGS = EXTRACT_CUTS=$(PLATFORM_DIR)/setRC.tcl EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+# The top reads its partitions by their abstracts
+extract_lefs = $(EXTRACT_LEFS) $(if $(findstring /prach_top/,$(1)),$(PARTITION_VIEWS))
+%/6_final.rc.spef: %/6_final.gds flow/extract.tcl
+	EXTRACT_LEFS="$(call extract_lefs,$*/)" EXTRACT_DEF=$*/6_final.def EXTRACT_SPEF=$@.part $(EXTRACT_SETTINGS) \
+	  $(VIEWER) -exit -no_init -no_splash $(CURDIR)/flow/extract.tcl > $*/6_final.rc.log 2>&1 \
+	  || { tail -5 $*/6_final.rc.log; exit 1; }
+	mv $@.part $@
+
 # PARTITION VIEWS
-# Abstract and timing views of the routed partitions, from which the top is floorplanned, placed and timed.
-# Each corner's view is written in a session of its own.
+# Abstract and timing views of the routed partitions, one corner a session. The top's layout is
+# floorplanned, placed and timed from the layout views in views/, written from the flow's own parasitics as
+# for release 1.0, so that the frozen top rebuilds unchanged. Sign-off, the hand-off and the ECO read the
+# timing views of each revision (views-980, views-940), written from the parasitics that sign-off extracts.
 views = $(FLOW_BUILD)/$(1)/views
+timing_views = $(FLOW_BUILD)/$(1)/views-$(2)
 define view_rules
 .PHONY: views-$(1)
-views-$(1): $(call views,$(1))/$(1).lef
+views-$(1): $(call views,$(1))/$(1).lef $(call timing_views,$(1),980)/$(1).lef
 
 $(call views,$(1))/$(1).lef: $(call results,$(1))/6_final.gds flow/abstract.tcl constraints/$(1).sdc
 	mkdir -p $(call views,$(1))
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_views_fast CORNERS=fast \
-	  VIEWS_DIR=$(call views,$(1))
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_views_typical CORNERS=typical \
-	  VIEWS_DIR=$(call views,$(1))
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_views_slow CORNERS=slow \
-	  VIEWS_DIR=$(call views,$(1))
+	$(foreach corner,fast typical slow,$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	  RUN_LOG_NAME_STEM=6_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(call views,$(1)) \
+	  VIEW_SPEF=$(call results,$(1))/6_final.spef;)
+
+$(call timing_views,$(1),980)/$(1).lef: $(call results,$(1))/6_final.gds $(call results,$(1))/6_final.rc.spef \
+    flow/abstract.tcl constraints/$(1).sdc
+	mkdir -p $(call timing_views,$(1),980)
+	$(foreach corner,fast typical slow,$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	  RUN_LOG_NAME_STEM=6_views_980_$(corner) CORNERS=$(corner) VIEWS_DIR=$(call timing_views,$(1),980) \
+	  VIEW_SPEF=$(call results,$(1))/6_final.rc.spef;)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+TIMING_VIEWS_980 := $(foreach level,$(PARTITIONS),$(call timing_views,$(level),980)/$(level).lef)
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(call views,$(level))/$(level).lef)
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(call results,$(level))/6_final.gds)
 $(call results,prach_top)/2_floorplan.odb: $(PARTITION_VIEWS)
@@ -226,7 +251,7 @@ endif
 
 .PHONY: signoff-inputs-prach_top
 signoff-inputs-prach_top: build/signoff/prach_top.inputs.done
-build/signoff/prach_top.inputs.done: $(call results,prach_top)/6_final.gds $(PARTITION_VIEWS) signoff/prach_top.toml \
+build/signoff/prach_top.inputs.done: $(call results,prach_top)/6_final.gds $(PARTITION_VIEWS) $(TIMING_VIEWS_980) signoff/prach_top.toml \
   signoff/prach_top.design.toml
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/prach_top.toml --only parasitics,power,ir --out build/signoff/prach_top.inputs \

@@ -14,19 +14,21 @@ HANDOFF_ODB_980_$(1) ?= $(call results,$(1))/6_final.odb
 HANDOFF_GDS_980_$(1) ?= $(call results,$(1))/6_final.gds
 HANDOFF_ODB_940_$(1) ?= build/eco/$(1)/final/6_final.odb
 HANDOFF_GDS_940_$(1) ?= build/eco/$(1)/final/6_final.gds
+HANDOFF_SPEF_980_$(1) ?= $(call results,$(1))/6_final.rc.spef
+HANDOFF_SPEF_940_$(1) ?= build/eco/$(1)/final/6_final.rc.spef
 $(call results,$(1))/6_final.odb: $(call results,$(1))/6_final.gds ;
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_sources,$(level))))
 
 # MACRO VIEWS
 # The partitions' SRAMs have one typical view for every corner. The top reads its partitions' Liberty: in
-# the base the views that its own layout and sign-off read, in the ECO revision the hand-off views of the
+# the base the timing views that its sign-off reads, in the ECO revision the hand-off views of the
 # partitions of that revision.
 view_name_SS := slow
 view_name_TT := typical
 view_name_FF := fast
 sram_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
-flow_views = $(foreach level,$(PARTITIONS),$(call views,$(level))/$(level)_$(view_name_$(1)).lib)
+flow_views = $(foreach level,$(PARTITIONS),$(call timing_views,$(level),980)/$(level)_$(view_name_$(1)).lib)
 handoff_libs = $(foreach level,$(PARTITIONS),$(HANDOFF)/$(1)/$(level)/$(level)_$(2).lib)
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(foreach level,$(PARTITIONS),$(foreach revision,$(HANDOFF_REVISIONS),\
@@ -39,7 +41,7 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 handoff_file = $(HANDOFF)/$(1)/$(2)/$(2)$(3)
 handoff_session = $(call orfs,$(2)) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
   LOG_DIR=$(HANDOFF)/$(1)/$(2)/logs RUN_LOG_NAME_STEM=$(3) CLK_PERIOD_PS=$(1) \
-  HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) HANDOFF_ODB=$(call handoff_file,$(1),$(2),.odb) \
+  HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) HANDOFF_ODB=$(call handoff_file,$(1),$(2),.odb) HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)_$(2)) \
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_MACRO_LIBS_$(corner)="$(HANDOFF_MACRO_LIBS_$(1)_$(2)_$(corner))") \
   $(4) > /dev/null || (tail -20 $(HANDOFF)/$(1)/$(2)/logs/$(3).log; exit 1)
 
@@ -66,7 +68,7 @@ endef
 # Liberty and SPEF of each corner; the slow corner's session also writes the abstract and the netlist
 define handoff_corner_rules
 $(call handoff_file,$(1),$(2),_$(3).lib): $(call handoff_file,$(1),$(2),.odb) flow/handoff.tcl constraints/$(2).sdc \
-    $(HANDOFF_MACRO_LIBS_$(1)_$(2)_$(3))
+    $(HANDOFF_SPEF_$(1)_$(2)) $(HANDOFF_MACRO_LIBS_$(1)_$(2)_$(3))
 	rm -f $$@ $(call handoff_file,$(1),$(2),_$(3).spef) $(if $(filter SS,$(3)),$$(@D)/$(2).lef $$(@D)/$(2).v)
 	$(call handoff_session,$(1),$(2),corner_$(3),HANDOFF_CORNERS=$(3))
 	test -s $$@ -a -s $(call handoff_file,$(1),$(2),_$(3).spef)

@@ -15,17 +15,18 @@ name = "shift"
 sdc = ["constraints/prach_top.sdc"]
 
 # HARDENED PARTITIONS
+# Their abstracts as the top's layout read them, and their timing views from sign-off's parasitics
 [[macro]]
 name = "prach_slice"
 lef = "build/flow/prach_slice/views/prach_slice.lef"
 gds = "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.gds"
-lib = { slow = "build/flow/prach_slice/views/prach_slice_slow.lib", typical = "build/flow/prach_slice/views/prach_slice_typical.lib", fast = "build/flow/prach_slice/views/prach_slice_fast.lib" }
+lib = { slow = "build/flow/prach_slice/views-980/prach_slice_slow.lib", typical = "build/flow/prach_slice/views-980/prach_slice_typical.lib", fast = "build/flow/prach_slice/views-980/prach_slice_fast.lib" }
 
 [[macro]]
 name = "prach_combiner"
 lef = "build/flow/prach_combiner/views/prach_combiner.lef"
 gds = "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.gds"
-lib = { slow = "build/flow/prach_combiner/views/prach_combiner_slow.lib", typical = "build/flow/prach_combiner/views/prach_combiner_typical.lib", fast = "build/flow/prach_combiner/views/prach_combiner_fast.lib" }
+lib = { slow = "build/flow/prach_combiner/views-980/prach_combiner_slow.lib", typical = "build/flow/prach_combiner/views-980/prach_combiner_typical.lib", fast = "build/flow/prach_combiner/views-980/prach_combiner_fast.lib" }
 
 # FAULTS IN THE PROJECT'S OWN CHECKS
 [[fault]]
