@@ -6,11 +6,14 @@ ECO_PERIOD_PS := 940
 ECO_LEVELS := prach_slice prach_combiner prach_top
 
 # ROUNDS AND MARGINS
-# Rounds taken at each level, and the slack that each round aims for beyond the limit
+# Rounds taken at each level, and the slack that each round aims for beyond the limit. The round times
+# sign-off's extraction as sign-off does. At the combiner's 50 worst setup endpoints at 940 ps it read at
+# most 1.2 ps above sign-off (after round 1; 0.2 ps on the base), so the margin is that rounded up to
+# 2 ps, with 3 ps for the nets that a round of sizes or buffers reroutes after it has timed them.
 ECO_ROUNDS_prach_slice := 0
-ECO_ROUNDS_prach_combiner := 2
+ECO_ROUNDS_prach_combiner := 1
 ECO_ROUNDS_prach_top := 1
-ECO_SETUP_MARGIN := 40
+ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := none
 
 # A round loads the slow corner alone. With the fast corner loaded too, setup repair also mended hold misses
@@ -35,12 +38,22 @@ relative = $(patsubst $(CURDIR)/%,%,$(1))
 eco_top_settings = PARTITION_VIEWS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level)))" \
   ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$(call eco_last,$(level))/6_final.gds)"
 # SLVT, which the base leaves out, is open to the rounds
-eco_settings = ASAP7_USE_VT="RVT LVT SLVT" $(if $(filter prach_top,$(1)),$(eco_top_settings))
+# The round and its reports extract as sign-off does, with the open extractor
+eco_settings = ASAP7_USE_VT="RVT LVT SLVT" $(if $(filter prach_top,$(1)),$(eco_top_settings)) \
+  EXTRACT_LEFS="$(call extract_lefs,/$(1)/)" $(EXTRACT_SETTINGS) EXTRACT_SCRIPT=$(CURDIR)/flow/extract.tcl VIEWER=$(VIEWER)
+
+# TIMING REPORTS
+# Setup at the slow corner and hold at the fast one, each in a session of its own as sign-off times them,
+# with every endpoint's slack in CORNER.tsv
+eco_timing = mkdir -p $(4) && $(foreach corner,slow fast,CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) run \
+  RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=5_eco_report_$(corner) FLOW_VARIANT=$(2) CORNERS=$(corner) \
+  ECO_REPORT_DB=$(3) ECO_REPORT_DIR=$(abspath $(4)) $(call eco_settings,$(1)) > $(4)/$(corner).log 2>&1 \
+  || { tail -20 $(4)/$(corner).log; exit 1; };)
 
 # A round is redone when the content of its script or settings changes, as the flow's stages are
 define eco_round_rules
 $(call stamp,$(1),eco$(2)): FORCE
-	@python3 flow/stamp.py $$@ eco/round.tcl --value "$(ECO_PERIOD_PS)" "$(ECO_SETUP_MARGIN)" "$(ECO_HOLD_MARGIN)" \
+	@python3 flow/stamp.py $$@ eco/round.tcl eco/timing.tcl flow/extract.tcl tools/layout_timing.tcl --value "$(ECO_PERIOD_PS)" "$(ECO_SETUP_MARGIN)" "$(ECO_HOLD_MARGIN)" \
 	  "$(call eco_moves,$(1),$(2))"
 
 $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_start,$(1),$(2)) $(call stamp,$(1),eco$(2)) $(if $(filter prach_top,$(1)),$(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef))
@@ -50,6 +63,7 @@ $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_start,$(1),$(2)) $(call st
 	  $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-finish FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-gds FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
+	$(call eco_timing,$(1),$(call eco_variant,$(1),$(2)),$(call eco_results,$(1),$(2))/6_final.odb,$(ECO_DIR)/$(1)/round$(2)/timing)
 # The round's database, which the next round starts from, comes with its GDS
 $(call eco_results,$(1),$(2))/6_final.odb: $(call eco_results,$(1),$(2))/6_final.gds ;
 
@@ -81,11 +95,12 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
 
 # VIEWS OF THE PARTITIONS' LAST ROUNDS
 define eco_view_rules
-$(call eco_views,$(1))/$(1).lef: $(call eco_last,$(1))/6_final.gds flow/abstract.tcl constraints/$(1).sdc
+$(call eco_views,$(1))/$(1).lef: $(call eco_last,$(1))/6_final.gds $(call eco_last,$(1))/6_final.rc.spef flow/abstract.tcl \
+    constraints/$(1).sdc
 	mkdir -p $(call eco_views,$(1))
 	$(foreach corner,fast typical slow,CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	  RUN_LOG_NAME_STEM=6_views_$(ECO_PERIOD_PS)_$(corner) FLOW_VARIANT=$(call eco_last_variant,$(1)) CORNERS=$(corner) \
-	  VIEWS_DIR=$(call eco_views,$(1)) $(call eco_settings,$(1));)
+	  VIEWS_DIR=$(call eco_views,$(1)) VIEW_SPEF=$(call eco_last,$(1))/6_final.rc.spef $(call eco_settings,$(1));)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call eco_view_rules,$(level))))
 
@@ -110,6 +125,10 @@ eco-start-$(1): $(ECO_DIR)/designs/$(1).json final-$(1)
 	  tail -4 build/signoff/$(1)-$(ECO_PERIOD_PS).start.log
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_rules,$(level))))
+
+# The base's routed layouts timed at the ECO period as a round times them, to compare with the sign-off above
+$(ECO_DIR)/%/start/timing/fast.tsv: $(FLOW_BUILD)/%/results/asap7/%/base/6_final.odb eco/report.tcl eco/timing.tcl flow/extract.tcl
+	$(call eco_timing,$*,base,$<,$(@D))
 
 # SIGN-OFF OF THE ECO REVISION
 # One whole run at a time, as for the base; the own checks then read the kept results of these runs

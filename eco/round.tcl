@@ -2,17 +2,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] timing.tcl]
 
 # SLVT MASTERS
 # The base uses RVT and LVT cells alone, so its database lacks the SLVT masters that the swaps may take
 if {[[ord::get_db] findMaster NAND2x1_ASAP7_75t_SL] eq "NULL"} {
   read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
-
-# CONSTRAINTS AT THE ECO PERIOD
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
 
 # FROZEN CELLS AND NETS
 # The clock tree stays as built: its nets and buffers are not touched, and registers keep their places
@@ -34,18 +30,19 @@ foreach net [$block getNets] {
   }
 }
 
-# TIMING ON EXTRACTED WIRES
+# TIMING ON SIGN-OFF'S EXTRACTION AT THE ECO PERIOD
 remove_fillers
 global_route -start_incremental
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+set spef $::env(RESULTS_DIR)/5_eco_start.spef
+eco_extract $spef
+eco_constraints $spef
+eco_report $::env(REPORTS_DIR)/eco_start_slow.tsv
 
 # REPAIR
 # Threshold swaps, sizes and buffers only, on the failing paths alone. The last pass of setup repair may
 # change the clock tree, so it is left out. A round of threshold swaps keeps every cell's footprint, so
 # that no cell moves and no wire changes.
+set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set moves $::env(ECO_MOVES)
 set options [list -sequence $moves -few_cells -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
@@ -121,11 +118,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# TIMING AFTER THE ROUND
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# TIMING AFTER THE ROUND
+# The clock tree is untouched, so the port budgets that the SDC took from the first extraction still hold
+eco_extract $::env(RESULTS_DIR)/5_eco_end.spef
+eco_report $::env(REPORTS_DIR)/eco_end_slow.tsv
