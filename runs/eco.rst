@@ -153,7 +153,9 @@ line of the timer's report that it cannot read.
 
 The combiner's view gives the top a minimum clock period from its internal register paths, which reads
 about 12 ps more than the combiner's own sign-off: after a first round with +8.4 ps in sign-off, the view
-still asked for 943.96 ps.
+still asked for 943.96 ps. Both figures are of the first version of the round script (described below),
+whose first round sign-off's slack check alone measured (--only, record da7e3db); the table's +11.2 ps is
+the whole sign-off of the first round that the present script makes (commit 0e7255c).
 
 The plan: the slice meets 940 ps unchanged and takes no round. The combiner swaps thresholds on the
 normalizer, rotator and gather paths under the margin, within each cell's footprint, so that no cell moves
@@ -169,7 +171,8 @@ corner alone loaded, then legalizes with every unchanged cell locked, routes aga
 moved or refootprinted cells, fills and is finished by the flow's last stage. The first version of the
 script also sized and buffered, and loaded both corners. Its setup repair then mended hold misses that
 only the multi-corner session reads (sign-off, one corner at a time, has none), and the hold buffers that it
-put on the gather inputs cost 4 ps of setup (combiner +4.5 ps after two rounds against +8.4 ps after one).
+put on the gather inputs cost 4 ps of setup (combiner +4.5 ps after two rounds against +8.4 ps after one, both from sign-off's slack check alone on that
+version's rounds).
 Swaps keep the footprint and pins, so their wires stay and the timing that the round aimed at holds.
 
 .. list-table::

@@ -6,6 +6,12 @@ design = "build/eco/designs/prach_top.json"
 eco = "build/eco/prach_top"
 layout = "build/eco/prach_top/final"
 
+# The revision's own target: the included limit holds the clock to the base's 0.98 ns, so this goal holds
+# the revision to 940 ps (the customer's requirements, targets: main clock)
+[[goal]]
+figure = "period_ns"
+max = 0.94
+
 [files]
 synth = "build/flow/prach_top/synth/prach_top.v"
 def = "$layout/6_final.def"

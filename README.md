@@ -9,7 +9,7 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 ![routed top](doc/images/prach_top.png)
 
-**Status.** Release 1.0 is commit dc67323 (tag v1.0). Both revisions are signed off at every level: one
+**Status.** Release 1.0 is commit dc67323. Both revisions are signed off at every level: one
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit, with build/ empty, built every
 level of both revisions to GDS, the ECO's rounds included, and gave SIGNOFF PASS under the release bars at
 prach_slice, prach_combiner and prach_top (980 ps) and at prach_slice-940, prach_combiner-940 and
@@ -18,7 +18,7 @@ at the release commit and holds no sign-off row now. Its one row is the project'
 global routing with 32 tracks over the router's adjusted capacity (none over the physical tracks, and
 detailed routing is clean), which misses the aim of no overflow after seven runs on its causes
 (runs/top_congestion.rst).
-The RTL is frozen at commit a51cf33 (tag rtl-freeze-1).
+The RTL is frozen at commit a51cf33.
 
 ## Targets and measured results
 
