@@ -106,8 +106,18 @@ timed path:
 - 12 unread inputs: the AHB address, size, transfer and write-data bits listed under [[allow]],
 - 5 tie cells: one TIELO in each slice and one in the top.
 
-The check fails when an unannotated driver carries a timed path. That branch has not yet been seen to
-fail on a planted input; the fault entry of the top plants an empty SPEF, which fails the check earlier.
+The check fails when an unannotated driver carries a timed path. The fault entry of the top that plants
+an empty SPEF fails the check earlier, so a second entry (combiner_net_unannotated,
+tests/faults/unannotated_timed_net.py) removes the parasitics of one register-driven net of the combiner
+at both corners and leaves every file whole. Run by hand on copies of the 980 ps results of the
+partitions' and top's slack-only sign-off runs of release 1.1's work (the combiner's net was
+u_gather.request_address[0]), flat timing listed 206 unannotated drivers and failed on that branch alone::
+
+    unannotated drivers by class: other 1, tie 5, unread_input 12, unused_output 188
+    FLAT TIMING FAIL: 4 unannotated drivers carry timed paths, such as u_combiner/u_gather.request_address\[0\]$_DFFE_PP_/QN (func SS), ...
+
+The same copies without the plant gave FLAT TIMING PASS with 205 drivers. The top's whole run plants it
+again under its faults check.
 
 The six clock buffers with no load cost area and a little leakage and are left in place. The top's tree
 left them behind, and removing them would change the tree that the ECO keeps frozen.

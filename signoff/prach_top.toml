@@ -50,6 +50,18 @@ needs = ["build/signoff-results/prach_top/layout/final.v", "build/signoff-result
          "build/signoff-results/prach_slice/parasitics/FF.spef", "build/signoff-results/prach_combiner/layout/final.v",
          "build/signoff-results/prach_combiner/parasitics/SS.spef", "build/signoff-results/prach_combiner/parasitics/FF.spef"]
 
+# A net inside the combiner that carries a timed path loses its parasitics, while every file is whole
+[[fault]]
+name = "combiner_net_unannotated"
+build = "python3 tests/faults/unannotated_timed_net.py"
+command = "make --no-print-directory flat-timing"
+says = "unannotated drivers carry timed paths"
+needs = ["build/signoff-results/prach_top/layout/final.v", "build/signoff-results/prach_top/parasitics/SS.spef",
+         "build/signoff-results/prach_top/parasitics/FF.spef", "build/signoff-results/prach_top/report.json",
+         "build/signoff-results/prach_slice/layout/final.v", "build/signoff-results/prach_slice/parasitics/SS.spef",
+         "build/signoff-results/prach_slice/parasitics/FF.spef", "build/signoff-results/prach_combiner/layout/final.v",
+         "build/signoff-results/prach_combiner/parasitics/SS.spef", "build/signoff-results/prach_combiner/parasitics/FF.spef"]
+
 [[fault]]
 name = "top_drop_high"
 build = "python3 tests/faults/lower_top_voltage.py"
