@@ -48,13 +48,13 @@ $(CHECK_LIBERTY)/%.lib: $(CHECK_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	@sed -e '/^ *when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: checks check-targets scan-flush xcheck flat-timing check-levels
+.PHONY: checks check-targets scan-flush xcheck flat-timing check-levels view-check
 
 # ALL OF THEM
 # Every check runs even when an earlier one fails; the target fails at the end
 checks:
 	@failed=""; \
-	for target in check-targets scan-flush xcheck flat-timing check-levels; do \
+	for target in check-targets scan-flush xcheck flat-timing check-levels view-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \

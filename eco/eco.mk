@@ -156,7 +156,8 @@ signoff-$(ECO_PERIOD_PS): $(addprefix signoff-$(ECO_PERIOD_PS)-,$(ECO_LEVELS))
 	  status=$$(cat build/signoff/$$level-$(ECO_PERIOD_PS).status); echo "$$level-$(ECO_PERIOD_PS): sign-off exit $$status"; \
 	  [ "$$status" = 0 ] || failed="$$failed $$level-$(ECO_PERIOD_PS)"; \
 	done; \
-	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory flat-timing-$(ECO_PERIOD_PS) check-levels-$(ECO_PERIOD_PS) || failed="$$failed own-checks";) \
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory -k flat-timing-$(ECO_PERIOD_PS) check-levels-$(ECO_PERIOD_PS) view-check VIEW_REVISION=$(ECO_PERIOD_PS) \
+	  || failed="$$failed own-checks";) \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # SIGN-OFF OF EARLIER ROUNDS
