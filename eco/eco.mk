@@ -127,8 +127,21 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_rules,$(level))))
 
 # The base's routed layouts timed at the ECO period as a round times them, to compare with the sign-off above
-$(ECO_DIR)/%/start/timing/fast.tsv: $(FLOW_BUILD)/%/results/asap7/%/base/6_final.odb eco/report.tcl eco/timing.tcl flow/extract.tcl
-	$(call eco_timing,$*,base,$<,$(@D))
+define eco_start_timing_rules
+$(ECO_DIR)/$(1)/start/timing/fast.tsv: $(call results,$(1))/6_final.odb eco/report.tcl eco/timing.tcl flow/extract.tcl
+	$(call eco_timing,$(1),base,$(call results,$(1))/6_final.odb,$$(@D))
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_timing_rules,$(level))))
+
+# The round's timing against sign-off's on the base, endpoint by endpoint: setup at SS and hold at FF
+.PHONY: $(addprefix eco-agreement-,$(ECO_LEVELS))
+$(addprefix eco-agreement-,$(ECO_LEVELS)): eco-agreement-%: eco-start-% $(ECO_DIR)/%/start/timing/fast.tsv
+	python3 eco/compare_slacks.py --signoff build/signoff/$*-$(ECO_PERIOD_PS).start/timing/func/SS/sta.tsv \
+	  --round $(ECO_DIR)/$*/start/timing/slow.tsv --check setup --limit-ps 2 > $(ECO_DIR)/$*/start/timing/compare_setup_SS.txt; \
+	  status=$$?; tail -2 $(ECO_DIR)/$*/start/timing/compare_setup_SS.txt; exit $$status
+	python3 eco/compare_slacks.py --signoff build/signoff/$*-$(ECO_PERIOD_PS).start/timing/func/FF/sta.tsv \
+	  --round $(ECO_DIR)/$*/start/timing/fast.tsv --check hold --limit-ps 2 > $(ECO_DIR)/$*/start/timing/compare_hold_FF.txt; \
+	  status=$$?; tail -2 $(ECO_DIR)/$*/start/timing/compare_hold_FF.txt; exit $$status
 
 # SIGN-OFF OF THE ECO REVISION
 # One whole run at a time, as for the base; the own checks then read the kept results of these runs
