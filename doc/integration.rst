@@ -92,8 +92,16 @@ Some properties of the views need care:
 
 - ASAP7 has one set of extraction rules, so the three SPEF files differ only in the last digit of a few
   values. They are named by corner so that each timing session reads its own.
-- The Liberty models carry no derate. The 5% early and late derates on cells and nets, and the SRAMs'
-  10%, are in the SDC and must be applied by the chip's timing.
+- The partitions' delay arcs (clock to output, input to output) carry no derate: the 5% early and late
+  derates on cells and nets are in the SDC and must be applied by the chip's timing to every cell delay,
+  the partitions' included. Their setup and hold arcs and their minimum period already hold the block's
+  derates, the SRAMs' 10% among them, and take none at the chip (checks are not derated there). Writing
+  the views without derates moved the combiner's input arcs by 18 ps and left its output arcs unchanged.
+- The partitions' timing and hand-off views are written from the open extractor's SPEF, which equals
+  sign-off's. Against the partition timed alone on its sign-off parasitics, no port path of a view is more
+  than 0.5 ps optimistic, and the minimum period at SS is within 1.4 ps (``make view-check``,
+  runs/views.rst). The combiner's hold arcs on the gather valid inputs are up to 5.6 ps pessimistic, and
+  the slice's minimum period at FF 6.8 ps.
 - The timing model of the top leaves out the exceptions that have ``-through`` or ``-to`` (the crossing
   bounds and the scan outputs' false paths), so it is tighter than the block on those paths.
 - The partitions' models are written with the test controls free, so that one model serves both modes,

@@ -6,8 +6,176 @@ ECO's sign-off configurations (signoff/LEVEL-940.toml, the same locked limits, t
 CLK_PERIOD_PS = 940, so that the port budgets keep their share of the period), planned the rounds from
 the failing paths, and ran them as scripted stages on the routed databases (eco/round.tcl, eco/eco.mk).
 
+Release 1.1
+-----------
+
+Release 1.1 redoes the 940 ps revision from the same frozen base layouts with two fixes: the partitions'
+timing views agree with their own sign-off (runs/views.rst), and the round times the layout as sign-off
+does. The combiner now needs one round of 19 threshold swaps where release 1.0 took 1,428 resized cells in
+two rounds.
+
+Round timing
+~~~~~~~~~~~~
+
+The round (eco/round.tcl with eco/timing.tcl) now times the layout as sign-off does:
+
+- It extracts with the open extractor from a DEF of the round's database, with the platform's rules and
+  cut resistances, and reads the SPEF back, before it picks endpoints and again after routing. The layout
+  tool's own extractor reads about 9% more capacitance from the same rules, which put the round up to
+  12.6 ps below sign-off on the base combiner, and none of its settings closed the gap.
+- It reads the constraints in functional mode (the flow's mode leaves scan_en and test_mode free), reads
+  the SPEF before and after the SDC, since the port budgets take the mean clock arrival of the wires loaded
+  when the SDC is read (5.4 ps on input paths otherwise), and times a gate's joined inputs one at a time,
+  as sign-off's timer does.
+- It applies the flow's don't-use list. Release 1.0's rounds did not: their layouts hold 20 and 66 cells of
+  barred masters (INVxp33 and the like), which sign-off does not judge.
+- After each round a reporting session of each corner (eco/report.tcl) writes every endpoint's slack, setup
+  at SS and hold at FF, in build/eco/LEVEL/roundN/timing.
+
+Agreement with sign-off, setup at SS and hold at FF, over sign-off's 50 worst endpoints of each
+(eco/compare_slacks.py; ``make eco-agreement-prach_combiner`` for the base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - combiner at 940 ps
+     - setup SS, max difference
+     - worst setup, sign-off / round
+     - hold FF, max difference
+     - worst hold, sign-off / round
+   * - base, the layout tool's own extraction read back
+     - 12.6 ps
+     - -3.1 / -12.6 ps
+     - not timed
+     -
+   * - base
+     - 0.2 ps
+     - -3.1 / -3.1 ps
+     - 0.0 ps
+     - +7.7 / +7.7 ps
+   * - after round 1
+     - 1.2 ps (round higher, response_data inputs)
+     - +3.9 / +5.1 ps
+     - 0.0 ps
+     - +7.7 / +7.7 ps
+
+Sign-off's side is a slack-only run of the same layout. Over every endpoint the registers agree, while all
+103 output ports read 16 to 21 ps lower in the round than in sign-off. They have 40 ps of slack or more and
+the error is pessimistic; we did not find its cause.
+
+The margin follows from that agreement: the round read at most 1.2 ps above sign-off, rounded up to 2 ps,
+with 3 ps more for the nets that a round of sizes or buffers reroutes after it has timed them (a round of
+threshold swaps reroutes none). ECO_SETUP_MARGIN is therefore 5 ps, down from the 40 ps that was set
+against the layout tool's estimates.
+
+Rounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, round
+     - moves
+     - added
+     - resized (Vt swaps)
+     - moved
+     - changed share
+     - SLVT
+     - setup SS / TNS
+     - hold FF
+   * - prach_slice
+     - none (+12.4 ps unchanged)
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - 0%
+     - +12.4 ps / 0
+     - +3.7 ps
+   * - prach_combiner, 1
+     - RVT to LVT
+     - 0
+     - 19 (19)
+     - 0
+     - 0.00%
+     - 0%
+     - +3.9 ps / 0
+     - +7.7 ps
+   * - prach_top, 1
+     - none needed; the partitions' new layouts streamed in
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - 0%
+     - +15.3 ps / 0
+     - +11.0 ps
+
+The counts are eco/check_round.py's (build/eco/LEVEL/round1.txt); setup and hold are from the whole sign-off
+runs of the release run (runs/release.rst). The combiner's worst setup path went from the normalizer
+(g_lane[1].u_normalizer.high_low[11], -3.1 ps, 2 failing endpoints) to a gather input
+(gather1_rsp_data[47] to response_data[111], +3.9 ps); in the round's own timing the swaps took every
+normalizer path above the margin. Its timing view asks the top for 934.47 ps, 1.30 ps above its own 933.17 ps. The top's round
+printed +15.3 ps before and after, as sign-off reads it.
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is sign-off's power check at its corner (FF) with the workload's activity, the same for both;
+leakage is the sum over the cells in its instance table (SRAMs' stated power left out). The combiner's
+1.0 figures come from that check run alone on release 1.0's layout (kept from a build of dc67323), its 1.1
+figures from the release run (runs/release.rst), which equal the same check run alone on 1.1's layout.
+The slice's are the release run's. The flat hold is flat timing's at FF, across all levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release
+     - cells changed
+     - SLVT
+     - hold FF
+     - flat hold FF
+     - power
+     - leakage
+   * - prach_combiner
+     - 1.0
+     - 2 added, 1,428 resized, 0 moved (two rounds)
+     - 2.48%
+     - +2.1 ps
+     - +2.1 ps
+     - 23.08 mW
+     - 0.786 mW
+   * - prach_combiner
+     - 1.1
+     - 19 resized (one round)
+     - 0%
+     - +7.7 ps
+     - +7.8 ps
+     - 23.00 mW
+     - 0.780 mW
+   * - prach_slice
+     - 1.0 and 1.1
+     - none
+     - 0%
+     - +3.7 ps
+     - as the combiner's row
+     - 32.77 mW (same layout)
+     - 0.780 mW (same layout)
+   * - prach_top
+     - 1.0 and 1.1
+     - none (its GDS takes the new combiner)
+     - 0%
+     - +11.0 ps
+     - 1.0: +2.1 ps; 1.1: +7.8 ps
+     - 162.91 mW (1.0), 162.82 mW (1.1)
+     - not taken
+
+Release 1.0 (commit dc67323)
+----------------------------
+
 Starting point
---------------
+~~~~~~~~~~~~~~
 
 ``make eco-start-LEVEL`` runs sign-off's slack, clocks and electrical checks on the base layouts at 940 ps
 (commit 4ae61a8). The top is timed with the partitions' views at 940 ps, the combiner's from its first
@@ -164,7 +332,7 @@ and no wire changes, RVT to LVT in a first round and LVT to SLVT in a second. Bo
 round on its own paths with its partitions' new views, and streams them into its GDS.
 
 Rounds
-------
+~~~~~~
 
 A round swaps thresholds on the endpoints under a 40 ps margin in the layout tool's timing, with the slow
 corner alone loaded, then legalizes with every unchanged cell locked, routes again only the nets of new,
@@ -223,7 +391,9 @@ say. Each round's setup and hold are from its whole sign-off run (below). The co
 took its view's minimum period from 943.96 ps to 900.56 ps.
 
 Weaknesses
-----------
+~~~~~~~~~~
+
+Release 1.1 mends both (above, and runs/views.rst).
 
 - The round times the design with the layout tool's estimates, not with its extraction: the tool keeps
   its estimates until the extraction is written and read back as SPEF (LPN-0014 in the round's log), which
@@ -235,7 +405,7 @@ Weaknesses
   sign-off reads, and we did not find which pessimism the view's writer adds.
 
 Sign-off of the combiner's first round
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At first the combiner's first round was judged by sign-off's slack check alone. Its layout was then
 signed off whole with its own configuration (signoff/prach_combiner-940-round.toml, ``make
@@ -253,6 +423,6 @@ round of every level is now signed off whole: the combiner's two, the top's one,
 none, on its base layout.
 
 Sign-off of the 940 ps revision
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole runs of the revision are recorded in runs/signoff_940.rst.

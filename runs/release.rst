@@ -1,3 +1,64 @@
+Release 1.1: one make signoff from a fresh clone
+================================================
+
+The release run of 1.1: a fresh clone of commit dc9e667 into a new folder, with build/ a link to an empty
+folder and the locked limits beside it, and one command,
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+which built both revisions of every level to GDS, the 940 ps revision's ECO rounds included, ran each
+level's whole sign-off one at a time, and then each revision's own checks. It started at 11:40:49 UTC on
+2026-12-21 and ended at 13:32:10 UTC, after 1 hour 51 minutes; make exited 0 and its largest process held
+9.5 GB. The release bars were not run, because signoff/pending holds one open item (the top's global-route
+overflow). --record wrote runs/signoff.csv, which this commit carries: against release 1.0's record only
+the 940 ps combiner's figures moved (setup 38.2 to 3.9 ps, hold 2.1 to 7.7 ps, power 23.08 to 23.00 mW)
+and the tops' power by under 0.1 mW.
+
+Verdicts, in the order in which the runs took the lock (runs/signoff_release11_NAME.txt holds each run's
+figures and checks)::
+
+    SIGNOFF PASS prach_slice-940: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS prach_top-940: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 940 ps configurations now pass their goal of period_ns at most 0.94 (goals, 2 of 2 items). The top's
+faults check caught all five planted faults, the new one on unannotated drivers among them.
+
+Own checks of the 980 ps base::
+
+    TARGETS PASS prach_slice, prach_combiner, prach_top
+    SCAN FLUSH PASS prach_slice: 8 chains, 435 cycles
+    SCAN FLUSH PASS prach_combiner: 8 chains, 873 cycles
+    SCAN FLUSH PASS prach_top: 44 chains, 873 cycles
+    RTL top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    synthesized top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +35.7 ps, func FF hold +7.8 ps)
+    LEVELS PASS prach_top prach_slice prach_combiner (IR sums VDD 1.972%, VSS 1.622%)
+    VIEW CHECK PASS (prach_slice): no path optimistic at SS or FF; 1 paths more than 2.0 ps pessimistic, such as FF minimum period view 6.80 ps above the block's
+    VIEW CHECK PASS (prach_combiner): no path optimistic at SS or FF; 6 paths more than 2.0 ps pessimistic, such as SS hold in gather1_rsp_valid view 5.63 ps pessimistic; ...
+    OWN CHECKS PASS
+
+Own checks of the 940 ps revision::
+
+    PASS slvt prach_slice: 0.0% (0 of 25782 cells), prach_combiner: 0.0% (0 of 35445 cells), prach_top: 0.0% (0 of 26376 cells), limit 28%
+    PASS ir sum VDD: 2.051% = top 1.578% + prach_slice 0.473%, limit 3%
+    PASS ir sum VSS: 1.686% = top 1.312% + prach_slice 0.374%, limit 3%
+    LEVELS PASS prach_top prach_slice prach_combiner
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +5.5 ps, func FF hold +7.8 ps)
+    VIEW CHECK PASS (prach_slice): as at 980 ps
+    VIEW CHECK PASS (prach_combiner): no path optimistic at SS or FF; 6 paths more than 2.0 ps pessimistic (the same six hold arcs)
+
+The combiner's round-1 DEF of this run is byte for byte the one of the development build. ``make
+handoff`` in the same clone then wrote both revisions' views of every level from that run's databases
+(13:32:41 to 13:36:01 UTC, exit 0, 1.5 GB). The combiner's hand-off Liberty at SS asks for a minimum period
+of 934.47 ps in the 940 ps revision and 944.51 ps in the base, as its timing views do, and its SPEF is the
+open extractor's, as sign-off's.
+
 Release 1.0: one make signoff from a fresh clone
 ================================================
 

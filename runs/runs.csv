@@ -48,3 +48,9 @@ release_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,dc6732
 release_940,prach_combiner,signoff,38.2,0,2.1,0,0,5065.8,27761,32699,51.21,2.48,dc67323
 release_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,dc67323
 trial_padding,prach_top,grt,n/a,n/a,n/a,301,n/a,n/a,10845,n/a,n/a,0,9bf58fe
+release11,prach_slice,signoff,38.8,0,3.7,0,0,3496.0,21427,24002,49.08,0,dc9e667
+release11,prach_combiner,signoff,15.8,0,7.7,0,0,5065.7,27761,32697,51.21,0,dc9e667
+release11,prach_top,signoff,39.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,dc9e667
+release11_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,dc9e667
+release11_940,prach_combiner,signoff,3.9,0,7.7,0,0,5065.7,27761,32697,51.21,0,dc9e667
+release11_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,dc9e667

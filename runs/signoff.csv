@@ -17,18 +17,18 @@ prach_combiner,wire_length_um,206683
 prach_combiner-940,bench_occasion_cycles,336962
 prach_combiner-940,bench_pass_overhead_cycles,8
 prach_combiner-940,bench_stream_cycles,81320
-prach_combiner-940,cell_area_um2,5065.79
+prach_combiner-940,cell_area_um2,5065.68
 prach_combiner-940,core_area_um2,18276.9
 prach_combiner-940,die_area_um2,18604.1
 prach_combiner-940,excepted_endpoints,8
 prach_combiner-940,exceptions,3
-prach_combiner-940,hold_slack_ns,0.002123
+prach_combiner-940,hold_slack_ns,0.007663
 prach_combiner-940,period_ns,0.94
-prach_combiner-940,power_mw,23.0768
-prach_combiner-940,setup_slack_ns,0.03815
+prach_combiner-940,power_mw,23.0017
+prach_combiner-940,setup_slack_ns,0.003928
 prach_combiner-940,synth_cells,27761
 prach_combiner-940,timed_endpoints,26974
-prach_combiner-940,wire_length_um,206703
+prach_combiner-940,wire_length_um,206682
 prach_combiner-940-round1,bench_occasion_cycles,336962
 prach_combiner-940-round1,bench_pass_overhead_cycles,8
 prach_combiner-940-round1,bench_stream_cycles,81320
@@ -85,7 +85,7 @@ prach_top,exceptions,10
 prach_top,hold_slack_ns,0.011
 prach_top,max_delays_ns,10.98
 prach_top,period_ns,0.98
-prach_top,power_mw,158.543
+prach_top,power_mw,158.531
 prach_top,setup_slack_ns,0.03929
 prach_top,synth_cells,10845
 prach_top,timed_endpoints,13191
@@ -101,7 +101,7 @@ prach_top-940,exceptions,10
 prach_top-940,hold_slack_ns,0.011
 prach_top-940,max_delays_ns,10.94
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,162.91
+prach_top-940,power_mw,162.823
 prach_top-940,setup_slack_ns,0.01529
 prach_top-940,synth_cells,10845
 prach_top-940,timed_endpoints,13191

@@ -9,41 +9,49 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 ![routed top](doc/images/prach_top.png)
 
-**Status.** Release 1.0 is commit dc67323. Both revisions are signed off at every level: one
-`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit, with build/ empty, built every
-level of both revisions to GDS, the ECO's rounds included, and gave SIGNOFF PASS under the release bars at
+**Status.** Release 1.1 is commit dc9e667. One `make signoff` from a fresh clone of that commit, with
+build/ empty, built every level of both revisions to GDS in 1 hour 51 minutes and gave SIGNOFF PASS at
 prach_slice, prach_combiner and prach_top (980 ps) and at prach_slice-940, prach_combiner-940 and
-prach_top-940, and every own check of both revisions passed (runs/release.rst). signoff/pending was empty
-at the release commit and holds no sign-off row now. Its one row is the project's own: the top still ends
-global routing with 32 tracks over the router's adjusted capacity (none over the physical tracks, and
-detailed routing is clean), which misses the aim of no overflow after seven runs on its causes
-(runs/top_congestion.rst).
+prach_top-940, and every own check of both revisions passed (runs/release.rst). The release bars were not
+run, since signoff/pending holds one open item of the project's own: the top still ends global routing with
+32 tracks over the router's adjusted capacity (none over the physical tracks, and detailed routing is
+clean), which misses the aim of no overflow after seven runs on its causes (runs/top_congestion.rst).
+`make handoff` in the same clone wrote both revisions' views.
+
+What changed from release 1.0 (commit dc67323, which still builds as released): the base's RTL, outline,
+pins, macros, grid, clock tree and routed layouts are unchanged. The partitions' timing views are written
+from sign-off's extraction and agree with each partition's own sign-off within 1.4 ps in minimum period at
+SS (10 ps before; runs/views.rst), and `make view-check` holds them to it. The ECO round times the layout
+as sign-off does, with a 5 ps margin in place of 40 ps (runs/eco.rst). The 940 ps revision was redone from
+the same base layouts: the combiner takes one round of 19 RVT-to-LVT swaps in place of 1,428 resized cells
+in two rounds, no level uses SLVT, and the combiner's hold at FF is +7.7 ps in place of +2.1 ps. Each
+940 ps configuration holds the revision to period_ns of at most 0.94 ns.
 The RTL is frozen at commit a51cf33.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; runs/runs.csv holds them all, and runs/*.rst the
-records. The release run (dc67323) reproduced every sign-off figure below to the last digit; the 940 ps
-level sums of IR drop are its own checks' (an earlier record had misread them). Every figure that crosses
-an SRAM rests on its typical-only view and is an estimate, as are power and IR drop, which rest on the
-SRAMs' stated power.
+records. Release 1.1's run (dc9e667) repeated every 980 ps sign-off figure of release 1.0 to the last digit
+but the top's power (158.54 to 158.53 mW). Every figure that crosses an SRAM rests on its typical-only view
+and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
 
 | target | specification | 980 ps base | 940 ps ECO | run (commit) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at every level, release bars | PASS at every level, release bars | release (dc67323); first passes base_signoff (e01c025, 93f1e56), signoff_940 (db3a03a, 2318105) |
-| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | +12.4 / +38.2 / +15.3 ps; flat +12.2 ps | base_signoff, signoff_940 |
-| main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | +3.7 / +2.1 / +11.0 ps; flat +2.1 ps | base_signoff, signoff_940 |
-| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 2 (214 and 1,214 cells resized, 2 added, none moved; SLVT 0% then 2.48%), each signed off whole; top 1 (no change) | eco (4ae61a8, 0e7255c) |
+| sign-off | SIGNOFF PASS at every level | PASS at every level | PASS at every level, goal period_ns at most 0.94 | release11 (dc9e667); 1.0 under the release bars: release (dc67323) |
+| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +39.3 ps (slice / combiner / top on the partitions' views); flat +35.7 ps | +12.4 / +3.9 / +15.3 ps; flat +5.5 ps | release11 (dc9e667) |
+| main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps (1.0: combiner and flat +2.1 ps) | release11 (dc9e667) |
+| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 1 (19 RVT-to-LVT swaps, none added or moved, 0.05% resized); top 1 (no change); each signed off whole in the release run. 1.0: combiner 2 rounds, 1,428 resized, 2 added | eco, release11 (dc9e667) |
 | fabric clock | 400 MHz | met at SS and FF | met | base_signoff |
 | scan shift | 100 MHz | shift setup +2.74 / +2.72 / +4.03 ns | as base | base_signoff |
 | occasion time | at most 1,020,408 cycles (1 ms at 980 ps) | 336,958 cycles, pass overhead 8 | same RTL | base_signoff |
-| cells | 24,000 a slice, 18,000 combiner (planned 28,000 since the trial), 10,000 top | 21,427, 27,761, 10,845 synthesized; 24,002, 32,697, 18,986 placed (sign-off count) | +2 cells in the combiner | base_signoff |
+| cells | 24,000 a slice, 18,000 combiner (planned 28,000 since the trial), 10,000 top | 21,427, 27,761, 10,845 synthesized; 24,002, 32,697, 18,986 placed (sign-off count) | no cell added (1.0: +2 in the combiner) | base_signoff, release11 |
 | utilization | 50% slice, 52% combiner | 49.08%, 51.21% | same | base_signoff |
 | top channels | at most 12 um | 12 um | same | base_signoff |
 | top global route | no overflow | missed: 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean; on signoff/pending after seven runs | same layout | top_congestion (2ff9ac5, 9bf58fe), release (dc67323) |
-| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.58%, slice 0.47%, combiner 0.27%; summed VDD 2.05%, VSS 1.69% | base_signoff, release (dc67323) |
-| clock slew, port skew (top) | 60 ps, 49 ps (47 ps at 940) | 36.1 ps, 21.4 ps | 36.1 ps, 21.4 ps | base_signoff, signoff_940 |
-| SLVT share | at most 28%, 15% planned | 0% at every level | combiner 2.48%, others 0% | eco |
+| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.58%, slice 0.47%, combiner 0.27%; summed VDD 2.05%, VSS 1.69% | release11 (dc9e667) |
+| clock slew, port skew of clk (top) | 60 ps, 49 ps (47 ps at 940) | 36.1 ps, 21.4 ps | 36.1 ps, 21.4 ps | release11 (dc9e667) |
+| SLVT share | at most 28%, 15% planned | 0% at every level | 0% at every level (1.0: combiner 2.48%) | release11 (dc9e667) |
+| partition views | within 2 ps of the partition's own sign-off at SS and FF, never optimistic (release 1.1's aim) | minimum period gap at SS: combiner +1.40 ps, slice +0.57 ps (1.0: +10.0, +7.1); none optimistic; misses, both pessimistic: the combiner's hold arcs on the gather valid inputs up to 5.6 ps, the slice's minimum period at FF 6.8 ps | combiner +1.30 ps, slice +0.57 ps (1.0: +10.2, +7.1); same misses | views, release11 (dc9e667) |
 | bench, mutants, coverage | sign-off bars | bench passes; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | base_signoff |
 
 ## Hand-off
@@ -64,8 +72,8 @@ doc/integration.rst holds the integration notes.
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | SDC per level, both modes; the ECO's period through CLK_PERIOD_PS |
 | flow/ | floorplan, pins, power grid, scan and placement scripts and settings per level |
-| eco/ | the timing ECO's rounds, its round check, frozen table and path classes |
-| checks/ | the project's own checks (scan flush, four-state reset, flat timing, level sums, targets) |
+| eco/ | the timing ECO's rounds and their timing, the round check, frozen table, path classes and the comparison with sign-off |
+| checks/ | the project's own checks (scan flush, four-state reset, flat timing, level sums, targets, partition views) |
 | signoff/ | sign-off configurations of both revisions, the locked limits and the pending list |
 | runs/ | the run table and the records of runs that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
@@ -91,7 +99,7 @@ flow through placement of prach_slice with its checks, the equivalence of that n
 and runs the own checks; `make signoff-980` and `make signoff-940` take one revision. It builds the layouts
 side by side (SIGNOFF_JOBS, 6 by default, each flow at eight threads) while whole sign-off runs go one at a
 time under a lock, a partition's before its top. `SIGNOFF_FLAGS=--release` applies the release bars and
-`--record` writes runs/signoff.csv. `make signoff-940-prach_combiner-round1` signs off the combiner's
-earlier ECO round.
+`--record` writes runs/signoff.csv. A level with more than one ECO round gets `make
+signoff-940-LEVEL-roundN` for each earlier round; release 1.1 has none.
 
 `build/` is a link to a folder under /var/cache on the development machine and an empty folder in CI.
