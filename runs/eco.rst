@@ -61,7 +61,12 @@ Agreement with sign-off, setup at SS and hold at FF, over sign-off's 50 worst en
 
 Sign-off's side is a slack-only run of the same layout. Over every endpoint the registers agree, while all
 103 output ports read 16 to 21 ps lower in the round than in sign-off. They have 40 ps of slack or more and
-the error is pessimistic; we did not find its cause.
+the error is pessimistic. The cause is the port budgets' reference register: the SDC takes the register
+nearest the mean clock arrival, and the layout tool's timer gives the clock port's driving cell 14.1 ps
+where sign-off's gives 20.4 ps (rise, SS), so it picks another register. On rpt_data[60] the round
+referred the output delay to u_report_queue.g_entry[2].entry[17] (225 ps plus 18 ps of reconvergence
+credit) and sign-off to u_gather.g_bank[1].lags[1][12] (265 ps): 59.0 ps of slack against 81.0 ps. The same
+choice moves the input ports' paths, by the 1.2 ps seen above, which the margin covers.
 
 The margin follows from that agreement: the round read at most 1.2 ps above sign-off, rounded up to 2 ps,
 with 3 ps more for the nets that a round of sizes or buffers reroutes after it has timed them (a round of
@@ -117,6 +122,38 @@ runs of the release run (runs/release.rst). The combiner's worst setup path went
 (gather1_rsp_data[47] to response_data[111], +3.9 ps); in the round's own timing the swaps took every
 normalizer path above the margin. Its timing view asks the top for 934.47 ps, 1.30 ps above its own 933.17 ps. The top's round
 printed +15.3 ps before and after, as sign-off reads it.
+
+Each level's whole sign-off at 940 ps in the release run, functional mode, with TNS 0 at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS / FF
+     - hold SS / FF
+     - worst setup path at SS
+     - worst hold path at FF
+     - verdict
+   * - prach_slice-940
+     - +12.4 / +151.2 ps
+     - +12.3 / +3.7 ps
+     - tone_q[2] to g_lane[0].u_lane.imag_low[36]
+     - tone_data[13] to tone_q[13]
+     - SIGNOFF PASS, 28 checks
+   * - prach_combiner-940
+     - +3.9 / +124.7 ps
+     - +21.0 / +7.7 ps
+     - gather1_rsp_data[47] to response_data[111]; before the round the normalizer's high_low[11] at -3.1 ps
+     - u_report_queue.rpt_data[63] to u_gather.g_bank[0].lags[1][36]
+     - SIGNOFF PASS, 29 checks
+   * - prach_top-940
+     - +15.3 / +247.5 ps
+     - +38.1 / +11.0 ps
+     - fft3_first to u_fft_stage3.beat_count[4]
+     - u_config_cdc.shadow_set[126] to shadow_set[145]
+     - SIGNOFF PASS, 29 checks
+
+The slice's and the top's figures equal release 1.0's.
 
 Release 1.0 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
