@@ -127,9 +127,10 @@ What misses the aim
 
 - The combiner's hold arcs on the gather inputs' valid bits (gather0 to gather3_rsp_valid, and two more)
   read up to 5.6 ps pessimistic at SS and 2.6 ps at FF. A view written in functional mode gives the same,
-  so the cause is in the model writer. We take it to be that one arc stands for all register paths of an
-  input and may take the fastest data and the latest clock from different registers; this is not
-  confirmed. No setting of the model writer that we tried changes it, and the margin stands.
+  so the cause is in the model writer. Each valid bit reaches many response_data registers through one
+  buffer (on gather1_rsp_valid the worst hold path ends at response_data[83]). We take the cause to be
+  that one arc stands for all of these paths and may take the fastest data and the latest clock from
+  different registers; this is not confirmed. No setting of the model writer that we tried changes it, and the margin stands.
 - The slice's minimum period at FF reads 6.8 ps above its own. The layout tool's own minimum-period report
   on the same session gives 486.28 ps without uncertainty, within 1.2 ps of the partition's, so the writer
   adds the rest; we did not find where. The fast corner's minimum period binds nothing at 940 or 980 ps.
