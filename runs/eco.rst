@@ -433,7 +433,7 @@ Weaknesses
 Release 1.1 mends both (above, and runs/views.rst).
 
 - The round times the design with the layout tool's estimates, not with its extraction: the tool keeps
-  its estimates until the extraction is written and read back as SPEF (LPN-0014 in the round's log), which
+  its estimates until the extraction is written and read back as SPEF (a message in the round's log), which
   the round does not do. Its printed slacks therefore differ from sign-off's (the top's round printed
   -34.4 ps after filling a layout that sign-off times at +15.3 ps), and its 40 ps margin is set against
   those estimates. Sign-off measured every result above. A later round script should write and read the
