@@ -173,25 +173,6 @@ signoff-$(ECO_PERIOD_PS): $(addprefix signoff-$(ECO_PERIOD_PS)-,$(ECO_LEVELS))
 	  || failed="$$failed own-checks";) \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# SIGN-OFF OF EARLIER ROUNDS
-# Every round before a level's last is signed off whole too, on its own routed layout and a frozen table
-# that compares it with the base, with signoff/LEVEL-940-round.toml. These runs are not part of make
-# signoff, which signs off the last rounds that the hand-off and the top take.
-define eco_round_signoff_rules
-.PHONY: signoff-$(ECO_PERIOD_PS)-$(1)-round$(2)
-$(ECO_DIR)/$(1)/round$(2)/frozen.toml: $(ECO_DIR)/$(1)/round$(2).txt eco/frozen.py
-	mkdir -p $$(@D)
-	python3 eco/frozen.py --level $(1) --start $(call relative,$(call results,$(1)))/6_final.def \
-	  --round $(call eco_results,$(1),$(2))/6_final.def --out $$@
-signoff-$(ECO_PERIOD_PS)-$(1)-round$(2): $(ECO_DIR)/$(1)/round$(2)/frozen.toml $(ECO_DIR)/designs/$(1).json
-	$(whole_run) signoff/$(1)-$(ECO_PERIOD_PS)-round.toml -D round=$(2) -D eco=$(ECO_DIR)/$(1)/round$(2) \
-	  -D layout=$(call relative,$(call eco_results,$(1),$(2))) $(SIGNOFF_FLAGS) --out build/signoff/$(1)-$(ECO_PERIOD_PS)-round$(2) \
-	  > build/signoff/$(1)-$(ECO_PERIOD_PS)-round$(2).log 2>&1; status=$$$$?; tail -3 build/signoff/$(1)-$(ECO_PERIOD_PS)-round$(2).log; \
-	  exit $$$$status
-endef
-$(foreach level,$(ECO_LEVELS),$(if $(wildcard signoff/$(level)-$(ECO_PERIOD_PS)-round.toml),\
-  $(foreach round,$(shell seq 1 $$(($(ECO_ROUNDS_$(level)) - 1))),$(eval $(call eco_round_signoff_rules,$(level),$(round))))))
-
 # BOTH REVISIONS
 # Both revisions in one make with SIGNOFF_JOBS jobs: the layouts of every level and round are built side by
 # side at the flow's pinned thread count, and each whole run starts when its layout is ready and the lock

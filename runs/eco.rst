@@ -455,9 +455,11 @@ table against the base, and with --record under its own name
 
     SIGNOFF PASS prach_combiner-940-round1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup +11.2 ps at SS, hold +7.7 ps at FF, 0 cells added, 214 resized, 0 moved (frozen), SLVT 0%. Every
-round of every level is now signed off whole: the combiner's two, the top's one, and the slice, which takes
-none, on its base layout.
+Setup +11.2 ps at SS, hold +7.7 ps at FF, 0 cells added, 214 resized, 0 moved (frozen), SLVT 0%. In
+release 1.0 every round of every level was signed off whole: the combiner's two, the top's one, and the
+slice, which takes none, on its base layout. Release 1.2 removes that configuration, its make target and
+its figures in runs/signoff.csv, because release 1.1's combiner takes one round, which prach_combiner-940
+signs off.
 
 Sign-off of the 940 ps revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

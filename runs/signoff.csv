@@ -29,21 +29,6 @@ prach_combiner-940,setup_slack_ns,0.003928
 prach_combiner-940,synth_cells,27761
 prach_combiner-940,timed_endpoints,26974
 prach_combiner-940,wire_length_um,206682
-prach_combiner-940-round1,bench_occasion_cycles,336962
-prach_combiner-940-round1,bench_pass_overhead_cycles,8
-prach_combiner-940-round1,bench_stream_cycles,81320
-prach_combiner-940-round1,cell_area_um2,5065.68
-prach_combiner-940-round1,core_area_um2,18276.9
-prach_combiner-940-round1,die_area_um2,18604.1
-prach_combiner-940-round1,excepted_endpoints,8
-prach_combiner-940-round1,exceptions,3
-prach_combiner-940-round1,hold_slack_ns,0.007668
-prach_combiner-940-round1,period_ns,0.94
-prach_combiner-940-round1,power_mw,23.0065
-prach_combiner-940-round1,setup_slack_ns,0.011221
-prach_combiner-940-round1,synth_cells,27761
-prach_combiner-940-round1,timed_endpoints,26974
-prach_combiner-940-round1,wire_length_um,206687
 prach_slice,bench_occasion_cycles,336958
 prach_slice,bench_pass_overhead_cycles,8
 prach_slice,bench_stream_cycles,81320

@@ -99,7 +99,6 @@ flow through placement of prach_slice with its checks, the equivalence of that n
 and runs the own checks; `make signoff-980` and `make signoff-940` take one revision. It builds the layouts
 side by side (SIGNOFF_JOBS, 6 by default, each flow at eight threads) while whole sign-off runs go one at a
 time under a lock, a partition's before its top. `SIGNOFF_FLAGS=--release` applies the release bars and
-`--record` writes runs/signoff.csv. A level with more than one ECO round gets `make
-signoff-940-LEVEL-roundN` for each earlier round; release 1.1 has none.
+`--record` writes runs/signoff.csv.
 
 `build/` is a link to a folder under /var/cache on the development machine and an empty folder in CI.
