@@ -19,9 +19,11 @@ ECO_HOLD_MARGIN := none
 # A round loads the slow corner alone. With the fast corner loaded too, setup repair also mended hold misses
 # that sign-off, one corner at a time, does not find, and its hold buffers on the input ports cost 4 ps.
 
-# Rounds swap thresholds in place, one step of threshold a round; a round may also size and buffer
-# (ECO_MOVES_level_round = size,vt_swap,buffer), which moves cells and reroutes their nets
+# Rounds swap thresholds in place, one step of threshold a round: the first allows RVT and LVT masters
+# alone, a later one LVT and SLVT. A round may also size and buffer (ECO_MOVES_level_round =
+# size,vt_swap,buffer), which moves cells and reroutes their nets.
 eco_moves = $(or $(ECO_MOVES_$(1)_$(2)),vt_swap)
+eco_thresholds = $(if $(filter 1,$(2)),RVT LVT,LVT SLVT)
 
 eco_variant = eco$(ECO_PERIOD_PS)r$(2)
 eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call eco_variant,$(1),$(2))
@@ -37,7 +39,7 @@ relative = $(patsubst $(CURDIR)/%,%,$(1))
 # The top's rounds read the partitions' last rounds, by their views and layouts
 eco_top_settings = PARTITION_VIEWS="$(foreach level,$(PARTITIONS),$(call eco_views,$(level)))" \
   ADDITIONAL_GDS="$(foreach level,$(PARTITIONS),$(call eco_last,$(level))/6_final.gds)"
-# SLVT, which the base leaves out, is open to the rounds
+# SLVT, which the base leaves out, is loaded for the rounds and their reports
 # The round and its reports extract as sign-off does, with the open extractor
 eco_settings = ASAP7_USE_VT="RVT LVT SLVT" $(if $(filter prach_top,$(1)),$(eco_top_settings)) \
   EXTRACT_LEFS="$(call extract_lefs,/$(1)/)" $(EXTRACT_SETTINGS) EXTRACT_SCRIPT=$(CURDIR)/flow/extract.tcl VIEWER=$(VIEWER)
@@ -54,11 +56,12 @@ eco_timing = mkdir -p $(4) && $(foreach corner,slow fast,CLK_PERIOD_PS=$(ECO_PER
 define eco_round_rules
 $(call stamp,$(1),eco$(2)): FORCE
 	@python3 flow/stamp.py $$@ eco/round.tcl eco/timing.tcl flow/extract.tcl tools/layout_timing.tcl --value "$(ECO_PERIOD_PS)" "$(ECO_SETUP_MARGIN)" "$(ECO_HOLD_MARGIN)" \
-	  "$(call eco_moves,$(1),$(2))"
+	  "$(call eco_moves,$(1),$(2))" "$(call eco_thresholds,$(1),$(2))"
 
 $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_start,$(1),$(2)) $(call stamp,$(1),eco$(2)) $(if $(filter prach_top,$(1)),$(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef))
 	mkdir -p $(call eco_results,$(1),$(2))
-	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_MOVES=$(call eco_moves,$(1),$(2)) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_eco FLOW_VARIANT=$(call eco_variant,$(1),$(2)) \
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_MOVES=$(call eco_moves,$(1),$(2)) ECO_THRESHOLDS="$(call eco_thresholds,$(1),$(2))" \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_eco FLOW_VARIANT=$(call eco_variant,$(1),$(2)) \
 	  ECO_START=$(call eco_start,$(1),$(2)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS=slow \
 	  $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-finish FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))

@@ -1,14 +1,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
-source $::env(LAYER_PARASITICS_FILE)
-source [file join [file dirname [info script]] timing.tcl]
 
 # SLVT MASTERS
-# The base uses RVT and LVT cells alone, so its database lacks the SLVT masters that the swaps may take
+# The base uses RVT and LVT cells alone, so its database lacks the SLVT masters that the swaps may take.
+# The Liberty is read after the design, because the layout tool bars every Liberty cell that has no master
+# at the moment the design is read.
 if {[[ord::get_db] findMaster NAND2x1_ASAP7_75t_SL] eq "NULL"} {
   read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] timing.tcl]
 
 # FROZEN CELLS AND NETS
 # The clock tree stays as built: its nets and buffers are not touched, and registers keep their places
@@ -38,11 +40,33 @@ eco_extract $spef
 eco_constraints $spef
 eco_report $::env(REPORTS_DIR)/eco_start_slow.tsv
 
+# ALLOWED MASTERS
+# A round may take the masters of its own threshold step alone (ECO_THRESHOLDS), less the flow's
+# don't-use list
+set_dont_use $::env(DONT_USE_CELLS)
+set suffixes {RVT R LVT L SLVT SL}
+foreach {threshold suffix} $suffixes {
+  if {$threshold ni $::env(ECO_THRESHOLDS)} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_$suffix]
+  }
+}
+foreach {threshold suffix} $suffixes {
+  set cells [get_lib_cells *_ASAP7_75t_$suffix]
+  set allowed [lsort [lmap cell $cells {
+    if {[get_property $cell dont_use]} continue
+    get_name $cell
+  }]]
+  set line "ECO round: $threshold [llength $allowed] of [llength $cells] masters allowed"
+  if {[llength $allowed] > 0} {
+    append line " ([join [lrange $allowed 0 3] {, }], ...)"
+  }
+  utl::info FLW 952 $line
+}
+
 # REPAIR
 # Threshold swaps, sizes and buffers only, on the failing paths alone. The last pass of setup repair may
 # change the clock tree, so it is left out. A round of threshold swaps keeps every cell's footprint, so
 # that no cell moves and no wire changes.
-set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set moves $::env(ECO_MOVES)
 set options [list -sequence $moves -few_cells -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
