@@ -6,6 +6,64 @@ ECO's sign-off configurations (signoff/LEVEL-940.toml, the same locked limits, t
 CLK_PERIOD_PS = 940, so that the port budgets keep their share of the period), planned the rounds from
 the failing paths, and ran them as scripted stages on the routed databases (eco/round.tcl, eco/eco.mk).
 
+Release 1.2
+-----------
+
+Allowed masters of a round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's round read the Liberty of all three thresholds before the base's database and the SLVT
+masters only after it, since the base holds RVT and LVT cells alone. The layout tool bars every Liberty
+cell that has no master at the moment the design is read, so the combiner's and the top's rounds ran with
+all 202 SLVT cells barred, which a warning in each round's log listed. The rules in eco/eco.mk open SLVT
+to the rounds, one step of threshold a round. A first round therefore had the right thresholds by accident, and a later
+round, whose database holds the SLVT masters, would have allowed all three.
+
+The round now reads the design, then the SLVT masters, then the Liberty. It allows the masters of its
+own step alone (RVT and LVT in a first round, LVT and SLVT in a later one, as ECO_THRESHOLDS from
+eco/eco.mk), less the flow's don't-use list, and logs what it allows. The combiner's first round logs:
+
+::
+
+    [INFO FLW-0952] ECO round: RVT 119 of 202 masters allowed (AND2x2_ASAP7_75t_R, AND2x4_ASAP7_75t_R, AND2x6_ASAP7_75t_R, AND3x1_ASAP7_75t_R, ...)
+    [INFO FLW-0952] ECO round: LVT 119 of 202 masters allowed (AND2x2_ASAP7_75t_L, AND2x4_ASAP7_75t_L, AND2x6_ASAP7_75t_L, AND3x1_ASAP7_75t_L, ...)
+    [INFO FLW-0952] ECO round: SLVT 0 of 202 masters allowed
+
+The same script started by hand with a second round's step on the combiner's first-round database
+allowed 0 RVT, 119 LVT and 119 SLVT masters, and found no setup violation.
+
+We ran the combiner's first round, its views at 940 ps and the top's round again with commit 4da7ba6, from
+release 1.1's base layouts (make with -o on the base databases and GDS, eight threads, one job), and
+compared every result with release 1.1's fresh-clone build (commit dc9e667):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - rerun against release 1.1
+   * - combiner's round
+     - the same 19 RVT-to-LVT swaps, setup SS +5.1 ps and hold FF +7.7 ps
+   * - top's round
+     - no change, setup SS +15.3 ps and hold FF +11.0 ps, as before
+   * - 6_final.def and 6_final.odb of both rounds
+     - byte for byte the same
+   * - combiner's views at 940 ps (LEF and three Liberty files)
+     - byte for byte the same
+   * - rounds' timing reports and round checks
+     - byte for byte the same
+   * - 6_final.gds of both rounds
+     - cmp fails at byte 18, in the date records (below)
+
+Setup and hold are the rounds' own reports, whose agreement with sign-off the release 1.1 section gives.
+Each GDS differs from release 1.1's in its date records alone (BGNLIB and BGNSTR, 179 in the combiner's
+and 223 in the top's), which the stream writer sets to the time of writing. A byte comparison of the GDS
+therefore fails, as it does between the development build's and the fresh clone's GDS of release 1.1.
+With those records zeroed, the checksums of both files equal release 1.1's.
+
+Not run: sign-off of the rerun layouts, whose DEFs are release 1.1's. The bar keeps a round to the two
+thresholds of its step, but it does not stop a later round from taking an RVT cell straight to SLVT, and
+the round check does not count threshold steps. No level takes a second round at present.
+
 Release 1.1
 -----------
 
