@@ -58,7 +58,7 @@ foreach {threshold suffix} $suffixes {
   }]]
   set line "ECO round: $threshold [llength $allowed] of [llength $cells] masters allowed"
   if {[llength $allowed] > 0} {
-    append line " ([join [lrange $allowed 0 3] {, }], ...)"
+    append line ": [join $allowed { }]"
   }
   utl::info FLW 952 $line
 }
