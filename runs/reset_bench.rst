@@ -1,0 +1,176 @@
+Reset pulse bench
+=================
+
+The reset bench (``prach_reset_tb``) pulses rst_n and hresetn for 0 to 4 edges of their own clock and
+checks the block against the interface document, Resets and Alignment after reset. Its source sends the
+spectra of a committed case again and again, numbered by occasion, and every report that follows a reset
+must be the model's, with the occasion number of the slot that the alignment rule picks. After each pulse
+the ports must leave the alignment hold, CORE_STATUS must read no error count, and the accesses in the
+first hclk cycles after the rise must be taken with the right data. The bench instantiates the released
+bench's AHB-Lite master and report sink unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - pulses
+     - what it covers
+   * - align_0 to align_4
+     - strong, no roots
+     - 20 rst_n each
+     - rst_n of the run's width (0 to 4 edges) at 0 to 9 clk edges after the last port has passed the
+       held bin 0, each followed by a whole occasion; between them a pulse of another width 0 to 4 cycles
+       after a short or a long stream on one port, after which the counters must read zero
+   * - hresetn
+     - strong, no roots
+     - 20 rst_n, 60 hresetn
+     - hresetn of 0 to 4 hclk edges from the first to the fourth hclk edge after the hold, in traffic and
+       during the transfer that follows rst_n; rst_n of 0 to 4 edges up to 45 cycles after an occasion's
+       last beat and inside streams
+   * - traffic_levels
+     - levels, one root
+     - 3 rst_n, 3 hresetn
+     - widths 0, 2 and 4 in the passes, as the last stream's passes end and while the first report is
+       offered, each followed by a whole occasion of detections
+   * - traffic_dump
+     - dump, one root
+     - 3 rst_n, 3 hresetn
+     - widths 1, 3 and 0 after 120 reports of a dump burst, while the end report is offered and in the
+       passes, with the sink taking about one offer in three
+
+Cause and fix
+-------------
+
+The fault is R1 of the design review (Found after release 1.1). A pulse of rst_n that spans no clk edge or
+one edge releases the occasion sequencer before the slices, and the top's status stages, which have no
+reset, still hold the slices' word from before the pulse. With every port holding for alignment, the
+sequencer takes the old hold bits as an alignment and sends its only align_go to slices that are not
+listening, so every fftN_ready stays low. An error pulse in the old word is counted after the reset in the
+same way. Release 1.2 gates the hold, pass-done and error bits with the port gate's settle count (the
+functional ECO's patch of the top).
+
+Runs
+----
+
+Verilator 5.046 (``--binary --timing``) built the bench from the project's root with ``tb/reset_run.f`` on
+the frozen RTL (rtl/, equal to the freeze commit a51cf33), and with the same list pointed at the patched RTL
+(rtl/ with the functional ECO's patch applied, as ``make fix-rtl`` writes it). Each run had ``+test=NAME
++period_ns=0.98``. The runs were made on 2026-12-21 from 15:08 to 15:09 UTC on a machine that other jobs
+were using. Times are Verilator's own wall time for the run, without the build.
+
+On the frozen RTL, align_0 and align_1 stall at every window phase from 1 to 7 and from 1 to 6 cycles, and
+align_2 to align_4 count the error of a pulse that falls one cycle after the marker beat (in align_0 and
+align_1 the stalls hide the same counts)::
+
+    ERROR align_0 cycle 18091: rst_n of 0 edges 1 cycles after the last port's held bin 0 of slot 4: ports still hold for alignment 1000 cycles after every port took bin 0 of occasion slot 5 (fft ready 0000, last beats 3 3 3 3)
+    ERROR align_0 cycle 79840: rst_n of 0 edges 7 cycles after the last port's held bin 0 of slot 16: ports still hold for alignment 1000 cycles after every port took bin 0 of occasion slot 17 (fft ready 0000, last beats 3 3 3 3)
+    ERROR align_1 cycle 18114: rst_n of 1 edges 1 cycles after the last port's held bin 0 of slot 4: ports still hold for alignment 1000 cycles after every port took bin 0 of occasion slot 5 (fft ready 0000, last beats 3 3 3 3)
+    ERROR align_2 cycle 51190: rst_n of 0 edges 1 cycles after a long stream on port 1: after the reset: CORE_STATUS 00001000 (occasions 0 short 0 long 1 mixed 0 aligned 0), expected occasions 0, no errors
+    ERROR align_3 cycle 40221: rst_n of 0 edges 1 cycles after a short stream on port 1: after the reset: CORE_STATUS 00000100 (occasions 0 short 1 long 0 mixed 0 aligned 0), expected occasions 0, no errors
+    ERROR align_4 cycle 40190: rst_n of 1 edges 1 cycles after a short stream on port 2: after the reset: CORE_STATUS 00000100 (occasions 0 short 1 long 0 mixed 0 aligned 0), expected occasions 0, no errors
+    align_0: 112955 cycles, 4 reports, 20 rst_n pulses, 0 hresetn pulses, 7 errors
+    BENCH FAIL
+
+On the patched RTL every run passes::
+
+    align_0: 129113 cycles, 11 reports, 20 rst_n pulses, 0 hresetn pulses, 0 errors
+    hresetn: 209925 cycles, 22 reports, 20 rst_n pulses, 60 hresetn pulses, 0 errors
+    traffic_levels: 297530 cycles, 8 reports, 3 rst_n pulses, 3 hresetn pulses, 0 errors
+    traffic_dump: 308216 cycles, 1525 reports, 3 rst_n pulses, 3 hresetn pulses, 0 errors
+    BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frozen RTL
+     - errors
+     - patched RTL
+     - Verilator time, patched (s)
+   * - align_0
+     - BENCH FAIL
+     - 7 stalls
+     - BENCH PASS
+     - 1.39
+   * - align_1
+     - BENCH FAIL
+     - 6 stalls
+     - BENCH PASS
+     - 1.06
+   * - align_2
+     - BENCH FAIL
+     - 1 count
+     - BENCH PASS
+     - 0.80
+   * - align_3
+     - BENCH FAIL
+     - 2 counts
+     - BENCH PASS
+     - 0.87
+   * - align_4
+     - BENCH FAIL
+     - 1 count
+     - BENCH PASS
+     - 0.75
+   * - hresetn
+     - BENCH PASS
+     -
+     - BENCH PASS
+     - 1.40
+   * - traffic_levels
+     - BENCH PASS
+     -
+     - BENCH PASS
+     - 1.83
+   * - traffic_dump
+     - BENCH PASS
+     -
+     - BENCH PASS
+     - 1.89
+
+The eight runs take 9.98 s together on the patched RTL. They also passed there with every variable
+started at random (two seeds) and at all ones (``+verilator+rand+reset``).
+
+``make reset-bench`` runs the same eight runs in the four-state simulator. On the patched design
+description it gave ``RESET BENCH PASS`` in 9 s, and with ``RESET_DESIGN=design.json`` it gave ``RESET
+BENCH FAIL: 5 of 8 runs failed`` with the same error lines and cycles.
+
+Netlists
+--------
+
+``make reset-bench-netlist`` wrote the top's netlist from its final DEF and each partition's from its own
+final DEF, as the scan flush does, and ran all eight runs in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top DEF
+     - result
+     - time
+   * - release 1.1 (base)
+     - RESET BENCH FAIL: 5 of 8 runs failed, align_0 to align_4, with the RTL's error lines and cycles
+     - 4 min 31 s
+   * - release 1.2 (fix)
+     - RESET BENCH PASS
+     - 4 min 27 s
+
+Released bench on the patched RTL
+---------------------------------
+
+The released bench was built as ``tb/run_bench.sh`` builds it, with the patched RTL in place of rtl/, and
+its twelve runs passed (14.1 s together). The workload gave ``FIGURE occasion_cycles 336957``, as on the
+frozen RTL.
+
+Not covered
+-----------
+
+* The hresetn and traffic runs pass on the frozen RTL as well. They hold the rest of the reset rules and
+  do not reach this fault.
+* The alignment window is swept with the four ports in lockstep. Skewed arrival at the hold is not swept.
+* The patched RTL with only the pass-done bit left ungated passed every run, so a pass-done pulse from
+  before a short reset was not seen to change anything at the ports.
+* hresetn during the transfer after rst_n always fell while the request or its acknowledge was up, never
+  before the request, because the first access after rst_n takes four hclk cycles.
+* Each traffic run covers three widths, so no rst_n width meets every traffic point with roots.
+* Coverage, mutants and sign-off's gate runs were not run on this bench.
