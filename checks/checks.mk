@@ -20,7 +20,8 @@ lefs_of = $(CHECK_LEFS) $(if $(filter prach_top,$(1)),$(CHECK_VIEWS))
 # The floorplan check takes the placed DEF unless told otherwise, the others auto; CHECK_DEF names one file.
 CHECK_STAGE ?=
 placed_def = build/flow/$(1)/$(1).place.def
-final_def = build/flow/$(1)/results/asap7/$(1)/base/6_final.def
+# The top's layout is the functional ECO's of release 1.2
+final_def = $(if $(filter prach_top,$(1)),$(FIX_RESULTS),build/flow/$(1)/results/asap7/$(1)/base)/6_final.def
 stage_def = $(if $(filter place,$(2)),$(call placed_def,$(1)),$(if $(filter final,$(2)),$(call final_def,$(1)),$(or $(wildcard $(call final_def,$(1))),$(call placed_def,$(1)))))
 level_def = $(call stage_def,$(1),$(or $(CHECK_STAGE),auto))
 partition_defs = $(foreach level,$(CHECK_PARTITIONS),$(level)=$(call $(2),$(level)))
@@ -54,7 +55,7 @@ $(CHECK_LIBERTY)/%.lib: $(CHECK_LIB_DIR)/%.lib
 # Every check runs even when an earlier one fails; the target fails at the end
 checks:
 	@failed=""; \
-	for target in check-targets scan-flush xcheck flat-timing check-levels view-check; do \
+	for target in check-targets scan-flush xcheck reset-bench reset-bench-netlist flat-timing check-levels view-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -98,22 +99,25 @@ scan-flush-%: $(CELL_MODELS)
 	@grep "SCAN FLUSH PASS" $(call scan_dir,$*)/flush.log
 
 # FOUR-STATE RESET CHECK
-# The RTL top, then the synthesized top with the partitions as RTL
+# The RTL top, then the synthesized top with the partitions as RTL, both of release 1.2's patched RTL. The
+# patched copy is remade whenever rtl/ changes, which is cheap; the netlist must already stand.
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-XCHECK_NETLIST := build/flow/prach_top/synth/prach_top.v
+XCHECK_DESIGN := $(FIX_DIR)/design.json
+XCHECK_NETLIST := $(FIX_DIR)/synth/prach_top.v
 rtl_of = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+recipe_rtl_of = $$(python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
-xcheck: $(CELL_MODELS)
+xcheck: $(CELL_MODELS) $(XCHECK_DESIGN)
 	@echo "four-state reset check of the RTL top and of $(XCHECK_NETLIST)"
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(call rtl_of,design.json) $(SIMULATION_MODELS) tb/prach_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(call recipe_rtl_of,$(XCHECK_DESIGN)) $(SIMULATION_MODELS) tb/prach_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	@$(call simulate,$(XCHECK_DIR)/rtl.f,prach_xcheck_tb) > $(XCHECK_DIR)/rtl.log 2>&1 \
 	  && grep -q "XCHECK PASS" $(XCHECK_DIR)/rtl.log \
 	  || { grep -v "warning" $(XCHECK_DIR)/rtl.log | tail -20; echo "XCHECK FAIL on the RTL"; exit 1; }
 	@echo "RTL top: $$(grep 'XCHECK PASS' $(XCHECK_DIR)/rtl.log)"
-	@test -s $(XCHECK_NETLIST) || { echo "XCHECK FAIL: missing input: $(XCHECK_NETLIST) (make synth-prach_top)"; exit 1; }
+	@test -s $(XCHECK_NETLIST) || { echo "XCHECK FAIL: missing input: $(XCHECK_NETLIST) (make $(XCHECK_NETLIST))"; exit 1; }
 	@python3 checks/clock_gate_models.py $(XCHECK_DIR)/clock_gates.sv $(XCHECK_NETLIST)
-	@printf '%s\n' $(CELL_MODELS) $(filter-out rtl/prach_top.sv,$(call rtl_of,design.json)) $(XCHECK_NETLIST) \
+	@printf '%s\n' $(CELL_MODELS) $$(printf '%s\n' $(call recipe_rtl_of,$(XCHECK_DESIGN)) | grep -v '/prach_top.sv$$') $(XCHECK_NETLIST) \
 	  $(SIMULATION_MODELS) $(XCHECK_DIR)/clock_gates.sv tb/prach_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@$(call simulate,$(XCHECK_DIR)/netlist.f,prach_xcheck_tb) > $(XCHECK_DIR)/netlist.log 2>&1 \
 	  && grep -q "XCHECK PASS" $(XCHECK_DIR)/netlist.log \

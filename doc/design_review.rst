@@ -206,3 +206,32 @@ specification itself. Each was fixed in the specification and the model before t
      - moderate
      - The interface states the rule on U that software must keep.
      - test_model.py (case configurations)
+
+Found after release 1.1
+-----------------------
+
+A review of the frozen RTL against the interface document read the AHB-Lite registers, the configuration
+and status crossings, the ports, the resets and the report link. It did not read the datapath, whose
+results the bench compares bit for bit with the model. It found one fault, fixed in release 1.2 by a
+functional ECO of the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - rst_n falls between clk edges e0 and e1 and rises before e2. The sequencer runs from e4, but the
+       slices leave reset two registers later, so the top's status stages still hold their pre-reset word
+       at e4. With all four ports holding for alignment, the sequencer sends an align_go that the
+       restarted slices ignore, and every fftN_ready then stays low until the next reset. The same word can
+       count a sequence error into SHORT_COUNT or LONG_COUNT after the reset.
+     - serious
+     - The sequencer counts the status hold, pass-done and error bits only once the port gate's settle
+       count has ended. The design plan's reset release table checks every reset stage for this hazard.
+     - reset bench test=align_0 to test=align_4, which fail on the frozen RTL with the stall and the
+       count; test=hresetn, test=traffic_levels and test=traffic_dump for the other reset rows

@@ -378,6 +378,12 @@ Resets
      - the first access after the rise is taken
      - no effect
 
+A pulse of rst_n of any width, down to one that spans no clk edge, resets the core as a long one does. The
+ports close at the first clk edge after rst_n falls, the counters clear, a transfer of the hold set follows,
+and the ports align again as after any reset. CORE_STATUS can read the old counts for at most three hclk
+cycles after rst_n falls. hresetn is sampled at hclk edges, so a pulse of it acts at each edge that it spans
+and has no effect when it spans none.
+
 An occasion with zero roots, as after a reset before any commit, closes with its end report and sends no
 detection.
 

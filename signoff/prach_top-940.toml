@@ -13,9 +13,19 @@ figure = "period_ns"
 max = 0.94
 
 [files]
-synth = "build/flow/prach_top/synth/prach_top.v"
+synth = "build/eco/fix/synth/prach_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# RESET PULSE BENCH
+# Short rst_n and hresetn pulses through the alignment window and in traffic (release 1.2's fault R1 of the
+# design review), on the patched RTL and, in the gate runs, on its netlists
+[[extra_bench]]
+top = "prach_reset_tb"
+files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_reset_source.sv", "tb/prach_reset_tb.sv"]
+plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=hresetn",
+  "+test=traffic_levels", "+test=traffic_dump"]
+timescale = "1ns/1ps"
 
 [[mode]]
 name = "func"

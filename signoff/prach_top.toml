@@ -1,10 +1,26 @@
-include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml"]
-design = "design.json"
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml", "$fix/frozen.toml"]
+design = "$fix/design.json"
+
+# Release 1.2: release 1.1's routed top with the functional ECO of the reset status masks, judged against
+# the patched RTL and its synthesis, and frozen against release 1.1's layout
+[vars]
+fix = "build/eco/fix"
+layout = "build/flow/prach_top/results/asap7/prach_top/fix"
 
 [files]
-synth = "build/flow/prach_top/synth/prach_top.v"
-def = "build/flow/prach_top/results/asap7/prach_top/base/6_final.def"
-gds = "build/flow/prach_top/results/asap7/prach_top/base/6_final.gds"
+synth = "$fix/synth/prach_top.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# RESET PULSE BENCH
+# Short rst_n and hresetn pulses through the alignment window and in traffic (release 1.2's fault R1 of the
+# design review), on the patched RTL and, in the gate runs, on its netlists
+[[extra_bench]]
+top = "prach_reset_tb"
+files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_reset_source.sv", "tb/prach_reset_tb.sv"]
+plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=hresetn",
+  "+test=traffic_levels", "+test=traffic_dump"]
+timescale = "1ns/1ps"
 
 [[mode]]
 name = "func"
@@ -34,7 +50,14 @@ name = "hreadyout_unreset"
 build = "python3 tests/faults/unreset_hreadyout.py"
 command = "make --no-print-directory xcheck"
 says = "XCHECK FAIL on the RTL"
-needs = ["build/flow/prach_top/synth/prach_top.v"]
+needs = ["build/eco/fix/synth/prach_top.v"]
+
+# The patch loses its masks of the status event bits, so the reset bench must fail on the patched RTL
+[[fault]]
+name = "status_events_unmasked"
+build = "python3 tests/faults/unmask_status_events.py"
+command = "make --no-print-directory reset-bench"
+says = "RESET BENCH FAIL"
 
 # The own checks below read each level's sign-off results as make keeps them in build/signoff-results/: the
 # partitions' from their whole runs, the top's from its run of parasitics, power and ir that comes before
@@ -68,7 +91,7 @@ build = "python3 tests/faults/lower_top_voltage.py"
 command = "make --no-print-directory check-levels"
 says = "FAIL ir sum VDD"
 needs = ["build/signoff-results/prach_top/ir/VDD.voltage.csv", "build/signoff-results/prach_top/ir/VSS.voltage.csv",
-         "build/flow/prach_top/results/asap7/prach_top/base/6_final.def",
+         "build/flow/prach_top/results/asap7/prach_top/fix/6_final.def",
          "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
          "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
          "build/signoff-results/prach_slice/ir/VDD.voltage.csv", "build/signoff-results/prach_slice/ir/VSS.voltage.csv",
@@ -80,7 +103,7 @@ build = "python3 tests/faults/shift_bump_grid.py"
 command = "make --no-print-directory check-levels"
 says = "FAIL B1 bumps: VDD and VSS bumps stand 20.0 um apart in x"
 needs = ["build/signoff-results/prach_top/ir/VDD.voltage.csv", "build/signoff-results/prach_top/ir/VSS.voltage.csv",
-         "build/flow/prach_top/results/asap7/prach_top/base/6_final.def",
+         "build/flow/prach_top/results/asap7/prach_top/fix/6_final.def",
          "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
          "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
          "build/signoff-results/prach_slice/ir/VDD.voltage.csv", "build/signoff-results/prach_slice/ir/VSS.voltage.csv",

@@ -1,0 +1,105 @@
+# FUNCTIONAL ECO OF THE TOP (RELEASE 1.2)
+# The frozen RTL stays in rtl/ and still builds release 1.1's layouts. The change is a patch that make applies
+# to a copy, from which the top's design description and its synthesis are made. The routed base top is
+# patched by a scripted stage into a flow variant of its own, which the flow's last stage finishes, fills and
+# streams like the base. The partitions are not touched.
+FIX_DIR := build/eco/fix
+FIX_PATCH := eco/reset_status.patch
+FIX_VARIANT := fix
+FIX_RESULTS := build/flow/prach_top/results/asap7/prach_top/$(FIX_VARIANT)
+fix_results := $(FLOW_BUILD)/prach_top/results/asap7/prach_top/$(FIX_VARIANT)
+
+# PATCHED RTL
+.PHONY: fix-rtl
+fix-rtl: $(FIX_DIR)/design.json
+
+$(FIX_DIR)/src/patched: $(wildcard rtl/*.sv) $(FIX_PATCH)
+	rm -rf $(FIX_DIR)/src
+	mkdir -p $(FIX_DIR)/src
+	cp -r rtl $(FIX_DIR)/src/rtl
+	patch -s -p1 -d $(FIX_DIR)/src < $(FIX_PATCH)
+	touch $@
+
+$(FIX_DIR)/design.json: $(FIX_DIR)/src/patched design.json eco/design.py
+	python3 eco/design.py design.json 980 $@ --rtl $(FIX_DIR)/src
+
+# SYNTHESIS OF THE NEW RTL
+# As the top's own synthesis, with the patched files. Sign-off's equivalence compares the patched layout with
+# this netlist, and the comparison below sets its registers beside the frozen netlist's.
+$(FIX_DIR)/synth/prach_top.v: $(FIX_DIR)/design.json $(call stamp,prach_top,synth)
+	mkdir -p $(@D)
+	SYNTH_TOP=prach_top SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_CELLS)" SYNTH_MACRO_LIBS="" SYNTH_LEFS="$(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES_prach_top)" \
+	SYNTH_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(FIX_DIR)/design.json'))['files']))")" \
+	SYNTH_SDC=constraints/prach_top.sdc $(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	mv $@.new $@
+
+$(FIX_DIR)/synth_compare.txt: $(FIX_DIR)/synth/prach_top.v $(FLOW_BUILD)/prach_top/synth/prach_top.v eco/compare_synth.py
+	python3 eco/compare_synth.py --frozen $(FLOW_BUILD)/prach_top/synth/prach_top.v --new $< --out $@
+
+# PATCH OF THE ROUTED TOP
+$(call stamp,prach_top,fix): FORCE
+	@python3 flow/stamp.py $@ eco/functional.tcl --value "$(FIX_VARIANT)"
+
+$(fix_results)/6_final.gds: $(call results,prach_top)/6_final.gds $(call stamp,prach_top,fix)
+	mkdir -p $(fix_results) $(FIX_DIR)
+	$(call orfs,prach_top) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_functional_eco \
+	  FLOW_VARIANT=$(FIX_VARIANT) ECO_START=$(call results,prach_top)/6_final.odb ECO_CHANGES=$(CURDIR)/$(FIX_DIR)/changes.json
+	$(call orfs,prach_top) do-finish FLOW_VARIANT=$(FIX_VARIANT)
+	$(call orfs,prach_top) do-gds FLOW_VARIANT=$(FIX_VARIANT)
+$(fix_results)/6_final.odb $(fix_results)/6_final.def $(fix_results)/6_final.v: $(fix_results)/6_final.gds ;
+$(FIX_DIR)/changes.json: $(fix_results)/6_final.gds ;
+
+# Sign-off freezes the pins, outline, clock tree and placement of release 1.1's routed top; the logic is
+# judged against the new RTL
+FIX_KEEP := ports pins pin_order outline clock_tree placement
+$(FIX_DIR)/frozen.toml: $(fix_results)/6_final.gds eco/frozen.py
+	python3 eco/frozen.py --level prach_top --start $(call relative,$(call results,prach_top))/6_final.def \
+	  --round $(fix_results)/6_final.def --keep $(FIX_KEEP) --out $@ \
+	  --reason "the functional ECO took the sites of these fill cells of the base for its new cells"
+
+# COMPARISONS WITH RELEASE 1.1
+# The netlist differs from 1.1's only by the declared changes, and the GDS by the layers and areas reported
+$(FIX_DIR)/netlist_compare.txt: $(fix_results)/6_final.v $(FIX_DIR)/changes.json eco/compare_netlist.py
+	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after $< --top prach_top \
+	  --changes $(FIX_DIR)/changes.json --out $@
+
+# The 940 ps top is the patched top after its timing round, which takes the same list
+$(FIX_DIR)/netlist_compare_940.txt: build/eco/prach_top/final/6_final.gds $(FIX_DIR)/changes.json eco/compare_netlist.py
+	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after build/eco/prach_top/final/6_final.v \
+	  --top prach_top --changes $(FIX_DIR)/changes.json --out $@
+
+$(FIX_DIR)/gds_compare.txt: $(fix_results)/6_final.gds eco/compare_gds.py
+	python3 eco/compare_gds.py --before $(call results,prach_top)/6_final.gds --after $< --top prach_top --out $@
+
+# The patched top is signed off once its frozen table stands and its netlist has passed the comparison
+.PHONY: eco-fix eco-fix-record
+eco-fix: $(FIX_DIR)/frozen.toml $(FIX_DIR)/synth/prach_top.v $(FIX_DIR)/synth_compare.txt $(FIX_DIR)/netlist_compare.txt
+
+# What the record takes beyond sign-off: the GDS comparison (ten minutes), the overflow of both tops and the
+# picture of the patch
+eco-fix-record: $(FIX_DIR)/gds_compare.txt $(FIX_DIR)/congestion/base.log $(FIX_DIR)/congestion/fix.log \
+  doc/images/prach_top_patch.png
+
+# SIGN-OFF OF THE PATCHED TOP
+# The base's top configuration reads the patched layout with its frozen table, the patched design
+# description and its synthesis; the timing ECO's top (eco/eco.mk) reads the last two as well
+signoff-prach_top: eco-fix
+build/signoff/prach_top.inputs.done: $(fix_results)/6_final.gds $(FIX_DIR)/frozen.toml $(FIX_DIR)/design.json \
+  $(FIX_DIR)/synth/prach_top.v
+
+# GLOBAL-ROUTE OVERFLOW
+# Release 1.1's top and the patched top routed again globally in the same way, so that the difference is
+# the patch's
+$(FIX_DIR)/congestion/%.log: $(FLOW_BUILD)/prach_top/results/asap7/prach_top/%/6_final.gds eco/congestion.tcl
+	mkdir -p $(@D)
+	$(call orfs,prach_top) run RUN_SCRIPT=$(CURDIR)/eco/congestion.tcl RUN_LOG_NAME_STEM=6_congestion FLOW_VARIANT=$* \
+	  CONGESTION_REPORT=$(CURDIR)/$(@D)/$*.rpt > $@ 2>&1 || { tail -5 $@; exit 1; }
+
+# PICTURE OF THE PATCH
+doc/images/prach_top_patch.png: $(fix_results)/6_final.gds eco/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(call orfs,prach_top) run OPENROAD_EXE=$$(command -v $(VIEWER)) FLOW_VARIANT=$(FIX_VARIANT) \
+	  RUN_SCRIPT=$(CURDIR)/eco/image.tcl RUN_LOG_NAME_STEM=6_patch_image LAYOUT_DEF=$(fix_results)/6_final.def \
+	  IMAGE=$(CURDIR)/$@ IMAGE_AREA="243 5 265 45" IMAGE_RESOLUTION=0.04
