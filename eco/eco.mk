@@ -28,10 +28,12 @@ eco_thresholds = $(if $(filter 1,$(2)),RVT LVT,LVT SLVT)
 eco_variant = eco$(ECO_PERIOD_PS)r$(2)
 eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call eco_variant,$(1),$(2))
 eco_previous = $(word $(2),0 1 2 3)
-eco_start = $(if $(filter 1,$(2)),$(call results,$(1))/6_final.odb,$(call eco_results,$(1),$(call eco_previous,$(1),$(2)))/6_final.odb)
+# The top's rounds start from the functional ECO's layout of release 1.2, the partitions' from their bases
+eco_base = $(if $(filter prach_top,$(1)),$(fix_results),$(call results,$(1)))
+eco_start = $(if $(filter 1,$(2)),$(call eco_base,$(1))/6_final.odb,$(call eco_results,$(1),$(call eco_previous,$(1),$(2)))/6_final.odb)
 # A level that meets the ECO period unchanged takes no round, and its last layout is the base's
-eco_last = $(if $(filter 0,$(ECO_ROUNDS_$(1))),$(call results,$(1)),$(call eco_results,$(1),$(ECO_ROUNDS_$(1))))
-eco_last_variant = $(if $(filter 0,$(ECO_ROUNDS_$(1))),base,$(call eco_variant,$(1),$(ECO_ROUNDS_$(1))))
+eco_last = $(if $(filter 0,$(ECO_ROUNDS_$(1))),$(call eco_base,$(1)),$(call eco_results,$(1),$(ECO_ROUNDS_$(1))))
+eco_last_variant = $(if $(filter 0,$(ECO_ROUNDS_$(1))),$(if $(filter prach_top,$(1)),$(FIX_VARIANT),base),$(call eco_variant,$(1),$(ECO_ROUNDS_$(1))))
 eco_views = $(FLOW_BUILD)/$(1)/views-$(ECO_PERIOD_PS)
 ECO_DIR := build/eco
 relative = $(patsubst $(CURDIR)/%,%,$(1))
@@ -92,7 +94,7 @@ $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,
 $(ECO_DIR)/$(1)/frozen.toml: $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(ECO_DIR)/$(1)/round$(round).txt) eco/frozen.py \
   $(call eco_last,$(1))/6_final.gds
 	python3 eco/frozen.py --level $(1) --start $(call relative,$(call results,$(1)))/6_final.def --round $(call eco_last,$(1))/6_final.def \
-	  --out $$@
+	  --out $$@ $(if $(filter prach_top,$(1)),--keep $(FIX_KEEP) --reason "the functional ECO and the rounds took the sites of these fill cells of the base for new and resized cells")
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
 
@@ -112,8 +114,8 @@ eco: $(addprefix eco-,$(ECO_LEVELS))
 
 # DESIGN DESCRIPTIONS AT THE ECO PERIOD
 eco_design = $(if $(filter prach_top,$(1)),design.json,designs/$(1).json)
-$(ECO_DIR)/designs/%.json: eco/design.py design.json designs/prach_slice.json designs/prach_combiner.json
-	python3 eco/design.py $(call eco_design,$*) $(ECO_PERIOD_PS) $@
+$(ECO_DIR)/designs/%.json: eco/design.py design.json designs/prach_slice.json designs/prach_combiner.json $(FIX_DIR)/src/patched
+	python3 eco/design.py $(call eco_design,$*) $(ECO_PERIOD_PS) $@ $(if $(filter prach_top,$*),--rtl $(FIX_DIR)/src)
 
 # STARTING POINT
 # The base's routed layouts timed at the ECO period, with the ECO's sign-off configuration and a frozen
@@ -122,8 +124,8 @@ define eco_start_rules
 .PHONY: eco-start-$(1)
 eco-start-$(1): $(ECO_DIR)/designs/$(1).json final-$(1)
 	mkdir -p $(ECO_DIR)/$(1)/start build/signoff
-	printf '[frozen]\nstart = "%s"\nkeep = ["outline"]\n' $(call relative,$(call results,$(1)))/6_final.def > $(ECO_DIR)/$(1)/start/frozen.toml
-	$(SIGNOFF) run signoff/$(1)-$(ECO_PERIOD_PS).toml -D eco=$(ECO_DIR)/$(1)/start -D layout=$(call relative,$(call results,$(1))) \
+	printf '[frozen]\nstart = "%s"\nkeep = ["outline"]\n' $(call relative,$(call eco_base,$(1)))/6_final.def > $(ECO_DIR)/$(1)/start/frozen.toml
+	$(SIGNOFF) run signoff/$(1)-$(ECO_PERIOD_PS).toml -D eco=$(ECO_DIR)/$(1)/start -D layout=$(call relative,$(call eco_base,$(1))) \
 	  --only slack,clocks,electrical --out build/signoff/$(1)-$(ECO_PERIOD_PS).start > build/signoff/$(1)-$(ECO_PERIOD_PS).start.log 2>&1; \
 	  tail -4 build/signoff/$(1)-$(ECO_PERIOD_PS).start.log
 endef
@@ -131,8 +133,8 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_rules,$(level))))
 
 # The base's routed layouts timed at the ECO period as a round times them, to compare with the sign-off above
 define eco_start_timing_rules
-$(ECO_DIR)/$(1)/start/timing/fast.tsv: $(call results,$(1))/6_final.odb eco/report.tcl eco/timing.tcl flow/extract.tcl
-	$(call eco_timing,$(1),base,$(call results,$(1))/6_final.odb,$$(@D))
+$(ECO_DIR)/$(1)/start/timing/fast.tsv: $(call eco_base,$(1))/6_final.odb eco/report.tcl eco/timing.tcl flow/extract.tcl
+	$(call eco_timing,$(1),base,$(call eco_base,$(1))/6_final.odb,$$(@D))
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_timing_rules,$(level))))
 
@@ -160,6 +162,8 @@ signoff-$(ECO_PERIOD_PS)-$(1): eco-$(1)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_rules,$(level))))
 signoff-$(ECO_PERIOD_PS)-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
+signoff-$(ECO_PERIOD_PS)-prach_top eco-start-prach_top: $(FIX_DIR)/synth/prach_top.v $(fix_results)/6_final.gds
+signoff-$(ECO_PERIOD_PS)-prach_top: $(FIX_DIR)/netlist_compare_940.txt
 eco-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
 ifeq ($(SIGNOFF_ORDER),levels)
 signoff-$(ECO_PERIOD_PS)-prach_top: $(addprefix signoff-$(ECO_PERIOD_PS)-,$(PARTITIONS))

@@ -8,7 +8,11 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
 # SOURCES
-# The base is the flow's final layout; the 940 ps revision is the timing ECO's
+# The base is the flow's final layout, and the top's is the functional ECO's of release 1.2; the 940 ps
+# revision is the timing ECO's
+HANDOFF_ODB_980_prach_top ?= $(fix_results)/6_final.odb
+HANDOFF_GDS_980_prach_top ?= $(fix_results)/6_final.gds
+HANDOFF_SPEF_980_prach_top ?= $(fix_results)/6_final.rc.spef
 define handoff_sources
 HANDOFF_ODB_980_$(1) ?= $(call results,$(1))/6_final.odb
 HANDOFF_GDS_980_$(1) ?= $(call results,$(1))/6_final.gds
