@@ -12,8 +12,10 @@ supply and time the block.
 Revisions
 ---------
 
-We hand off two revisions of one frozen design. They share RTL, outline, pins, macros, power grid and
-clock tree, so the abstract, the bumps and every port below hold for both.
+We hand off two revisions of one design. They share RTL, outline, pins, macros, power grid and clock
+tree, so the abstract, the bumps and every port below hold for both. Since release 1.2 the top of both
+revisions carries the functional ECO of the reset status masks (design review R1), a patch of 19 cells on
+release 1.1's routed top. The partitions are release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +26,14 @@ clock tree, so the abstract, the bumps and every port below hold for both.
      - state
    * - 980
      - 980 ps
-     - the flow's final layout, ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb`` and ``.gds``
-     - the base, signed off at every level (release 1.0)
+     - the flow's final layout, ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb`` and ``.gds``; for
+       prach_top the functional ECO's, in the flow variant ``fix`` of the same folder
+     - the base, signed off at every level
    * - 940
      - 940 ps
      - the timing ECO's layout, ``build/eco/LEVEL/final/6_final.odb`` and ``.gds``
-     - after the timing ECO, which only resizes, swaps threshold and buffers; signed off at every level
-       (release 1.0)
+     - after the timing ECO, which only resizes, swaps threshold and buffers, on the patched top; signed off
+       at every level
 
 ``make signoff`` rebuilds every level to GDS and signs it off. ``make handoff`` then writes the views of
 both revisions, and ``make handoff-980`` or ``make handoff-940`` one of them. Until the ECO has written its
