@@ -106,9 +106,17 @@ def bump_grid(die):
     return bumps, {rail: bumps.centres(rail, die[0], die[1]) for rail in RAILS}
 
 
+def expand(text, names):
+    """An include path with the configuration's [vars] entries put in, as sign-off puts them in."""
+    for name in sorted(names, key=len, reverse=True):
+        text = text.replace(f"${name}", str(names[name]))
+    return text
+
+
 def configuration(path):
     """A sign-off configuration with the files it includes."""
     merged = {}
+    names = {}
     pending = [Path(path)]
     while pending:
         current = need_file(pending.pop())
@@ -117,9 +125,10 @@ def configuration(path):
                 data = tomllib.load(stream)
             except tomllib.TOMLDecodeError as error:
                 raise CheckError(f"{current}: {error}")
+        names.update(data.get("vars", {}))
         for key, value in data.items():
             if key == "include":
-                pending += [Path(item) for item in ([value] if isinstance(value, str) else value)]
+                pending += [Path(expand(item, names)) for item in ([value] if isinstance(value, str) else value)]
             elif isinstance(value, dict):
                 merged.setdefault(key, {}).update(value)
             else:
