@@ -29,6 +29,9 @@ eco/eco.mk), less the flow's don't-use list, and logs what it allows. The combin
     [INFO FLW-0952] ECO round: LVT 119 of 202 masters allowed (AND2x2_ASAP7_75t_L, AND2x4_ASAP7_75t_L, AND2x6_ASAP7_75t_L, AND3x1_ASAP7_75t_L, ...)
     [INFO FLW-0952] ECO round: SLVT 0 of 202 masters allowed
 
+Since commit f9bba63 each of these lines names every master that the round allows, in place of the first
+four.
+
 The same script started by hand with a second round's step on the combiner's first-round database
 allowed 0 RVT, 119 LVT and 119 SLVT masters, and found no setup violation.
 

@@ -1,5 +1,86 @@
+Release runs
+============
+
+Release 1.2: one make signoff from a fresh clone
+------------------------------------------------
+
+The release run of 1.2: a fresh clone of commit d55c6df into a new folder, with build/ a link to an empty
+folder and the locked limits beside it, and one command,
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+which built both revisions of every level to GDS, the top's functional ECO and the 940 ps rounds included,
+ran each level's whole sign-off one at a time, and then each revision's own checks. It started at
+17:01:51 UTC on 2026-12-21 and ended at 19:04:12 UTC, after 2 hours 2 minutes; make exited 0. The release bars
+were not run, because signoff/pending still holds the project's own item on the top's global-route
+overflow. --record wrote runs/signoff.csv, which the record commit carries.
+
+Verdicts, in the order in which the runs took the lock (runs/signoff_release12_NAME.txt holds each run's
+figures and checks)::
+
+    SIGNOFF PASS prach_slice-940: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_top: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS prach_top-940: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both tops now pass frozen (6 of 6 items against release 1.1's routed top; cells_added 19, cells_resized 0,
+cells_moved 0, cells_removed 0, nets_rerouted 38), equiv and rtl against the patched RTL, and the reset
+bench's fault entry (faults, 6 of 6 items, at 980 ps). Against release 1.1 the partitions' figures are
+unchanged, and the tops' setup slack at SS is 1.5 ps lower (the reason is in runs/functional_eco.rst).
+
+Own checks of the 980 ps base::
+
+    TARGETS PASS prach_slice, prach_combiner, prach_top
+    SCAN FLUSH PASS prach_slice: 8 chains, 435 cycles
+    SCAN FLUSH PASS prach_combiner: 8 chains, 873 cycles
+    SCAN FLUSH PASS prach_top: 44 chains, 873 cycles
+    RTL top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    synthesized top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    RESET BENCH PASS (patched RTL, 8 runs)
+    RESET BENCH PASS (patched top's netlist with the partitions' netlists, 8 runs, 27 to 111 s each)
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +35.7 ps, func FF hold +7.8 ps)
+    LEVELS PASS prach_top prach_slice prach_combiner (IR sums VDD 1.972%, VSS 1.622%)
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner): as in release 1.1
+    OWN CHECKS PASS
+
+Own checks of the 940 ps revision::
+
+    PASS slvt prach_slice: 0.0% (0 of 25782 cells), prach_combiner: 0.0% (0 of 35445 cells), prach_top: 0.0% (0 of 26395 cells), limit 28%
+    PASS ir sum VDD: 2.051% = top 1.578% + prach_slice 0.473%, limit 3%
+    PASS ir sum VSS: 1.686% = top 1.312% + prach_slice 0.374%, limit 3%
+    LEVELS PASS prach_top prach_slice prach_combiner
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +5.5 ps, func FF hold +7.8 ps)
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner): as in release 1.1
+
+The top's 940 ps round ran on the patched top and changed nothing (0 cells, ECO ROUND PASS), as in 1.1.
+
+An earlier start of the same run, at commit af22d5b (15:31 to 17:01 UTC), was stopped after its fifth
+whole run. The partitions' four runs passed as above and prach_top's passed every check but faults: the
+clean copy of two fault entries, top_drop_high and bump_grid_shifted, failed before any fault was planted,
+because the level check read the top configuration's new include ``$fix/frozen.toml`` literally. The
+check now puts in the configuration's [vars] entries as sign-off does (commit d55c6df), still fails on both
+planted faults, and the whole run was started again from a fresh clone. In the stopped run every other own
+check of the base had passed, the reset bench on the patched netlists among them.
+
+Partitions against release 1.1. eco/compare_release.py compared this run's partition layouts and views
+with release 1.1's fresh-clone build (commit dc9e667): RELEASE COMPARE PASS, 42 of 42 files. The DEF, database, netlist and
+extraction files, and every view, are byte for byte those of release 1.1; the GDS files differ only in the
+write dates of their library and structure headers, and the open extractor's SPEF in its *DATE line, as any
+two builds of the same commit do. The top's base (the patch's start) is release 1.1's too: its DEF,
+database and netlist equal 1.1's byte for byte.
+
+``make handoff`` in the same clone then wrote both revisions' views of every level from that run's
+databases (19:04:24 to 19:07:16 UTC, exit 0, 1.5 GB), the tops' from the patched top and its 940 ps round.
+The GDS comparison, the overflow measure and the patch's picture (``make eco-fix-record``) were made in the
+development build, whose patched top has the same DEF and netlist as this run's, byte for byte, and the
+same GDS but for its dates.
+
 Release 1.1: one make signoff from a fresh clone
-================================================
+------------------------------------------------
 
 The release run of 1.1: a fresh clone of commit dc9e667 into a new folder, with build/ a link to an empty
 folder and the locked limits beside it, and one command,
@@ -60,7 +141,7 @@ of 934.47 ps in the 940 ps revision and 944.51 ps in the base, as its timing vie
 open extractor's, as sign-off's.
 
 Release 1.0: one make signoff from a fresh clone
-================================================
+------------------------------------------------
 
 The release run: a fresh clone of commit dc67323 into a new folder, with build/ a link to an empty folder,
 and one command,
@@ -76,7 +157,7 @@ Every level's sign-off status was 0, and make reported no failed target (its exi
 kept by the wrapper that ran it).
 
 Verdicts
---------
+~~~~~~~~
 
 In the order in which the runs took the lock (runs/signoff_release_NAME.txt holds each run's checks):
 
@@ -125,7 +206,7 @@ Own checks of the 940 ps revision (flat timing at 940 ps in both modes, level su
 signoff/pending was empty, as a release requires.
 
 Checks that had nothing to judge
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - lock, at the two slice runs: the clone's folder had no copy of the locked limits beside it, so the
   command compared nothing. A copy was put beside the clone before the other four runs began, and each of
@@ -145,7 +226,7 @@ revision's +12.2 ps and +2.1 ps. The level sums of the 940 ps revision (VDD 2.05
 2.04% and 1.67% that runs/signoff_940.rst first gave (see its correction).
 
 Record
-------
+~~~~~~
 
 Every whole run passed its record check (17 of 17 main figures within 2% of runs/signoff.csv, which the
 earlier recorded runs wrote). The figures are the same as those runs' to the last digit: setup and hold at
@@ -154,7 +235,7 @@ DEFs are byte for byte those of the development build, and the top's global rout
 tracks of overflow. The flow repeats exactly at its pinned eight threads.
 
 Time
-----
+~~~~
 
 With the flows of every level built side by side, all layouts of both revisions, the three ECO rounds and
 the partitions' views of both revisions were ready 12.5 minutes after the start (04:32). The whole runs then
@@ -170,7 +251,7 @@ prach_slice-940, which the command then refused. Commit dc67323 added the rule; 
 empty build folder with no process left over.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make -j2 handoff`` in the same clone, started at 06:15 while the base top's whole run went on, wrote both
 revisions' views of every level into build/handoff/ in 2.6 minutes and exited 0. It rebuilt nothing of the

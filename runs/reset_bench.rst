@@ -155,6 +155,29 @@ final DEF, as the scan flush does, and ran all eight runs in the four-state simu
      - RESET BENCH PASS
      - 4 min 27 s
 
+In the release run
+------------------
+
+In release 1.2's run (runs/release.rst, commit d55c6df) the own checks of the base ran the bench in the
+four-state simulator, on the patched RTL and on the patched top's netlist with the partitions' netlists,
+all written from the run's final DEFs::
+
+    reset bench on the RTL of build/eco/fix/design.json
+    align_0 ... traffic_dump (8 runs)   1 to 3 s each    BENCH PASS
+    RESET BENCH PASS
+    reset bench on build/flow/prach_top/results/asap7/prach_top/fix/6_final.def with the partitions' final DEFs
+    align_0 61 s, align_1 51 s, align_2 38 s, align_3 34 s, align_4 27 s, hresetn 47 s,
+    traffic_levels 80 s, traffic_dump 111 s                 BENCH PASS
+    RESET BENCH PASS
+
+Sign-off counts the bench in coverage and mutants ([[extra_bench]] of both top configurations), whose runs
+must all pass with no mutant on, in the release run and in CI. Its gate runs take the released bench alone.
+The mutants of the top are those of release 1.1 with the same two survivors: u_reset_sync.first_stage
+never reset, which moves the core's release one edge earlier and which no port shows, since the settle
+count and the transfer after reset both outlast it, and a stuck condition in a slice's take logic
+(runs/bench.rst). The top's fault entry status_events_unmasked takes the gates out of the patch, and the
+bench then fails (RESET BENCH FAIL, 5 of 8 runs) in sign-off's faults check.
+
 Released bench on the patched RTL
 ---------------------------------
 

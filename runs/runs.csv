@@ -56,3 +56,9 @@ release11_940,prach_combiner,signoff,3.9,0,7.7,0,0,5065.7,27761,32697,51.21,0,dc
 release11_940,prach_top,signoff,15.3,0,11.0,16,0,2474.9,10845,18986,78.77,0,dc9e667
 masters_rerun,prach_combiner,eco-round,5.1,0,7.7,n/a,0,n/a,n/a,n/a,n/a,0,4da7ba6
 masters_rerun,prach_top,eco-round,15.3,0,11.0,n/a,0,n/a,n/a,n/a,n/a,0,4da7ba6
+release12,prach_slice,signoff,38.8,0,3.7,0,0,3496.0,21427,24002,49.08,0,d55c6df
+release12,prach_combiner,signoff,15.8,0,7.7,0,0,5065.7,27761,32697,51.21,0,d55c6df
+release12,prach_top,signoff,37.8,0,11.0,16,0,2476.6,10842,19005,78.77,0,d55c6df
+release12_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,d55c6df
+release12_940,prach_combiner,signoff,3.9,0,7.7,0,0,5065.7,27761,32697,51.21,0,d55c6df
+release12_940,prach_top,signoff,13.8,0,11.0,16,0,2476.6,10842,19005,78.77,0,d55c6df

@@ -62,7 +62,7 @@ prach_slice-940,wire_length_um,159506
 prach_top,bench_occasion_cycles,336958
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2474.85
+prach_top,cell_area_um2,2476.62
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
 prach_top,excepted_endpoints,3670
@@ -70,15 +70,15 @@ prach_top,exceptions,10
 prach_top,hold_slack_ns,0.011
 prach_top,max_delays_ns,10.98
 prach_top,period_ns,0.98
-prach_top,power_mw,158.531
-prach_top,setup_slack_ns,0.03929
-prach_top,synth_cells,10845
+prach_top,power_mw,158.532
+prach_top,setup_slack_ns,0.037795
+prach_top,synth_cells,10842
 prach_top,timed_endpoints,13191
-prach_top,wire_length_um,312395
+prach_top,wire_length_um,312613
 prach_top-940,bench_occasion_cycles,336962
 prach_top-940,bench_pass_overhead_cycles,8
 prach_top-940,bench_stream_cycles,81320
-prach_top-940,cell_area_um2,2474.85
+prach_top-940,cell_area_um2,2476.62
 prach_top-940,core_area_um2,101748
 prach_top-940,die_area_um2,102765
 prach_top-940,excepted_endpoints,3670
@@ -86,8 +86,8 @@ prach_top-940,exceptions,10
 prach_top-940,hold_slack_ns,0.011
 prach_top-940,max_delays_ns,10.94
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,162.823
-prach_top-940,setup_slack_ns,0.01529
-prach_top-940,synth_cells,10845
+prach_top-940,power_mw,162.824
+prach_top-940,setup_slack_ns,0.013795
+prach_top-940,synth_cells,10842
 prach_top-940,timed_endpoints,13191
-prach_top-940,wire_length_um,312395
+prach_top-940,wire_length_um,312613
