@@ -26,6 +26,12 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/$(DESIGN_NAME)/macros.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(PROJECT_FLOW)/tapcell.tcl
+
+# SPARE MODULES
+# One module a 20 um square puts a whole module within about 14 um of every cell. A grid point whose
+# module finds no free stretch within 6 um, under an SRAM, is left out.
+export SPARE_PITCH = 20
+export SPARE_REACH = 6
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

@@ -42,7 +42,7 @@ FINAL_NAMES := *FINAL_REPORT* *DENSITY_FILL* USE_FILL GDS_* ADDITIONAL_GDS
 LATER_NAMES := $(PLACE_NAMES) $(CTS_NAMES) $(GRT_NAMES) $(ROUTE_NAMES) $(FINAL_NAMES)
 quoted = $(foreach name,$(1),'$(name)')
 
-FLOORPLAN_SCRIPTS = flow/rc.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn_partition.tcl \
+FLOORPLAN_SCRIPTS = flow/rc.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn_partition.tcl \
   flow/pins.tcl flow/macros.tcl $(wildcard flow/$(1)/*.tcl) $(LAYOUT_SETTINGS_$(1))
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/post_cts.tcl $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/port_tree.tcl)

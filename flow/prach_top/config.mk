@@ -14,6 +14,9 @@ export ADDITIONAL_LIBS = $(foreach views,$(PARTITION_VIEWS),$(wildcard $(views)/
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/prach_top/pre_floorplan.tcl
 
+# SPARE MODULES
+export SPARE_SITES = $(PROJECT_FLOW)/prach_top/spare_sites.tcl
+
 # OUTLINE
 # Four slices and the combiner in a row, 132 um tall, with 12 um channels around and between them:
 # 4 x 111.456 + 140.94 + 6 x 12 = 658.764 um by 12 + 132 + 12 = 156 um. The partitions east of the
