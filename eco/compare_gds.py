@@ -12,6 +12,8 @@ from pathlib import Path
 import klayout.db as db
 
 PLATFORM_LAYERS = Path("platforms/asap7/KLayout/asap7.lyp")
+# Metal and via masks of a metal-only change; every other layer is a base layer, an unnamed one included
+METAL_LAYER = re.compile(r"^(M[1-9]|V[1-9]) ")
 SOURCE = re.compile(r"^\s*(\d+)\s*/\s*(\d+)")
 
 
@@ -220,6 +222,27 @@ def report_lines(result, names):
     return lines
 
 
+def base_layer_changes(result, names):
+    """What a metal-only change may not touch: base layers, and cells or placements anywhere."""
+    faults = []
+    for row in result["layers"]:
+        if not (row["polygons"] or row["labels"]):
+            continue
+        name = names.get(row["layer"], "")
+        if not METAL_LAYER.match(name + " "):
+            faults.append(f"base layer {row['layer']} {name or '(unnamed)'}: {row['xor_um2']:.4f} um2, "
+                          f"{row['polygons']} polygons, {row['labels']} labels")
+    cells = result["cells"]
+    for name, reasons in cells["differing"].items():
+        for reason in reasons:
+            if reason.startswith("placements"):
+                faults.append(f"cell {name}: {reason}")
+    for side in ("only_before", "only_after"):
+        if cells[side]:
+            faults.append(f"cells {side.replace('_', ' ')}: {', '.join(cells[side])}")
+    return faults
+
+
 def compare(options):
     started = time.monotonic()
     if options.layers_from:
@@ -267,6 +290,8 @@ def main(arguments=None):
     parser.add_argument("--out", required=True, help="report file")
     parser.add_argument("--json", help="the comparison as JSON")
     parser.add_argument("--threads", type=int, default=os.cpu_count() or 1)
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail unless every change lies on M1 and above or V1 and above, with no cell placed anew")
     options = parser.parse_args(arguments)
 
     try:
@@ -283,8 +308,19 @@ def main(arguments=None):
     Path(options.out).write_text("\n".join(lines) + "\n")
     if options.json:
         Path(options.json).write_text(json.dumps(result, indent=1) + "\n")
+    if options.metal_only:
+        if not names:
+            faults = ["no layer names, so base layers can't be told from metal"]
+        else:
+            faults = base_layer_changes(result, names)
+        if faults:
+            lines += [f"  {fault}" for fault in faults]
+            lines.append(f"METAL ONLY FAIL: {len(faults)} changes outside M1 and above and V1 and above")
+        else:
+            lines.append("METAL ONLY PASS: every change lies on M1 and above or V1 and above; no cell placed anew")
+    Path(options.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 0
+    return 1 if options.metal_only and faults else 0
 
 
 if __name__ == "__main__":

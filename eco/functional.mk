@@ -1,8 +1,9 @@
-# FUNCTIONAL ECO OF THE TOP (RELEASE 1.2)
-# The frozen RTL stays in rtl/ and still builds release 1.1's layouts. The change is a patch that make applies
-# to a copy, from which the top's design description and its synthesis are made. The routed base top is
-# patched by a scripted stage into a flow variant of its own, which the flow's last stage finishes, fills and
-# streams like the base. The partitions are not touched.
+# METAL-ONLY ECO OF THE TOP
+# The frozen RTL stays in rtl/ and builds the spare base of every level. The change is a patch that make
+# applies to a copy, from which the top's design description and its synthesis are made. A scripted stage
+# carries the same change, written as a list of gates, onto the routed spare base by wiring free spares: no
+# cell is added, moved or removed, and only the changed nets are routed again. The flow's last stage then
+# finishes and streams the patched top as a flow variant of its own. The partitions are not touched.
 FIX_DIR := build/eco/fix
 FIX_PATCH := eco/reset_status.patch
 FIX_VARIANT := fix
@@ -39,28 +40,34 @@ $(FIX_DIR)/synth_compare.txt: $(FIX_DIR)/synth/prach_top.v $(FLOW_BUILD)/prach_t
 	python3 eco/compare_synth.py --frozen $(FLOW_BUILD)/prach_top/synth/prach_top.v --new $< --out $@
 
 # PATCH OF THE ROUTED TOP
+# Each gate takes a free spare of a usable kind within ECO_DISTANCE of the cells that it joins, or the stage
+# stops
+FIX_LIST := eco/reset_status.eco
+ECO_DISTANCE := 30
 $(call stamp,prach_top,fix): FORCE
-	@python3 flow/stamp.py $@ eco/functional.tcl --value "$(FIX_VARIANT)"
+	@python3 flow/stamp.py $@ eco/metal_only.tcl $(FIX_LIST) --value "$(FIX_VARIANT) $(ECO_DISTANCE)"
 
 $(fix_results)/6_final.gds: $(call results,prach_top)/6_final.gds $(call stamp,prach_top,fix)
 	mkdir -p $(fix_results) $(FIX_DIR)
-	$(call orfs,prach_top) run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=5_functional_eco \
-	  FLOW_VARIANT=$(FIX_VARIANT) ECO_START=$(call results,prach_top)/6_final.odb ECO_CHANGES=$(CURDIR)/$(FIX_DIR)/changes.json
+	$(call orfs,prach_top) run RUN_SCRIPT=$(CURDIR)/eco/metal_only.tcl RUN_LOG_NAME_STEM=5_metal_eco \
+	  FLOW_VARIANT=$(FIX_VARIANT) ECO_START=$(call results,prach_top)/6_final.odb ECO_LIST=$(CURDIR)/$(FIX_LIST) \
+	  ECO_PREFIX=eco20 ECO_DISTANCE=$(ECO_DISTANCE) ECO_CHANGES=$(CURDIR)/$(FIX_DIR)/changes.json \
+	  ECO_USED=$(CURDIR)/$(FIX_DIR)/spares_used.json
 	$(call orfs,prach_top) do-finish FLOW_VARIANT=$(FIX_VARIANT)
 	$(call orfs,prach_top) do-gds FLOW_VARIANT=$(FIX_VARIANT)
 $(fix_results)/6_final.odb $(fix_results)/6_final.def $(fix_results)/6_final.v: $(fix_results)/6_final.gds ;
-$(FIX_DIR)/changes.json: $(fix_results)/6_final.gds ;
+$(FIX_DIR)/changes.json $(FIX_DIR)/spares_used.json: $(fix_results)/6_final.gds ;
 
-# Sign-off freezes the pins, outline, clock tree and placement of release 1.1's routed top; the logic is
-# judged against the new RTL
-FIX_KEEP := ports pins pin_order outline clock_tree placement
+# Sign-off freezes the base layers, ports, pins, outline and clock tree of the routed spare base; the logic
+# is judged against the new RTL
+FIX_KEEP := base_layers ports pins pin_order outline clock_tree
 $(FIX_DIR)/frozen.toml: $(fix_results)/6_final.gds eco/frozen.py
 	python3 eco/frozen.py --level prach_top --start $(call relative,$(call results,prach_top))/6_final.def \
 	  --round $(fix_results)/6_final.def --keep $(FIX_KEEP) --out $@ \
-	  --reason "the functional ECO took the sites of these fill cells of the base for its new cells"
+	  --reason "a metal-only change moves no cell"
 
-# COMPARISONS WITH RELEASE 1.1
-# The netlist differs from 1.1's only by the declared changes, and the GDS by the layers and areas reported
+# COMPARISONS WITH THE SPARE BASE
+# The netlist differs from the base's only by the declared changes, and the GDS only on metal and via layers
 $(FIX_DIR)/netlist_compare.txt: $(fix_results)/6_final.v $(FIX_DIR)/changes.json eco/compare_netlist.py
 	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after $< --top prach_top \
 	  --changes $(FIX_DIR)/changes.json --out $@
@@ -71,11 +78,13 @@ $(FIX_DIR)/netlist_compare_940.txt: build/eco/prach_top/final/6_final.gds $(FIX_
 	  --top prach_top --changes $(FIX_DIR)/changes.json --out $@
 
 $(FIX_DIR)/gds_compare.txt: $(fix_results)/6_final.gds eco/compare_gds.py
-	python3 eco/compare_gds.py --before $(call results,prach_top)/6_final.gds --after $< --top prach_top --out $@
+	python3 eco/compare_gds.py --before $(call results,prach_top)/6_final.gds --after $< --top prach_top --out $@ \
+	  --metal-only
 
 # The patched top is signed off once its frozen table stands and its netlist has passed the comparison
 .PHONY: eco-fix eco-fix-record
-eco-fix: $(FIX_DIR)/frozen.toml $(FIX_DIR)/synth/prach_top.v $(FIX_DIR)/synth_compare.txt $(FIX_DIR)/netlist_compare.txt
+eco-fix: $(FIX_DIR)/frozen.toml $(FIX_DIR)/synth/prach_top.v $(FIX_DIR)/synth_compare.txt $(FIX_DIR)/netlist_compare.txt \
+  $(FIX_DIR)/spares_used.json
 
 # What the record takes beyond sign-off: the GDS comparison (ten minutes), the overflow of both tops and the
 # picture of the patch
@@ -90,7 +99,7 @@ build/signoff/prach_top.inputs.done: $(fix_results)/6_final.gds $(FIX_DIR)/froze
   $(FIX_DIR)/synth/prach_top.v
 
 # GLOBAL-ROUTE OVERFLOW
-# Release 1.1's top and the patched top routed again globally in the same way, so that the difference is
+# The spare base and the patched top routed again globally in the same way, so that the difference is
 # the patch's
 $(FIX_DIR)/congestion/%.log: $(FLOW_BUILD)/prach_top/results/asap7/prach_top/%/6_final.gds eco/congestion.tcl
 	mkdir -p $(@D)

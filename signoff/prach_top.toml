@@ -1,8 +1,8 @@
 include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml", "$fix/frozen.toml"]
 design = "$fix/design.json"
 
-# Release 1.2: release 1.1's routed top with the functional ECO of the reset status masks, judged against
-# the patched RTL and its synthesis, and frozen against release 1.1's layout
+# The spare base's routed top with the metal-only ECO of the reset status masks, judged against the patched
+# RTL and its synthesis, and frozen against the spare base
 [vars]
 fix = "build/eco/fix"
 layout = "build/flow/prach_top/results/asap7/prach_top/fix"
@@ -18,8 +18,9 @@ gds = "$layout/6_final.gds"
 [[extra_bench]]
 top = "prach_reset_tb"
 files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_reset_source.sv", "tb/prach_reset_tb.sv"]
-plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=hresetn",
-  "+test=traffic_levels", "+test=traffic_dump"]
+plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=skew_0",
+  "+test=skew_1", "+test=skew_2", "+test=skew_3", "+test=skew_4", "+test=hresetn", "+test=traffic_levels",
+  "+test=traffic_dump", "+test=pass_done"]
 timescale = "1ns/1ps"
 
 [[mode]]

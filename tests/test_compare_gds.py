@@ -20,6 +20,7 @@ LAYER_PROPERTIES = """<?xml version="1.0" encoding="utf-8"?>
  <properties><name>19    / 0     M1 drawing</name><source>19/0@1</source></properties>
  <properties><name>20    / 0     M2 drawing</name><source>20/0@1</source></properties>
  <properties><name>50    / 2     M5 label</name><source>50/2@1</source></properties>
+ <properties><name>11    / 0     Active drawing</name><source>11/0@1</source></properties>
 </layer-properties>
 """
 
@@ -154,3 +155,32 @@ def test_command_exits_one_on_missing_file(tmp_path):
     completed = subprocess.run(command, capture_output=True, text=True)
     assert completed.returncode == 1
     assert completed.stdout.startswith("GDS COMPARE FAIL")
+
+
+def test_metal_only_passes_a_new_wire(tmp_path):
+    def add(layout, top, slice_cell):
+        top.shapes(layout.layer(*M1)).insert(db.DBox(30.0, 30.0, 32.0, 31.0))
+
+    code, report, _ = run(tmp_path, write(tmp_path, "a.gds"), write(tmp_path, "b.gds", add), "--metal-only")
+    assert code == 0
+    assert report.splitlines()[-1].startswith("METAL ONLY PASS")
+
+
+def test_metal_only_fails_on_a_base_layer(tmp_path):
+    def add(layout, top, slice_cell):
+        top.shapes(layout.layer(11, 0)).insert(db.DBox(30.0, 30.0, 32.0, 31.0))
+
+    code, report, _ = run(tmp_path, write(tmp_path, "a.gds"), write(tmp_path, "b.gds", add), "--metal-only")
+    assert code == 1
+    assert "base layer 11/0 Active drawing" in report
+    assert report.splitlines()[-1].startswith("METAL ONLY FAIL: 1 changes")
+
+
+def test_metal_only_fails_on_a_new_placement(tmp_path):
+    def place(layout, top, slice_cell):
+        inverter = layout.cell("INVx1_ASAP7_75t_R")
+        top.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(50.0, 50.0)))
+
+    code, report, _ = run(tmp_path, write(tmp_path, "a.gds"), write(tmp_path, "b.gds", place), "--metal-only")
+    assert code == 1
+    assert "cell prach_top: placements (1 added, 0 removed)" in report
