@@ -185,15 +185,146 @@ The released bench was built as ``tb/run_bench.sh`` builds it, with the patched 
 its twelve runs passed (14.1 s together). The workload gave ``FIGURE occasion_cycles 336957``, as on the
 frozen RTL.
 
+Skewed ports and the pass-done bit
+----------------------------------
+
+The runs above bring all four ports to the alignment hold in the same cycle. Six runs were added. In
+skew_0 to skew_4 the source stops every port at beat 400 of the last stream before the held slot until all
+four stand there, and then lets each port go on after its own delay, so that bin 0 of the held slot
+reaches the ports at set offsets. The stop is placed inside the stream because a port pauses at every
+stream end and would absorb a short offset there. Before each pulse the bench checks that every port
+already past its offset took bin 0 exactly then. pass_done aims rst_n at the slices' pass-done bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - pulses
+     - what it covers
+   * - skew_0 to skew_4
+     - strong, no roots
+     - 41 rst_n of the run's width, 41 inside streams
+     - bin 0 spread over 1, 2, 5 and 1500 cycles, with one port late, one early, or one early and one late
+       and the other two between, the port changing from pulse to pulse. rst_n of the run's width (0 to 4
+       edges) falls at every cycle from the first port's bin 0 to 7 cycles after the last port's for
+       spreads of 1, 2 and 5, and at 0, 1, 750, 1499, 1500, 1501, 1502, 1504 and 1507 for 1500. Each pulse is
+       followed by a whole occasion and a CORE_STATUS check, and then a pulse of another width inside a
+       stream opens the next window.
+   * - pass_done
+     - strong, one root
+     - 8 rst_n
+     - widths 0 and 1, 6 to 9 cycles after port 0 takes bin 0 of a stream at the end of a bank stall, each
+       followed by a whole occasion of detections
+
+On the frozen RTL skew_0 and skew_1 stall in the same way as align_0 and align_1, from 1 to 7 cycles (0
+edges) and from 1 to 6 cycles (1 edge) after the last port's bin 0, for every spread. With a spread of
+1500 the 1-edge pulse also stalls at 7 cycles. No pulse between the first and the last port's bin 0
+stalls, since the old status word then lacks the late port's hold bit. skew_2 to skew_4 pass there. On
+the patched RTL every run passes.
+
+The pass-done mask
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's patch masks the pass-done bit on reasoning alone. To test it we made a private copy of the
+patched RTL in which only ``pass_done[s]`` is taken from the status stage unmasked, and ran every run on
+it. A scratch copy of the bench that looks inside the RTL counted the cycles in which the sequencer runs
+before the settle count has ended with a pass-done bit in a status stage. In the 8 old runs and the 5 skew
+runs there is none. No pass runs in an alignment window, because the slices have just left reset, so skewed
+ports cannot reach this bit.
+
+The bit is stale when the slices load it at e1 or e2 of a pulse of 0 edges, or at e2 of a pulse of 1 edge.
+With roots, a port stalls while both banks are full and takes bin 0 of the next stream once the last pass
+of the oldest stream has started, and the slices load the done bit of the pass before it 9 edges later.
+pass_done places rst_n 6 to 9 cycles after that transfer, and the pulses of 0 edges at 7 and 8 cycles and
+the pulse of 1 edge at 7 cycles reach the bit. The sequencer then holds one pass done too many for every
+slice, so each pass retires when the pass before it reports, until the next reset. The last pass of a
+root retires as it starts, and the root is offered to the combiner one pass spacing (847 cycles) before
+the slices have stored that pass. In the scratch bench the root was offered at cycle 190129 without the
+mask and at 190976 with it, after the last pass issued at 190090. The detections that follow such a pulse
+have a low metric until the next reset (the scratch bench followed three occasions, and both detections
+in them were low). Without the mask::
+
+    ERROR pass_done cycle 200650: rst_n of 0 edges 7 cycles after port 0 resumed in the passes of slot 6: report 0 after the reset expected 40000500c8ffc8f9 (detection occasion 0 root 0 preamble 0 doppler 0 timing 5 metric c8ff second c8f9) seen 40000500c89bc896 (detection occasion 0 root 0 preamble 0 doppler 0 timing 5 metric c89b second c896)
+    ERROR pass_done cycle 266792: rst_n of 1 edges 7 cycles after port 0 resumed in the passes of slot 9: report 0 after the reset expected 70000500c8ffc8f9 (detection occasion 3 root 0 preamble 0 doppler 0 timing 5 metric c8ff second c8f9) seen 70000500c89bc896 (detection occasion 3 root 0 preamble 0 doppler 0 timing 5 metric c89b second c896)
+    ERROR pass_done cycle 332933: rst_n of 0 edges 8 cycles after port 0 resumed in the passes of slot 12: report 0 after the reset expected 60000500c8ffc8f9 (detection occasion 2 root 0 preamble 0 doppler 0 timing 5 metric c8ff second c8f9) seen 60000500c89bc896 (detection occasion 2 root 0 preamble 0 doppler 0 timing 5 metric c89b second c896)
+    pass_done: 534440 cycles, 16 reports, 8 rst_n pulses, 0 hresetn pulses, 3 errors
+    BENCH FAIL
+
+The frozen RTL gives the same three errors. With the full patch the run passes (535708 cycles, 0
+errors). The mask is therefore needed, and pass_done is the run that shows it. A first version of the run
+on the levels case missed the 1-edge hit because the occasion after it (occasion 3 of that case) has no
+detection, so the run uses the strong case, in which every occasion has one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frozen RTL
+     - patched RTL
+     - patched RTL without the pass-done mask
+     - two-state time, patched (s)
+   * - align_0 to align_4
+     - BENCH FAIL (as above)
+     - BENCH PASS
+     - BENCH PASS
+     - 0.68 to 0.73
+   * - skew_0
+     - BENCH FAIL, 25 stalls and the end of the run
+     - BENCH PASS
+     - BENCH PASS
+     - 2.55
+   * - skew_1
+     - BENCH FAIL, 22 stalls
+     - BENCH PASS
+     - BENCH PASS
+     - 2.40
+   * - skew_2
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
+     - 2.40
+   * - skew_3
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
+     - 2.57
+   * - skew_4
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
+     - 2.27
+   * - hresetn, traffic_levels, traffic_dump
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
+     - 0.98, 1.54, 1.84
+   * - pass_done
+     - BENCH FAIL, 3 low metrics
+     - BENCH PASS
+     - BENCH FAIL, 3 low metrics
+     - 3.01
+
+``make reset-bench`` ran all fourteen runs in the four-state simulator. On the patched design description
+it gave ``RESET BENCH PASS`` in 21 s. With ``RESET_DESIGN=design.json`` it gave ``RESET BENCH FAIL: 8 of 14
+runs failed`` (align_0 to align_4, skew_0, skew_1 and pass_done) in 19 s, and on the copy without the
+pass-done mask ``RESET BENCH FAIL: 1 of 14 runs failed`` (pass_done) in 17 s. The two-state build of the
+bench, made as in Runs above, gave the same cycle and error counts for every run, 23.0 s for the fourteen
+runs on the patched RTL. The eight old runs gave the same logs as before the change to the source.
+
 Not covered
 -----------
 
 * The hresetn and traffic runs pass on the frozen RTL as well. They hold the rest of the reset rules and
   do not reach this fault.
-* The alignment window is swept with the four ports in lockstep. Skewed arrival at the hold is not swept.
-* The patched RTL with only the pass-done bit left ungated passed every run, so a pass-done pulse from
-  before a short reset was not seen to change anything at the ports.
+* The align runs sweep the alignment window with the four ports in lockstep. The skew runs sweep skewed
+  arrival, only at spreads of 1, 2, 5 and 1500 cycles, and the 1500 spread only at nine phases.
+* pass_done finds the pass-done bit by its distance from a port's stall, 9 edges in this RTL. A change to
+  the slice's pass latency moves that distance, and the run would then pass without reaching the bit.
+* The pulses catch a pass-done bit that all four slices report in the same cycle. A stale bit on some
+  slices only was not produced.
 * hresetn during the transfer after rst_n always fell while the request or its acknowledge was up, never
   before the request, because the first access after rst_n takes four hclk cycles.
 * Each traffic run covers three widths, so no rst_n width meets every traffic point with roots.
-* Coverage, mutants and sign-off's gate runs were not run on this bench.
+* Coverage, mutants and sign-off's gate runs were not run on this bench. The six new runs were not run on
+  the netlists.

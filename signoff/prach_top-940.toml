@@ -23,8 +23,9 @@ gds = "$layout/6_final.gds"
 [[extra_bench]]
 top = "prach_reset_tb"
 files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_reset_source.sv", "tb/prach_reset_tb.sv"]
-plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=hresetn",
-  "+test=traffic_levels", "+test=traffic_dump"]
+plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=skew_0",
+  "+test=skew_1", "+test=skew_2", "+test=skew_3", "+test=skew_4", "+test=hresetn", "+test=traffic_levels",
+  "+test=traffic_dump", "+test=pass_done"]
 timescale = "1ns/1ps"
 
 [[mode]]

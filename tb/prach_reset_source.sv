@@ -35,6 +35,15 @@ module prach_reset_source (
   int long_extra [4] = '{default: 0};        // the next stream carries this many beats too many
   bit running [4] = '{default: 0};
 
+  // STAGGER
+  // Every port stops in the last stream ahead of stagger_slot until all four stand there, and port p then
+  // goes on stagger[p] cycles after they met. The stop is well before the stream end, since the port
+  // pauses there and would hide a short stagger.
+  localparam int STAGGER_BEAT = 400;
+  int stagger_slot = -1;
+  int stagger [4] = '{default: 0};
+  longint stagger_met = -1;
+
   // RECORD
   longint start_cycle [4][SLOTS];            // transfer of bin 0 of stream 0 of a slot
   longint end_cycle [4][SLOTS];              // transfer of bin 838 of stream 3 of a slot
@@ -44,6 +53,8 @@ module prach_reset_source (
   int taken_index [4] = '{default: 0};
   int taken_beat [4] = '{default: 0};
   bit taken_partial [4] = '{default: 0};
+  longint taken_cycle [4] = '{default: -1};
+  longint taken_gap [4] = '{default: 0};     // cycles since the transfer before it
 
   initial begin
     valid = '0;
@@ -133,8 +144,13 @@ module prach_reset_source (
     return spectrum[p][(slot[p] % occasions) * 4 + index[p]][beat[p]];
   endfunction
 
+  function automatic bit at_stagger(int p);
+    return !partial[p] && index[p] == 3 && beat[p] == STAGGER_BEAT && slot[p] == stagger_slot - 1;
+  endfunction
+
   // TRANSFER AND OFFER
   always @(posedge clk) begin
+    bit waiting;
     for (int p = 0; p < 4; p++) begin
       if (valid[p] && ready[p]) begin
         last_taken_cycle <= cycle;
@@ -142,6 +158,8 @@ module prach_reset_source (
         taken_index[p] <= index[p];
         taken_beat[p] <= beat[p];
         taken_partial[p] <= partial[p];
+        taken_cycle[p] <= cycle;
+        taken_gap[p] <= cycle - taken_cycle[p];
         if (!partial[p] && index[p] == 0 && beat[p] == 0 && slot[p] < SLOTS) begin
           start_cycle[p][slot[p]] <= cycle;
         end
@@ -153,7 +171,13 @@ module prach_reset_source (
         end
         advance(p);
       end
-      if (running[p]) begin
+    end
+    if (stagger_met < 0 && at_stagger(0) && at_stagger(1) && at_stagger(2) && at_stagger(3)) begin
+      stagger_met = cycle;
+    end
+    for (int p = 0; p < 4; p++) begin
+      waiting = at_stagger(p) && (stagger_met < 0 || cycle < stagger_met + longint'(stagger[p]));
+      if (running[p] && !waiting) begin
         valid[p] <= 1'b1;
         first[p] <= beat[p] == 0;
         occasion[p] <= 2'(slot[p] % 4);

@@ -891,6 +891,145 @@ module prach_reset_tb;
     wait_end(epoch_slot, 4 * BINS + 2000, closed);
   endtask
 
+  // rst_n pulses of one width through alignment windows in which the ports take bin 0 of the held slot at
+  // different cycles. The phase counts from the first port's bin 0 to seven cycles after the last port's,
+  // every phase for skews of 1, 2 and 5 cycles and a sample for a skew of 1500 cycles. One port comes
+  // late, one early, or one early and one late with the others between, and the port changes from pulse
+  // to pulse. Between windows a pulse of another width falls inside a stream.
+  localparam int LATE = 0;
+  localparam int EARLY = 1;
+  localparam int SPREAD = 2;
+  localparam int SKEW_SIZES = 4;
+  localparam int LARGE_SKEW = 1500;
+  localparam int SKEW_AFTER = 7;
+  localparam int LARGE_PHASES = 9;
+
+  function automatic int skew_of(int size);
+    case (size)
+      0: return 1;
+      1: return 2;
+      2: return 5;
+      default: return LARGE_SKEW;
+    endcase
+  endfunction
+
+  function automatic int large_phase(int number);
+    case (number)
+      0: return 0;
+      1: return 1;
+      2: return LARGE_SKEW / 2;
+      3: return LARGE_SKEW - 1;
+      4: return LARGE_SKEW;
+      5: return LARGE_SKEW + 1;
+      6: return LARGE_SKEW + 2;
+      7: return LARGE_SKEW + 4;
+      default: return LARGE_SKEW + SKEW_AFTER;
+    endcase
+  endfunction
+
+  // Bin 0 of the held slot reaches port p stagger[p] cycles after the earliest port
+  task automatic set_stagger(int kind, int port, int skew);
+    for (int p = 0; p < 4; p++) begin
+      u_source.stagger[p] = (kind == EARLY) ? skew : 0;
+    end
+    case (kind)
+      LATE: u_source.stagger[port] = skew;
+      EARLY: u_source.stagger[port] = 0;
+      SPREAD: begin
+        u_source.stagger[(port + 1) % 4] = skew;
+        u_source.stagger[(port + 2) % 4] = skew / 2;
+        u_source.stagger[(port + 3) % 4] = (skew + 1) / 2;
+      end
+    endcase
+    u_source.stagger_met = -1;
+    u_source.stagger_slot = epoch_slot;
+  endtask
+
+  function automatic longint first_started(int slot);
+    longint earliest;
+    earliest = -1;
+    for (int p = 0; p < 4; p++) begin
+      if (u_source.start_cycle[p][slot] >= 0 && (earliest < 0 || u_source.start_cycle[p][slot] < earliest)) begin
+        earliest = u_source.start_cycle[p][slot];
+      end
+    end
+    return earliest;
+  endfunction
+
+  task automatic test_skew(int width);
+    bit released;
+    bit closed;
+    int number;
+    number = 0;
+    load_case("strong");
+    cycle_limit = 600000;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    for (int size = 0; size < SKEW_SIZES; size++) begin
+      int skew;
+      int phases;
+      skew = skew_of(size);
+      phases = (skew == LARGE_SKEW) ? LARGE_PHASES : skew + SKEW_AFTER + 1;
+      for (int count = 0; count < phases; count++) begin
+        int phase;
+        int kind;
+        int port;
+        int edges;
+        longint first;
+        longint begin_cycle;
+
+        // SKEWED WINDOW
+        phase = (skew == LARGE_SKEW) ? large_phase(count) : count;
+        kind = count % 3;
+        port = (count + width) % 4;
+        set_stagger(kind, port, skew);
+        begin_cycle = cycle;
+        first = first_started(epoch_slot);
+        while (first < 0 && cycle - begin_cycle < longint'(HOLD_LIMIT)) begin
+          wait_cycles(1);
+          first = first_started(epoch_slot);
+        end
+        step = $sformatf("rst_n of %0d edges %0d cycles after the first port's held bin 0 of slot %0d (bin 0 at +%0d +%0d +%0d +%0d on ports 0 to 3)",
+                         width, phase, epoch_slot, u_source.stagger[0], u_source.stagger[1], u_source.stagger[2],
+                         u_source.stagger[3]);
+        if (first < 0) begin
+          fail($sformatf("no port reached bin 0 of occasion slot %0d within %0d cycles", epoch_slot, HOLD_LIMIT));
+          finish_run();
+        end
+        if (cycle - 1 > first + longint'(phase)) begin
+          fail("the bench reached the alignment window too late");
+        end
+        wait_edge(first + longint'(phase));
+        for (int p = 0; p < 4; p++) begin
+          if (u_source.stagger[p] <= phase && u_source.start_cycle[p][epoch_slot] != first + longint'(u_source.stagger[p])) begin
+            fail($sformatf("port %0d took bin 0 at +%0d, not at +%0d", p, u_source.start_cycle[p][epoch_slot] - first,
+                           u_source.stagger[p]));
+          end
+        end
+        pulse_rst_n(width, 0.2 + 0.05 * ((number * 3) % 9), 0.25 + 0.1 * (number % 6));
+
+        // TRAFFIC RESUMES
+        wait_release(released);
+        if (released) begin
+          wait_end(epoch_slot, 4 * BINS + 2000, closed);
+          wait_cycles(STATUS_WAIT);
+          check_core_status(ends_seen, 1, 1, "after the occasion that follows");
+        end
+
+        // NEXT WINDOW
+        edges = (width + number + 1) % 5;
+        port = number % 4;
+        step = $sformatf("rst_n of %0d edges inside a stream on port %0d", edges, port);
+        traffic_pulse(MID_STREAM, port, 0, edges, 0.25 + 0.1 * (number % 5), 0.35 + 0.1 * (number % 4));
+        number++;
+      end
+    end
+    step = "end of the run";
+    wait_release(released);
+    wait_end(epoch_slot, 4 * BINS + 2000, closed);
+  endtask
+
   // hresetn pulses of every width at hclk edges through the alignment window, in traffic, and during the
   // configuration transfer that follows an rst_n pulse. The core must go on untouched each time, its
   // counters included, and the first access after each rise must be taken.
@@ -1041,6 +1180,61 @@ module prach_reset_tb;
     check_core_status(ends_seen, 1, 1, "at the end");
   endtask
 
+  // With roots a port stalls while both banks hold streams and takes bin 0 of the next stream once the
+  // last pass of the oldest one has started. The slices' pass-done bit for the pass before it is loaded
+  // at their boundary nine edges after that transfer. rst_n pulses of 0 and 1 edges falling 6 to 9 cycles
+  // after it catch that bit in the status stages when the sequencer restarts (after 7 and 8 cycles for 0
+  // edges, after 7 for 1 edge). Counted, the bit retires every pass one report early until the next
+  // reset, and each root then reaches the combiner before its last pass is stored. The offsets hold only
+  // while the slice's pass latency stays as it is. Each pulse is followed by a whole occasion of
+  // detections.
+  localparam int PASS_DONE_PULSES = 8;
+  localparam int STALL_CYCLES = 1000;
+
+  task automatic test_pass_done();
+    bit released;
+    bit closed;
+    load_case("strong");
+    cycle_limit = 600000;
+    quiet_limit = 2 * ROOT_STREAM_CYCLES + 30000;
+    power_on_reset();
+    commit_config(CONFIG_CASE);
+    sources_start();
+    for (int number = 0; number < PASS_DONE_PULSES; number++) begin
+      int edges;
+      int delay;
+      longint begin_cycle;
+
+      // PORT 0 RESUMES AFTER A STALL
+      edges = number % 2;
+      delay = 6 + number / 2;
+      begin_cycle = cycle;
+      while (!(u_source.taken_cycle[0] >= begin_cycle && u_source.taken_gap[0] >= longint'(STALL_CYCLES)) &&
+             cycle - begin_cycle < 2 * ROOT_STREAM_CYCLES) begin
+        wait_cycles(1);
+      end
+      step = $sformatf("rst_n of %0d edges %0d cycles after port 0 resumed in the passes of slot %0d", edges, delay,
+                       u_source.taken_slot[0]);
+      if (!(u_source.taken_cycle[0] >= begin_cycle && u_source.taken_gap[0] >= longint'(STALL_CYCLES))) begin
+        fail($sformatf("port 0 did not stall for %0d cycles in the passes", STALL_CYCLES));
+        finish_run();
+      end
+      if (cycle - 1 > u_source.taken_cycle[0] + longint'(delay)) begin
+        fail("the bench reached the pulse point too late");
+      end
+      wait_edge(u_source.taken_cycle[0] + longint'(delay));
+      pulse_rst_n(edges, 0.3, 0.6);
+
+      // A WHOLE OCCASION
+      wait_release(released);
+      if (released) begin
+        wait_end(epoch_slot, 8 * ROOT_STREAM_CYCLES, closed);
+        wait_cycles(STATUS_WAIT);
+        check_core_status(ends_seen, 1, 1, "after the occasion");
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1055,10 +1249,16 @@ module prach_reset_tb;
       "align_2": test_align(2);
       "align_3": test_align(3);
       "align_4": test_align(4);
+      "skew_0": test_skew(0);
+      "skew_1": test_skew(1);
+      "skew_2": test_skew(2);
+      "skew_3": test_skew(3);
+      "skew_4": test_skew(4);
       "hresetn": test_hresetn();
       // The dump's sink takes about one offer in three, so that its burst backs up into the queue
       "traffic_levels": test_traffic("levels", 70, 0, 0, 1);
       "traffic_dump": test_traffic("dump", 35, 1, 3, 120);
+      "pass_done": test_pass_done();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
