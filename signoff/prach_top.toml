@@ -60,6 +60,13 @@ build = "python3 tests/faults/unmask_status_events.py"
 command = "make --no-print-directory reset-bench"
 says = "RESET BENCH FAIL"
 
+# The patch keeps every mask but the pass-done one, which only test=pass_done shows to be needed
+[[fault]]
+name = "pass_done_unmasked"
+build = "python3 tests/faults/unmask_pass_done.py"
+command = "make --no-print-directory reset-bench"
+says = "RESET BENCH FAIL: 1 of"
+
 # The own checks below read each level's sign-off results as make keeps them in build/signoff-results/: the
 # partitions' from their whole runs, the top's from its run of parasitics, power and ir that comes before
 # this whole run (flow/flow.mk)
