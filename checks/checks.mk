@@ -49,13 +49,13 @@ $(CHECK_LIBERTY)/%.lib: $(CHECK_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	@sed -e '/^ *when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: checks check-targets scan-flush xcheck flat-timing check-levels view-check
+.PHONY: checks check-targets spare-check scan-flush xcheck flat-timing check-levels view-check
 
 # ALL OF THEM
 # Every check runs even when an earlier one fails; the target fails at the end
 checks:
 	@failed=""; \
-	for target in check-targets scan-flush xcheck reset-bench reset-bench-netlist flat-timing check-levels view-check; do \
+	for target in check-targets spare-check scan-flush xcheck reset-bench reset-bench-netlist flat-timing check-levels view-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -69,6 +69,33 @@ check-targets-%:
 	@python3 checks/check_targets.py $* --def $(or $(CHECK_DEF),$(call targets_def,$*)) --lef $(call lefs_of,$*) \
 	  --settings flow/common.mk flow/$*/config.mk $(if $(filter prach_top,$*),--partition $(call partition_defs,,targets_def)) \
 	  --report $(CHECKS_DIR)/targets/$*.txt
+
+# SPARE MODULES
+# Every level's spare base, and the patched top, whose ECO took some of its spares. The inventories go to
+# the hand-off. A partition's grid puts a whole module within about 15 um of every cell. The top's modules
+# follow its logic; the east channel holds only the scan ports' buffers, 126 um from the nearest module on
+# the first spare base.
+spare_base_def = build/flow/$(1)/results/asap7/$(1)/base/6_final.def
+SPARE_LEFS := $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
+SPARE_LIMITS_prach_slice := --modules-min 30 --module-distance-max 16
+SPARE_LIMITS_prach_combiner := --modules-min 35 --module-distance-max 16
+SPARE_LIMITS_prach_top := --modules-min 38 --module-distance-max 130 --expect-clock hclk \
+  --block $(CHECK_PARTITIONS)
+spare-check: $(addprefix spare-check-,$(CHECK_LEVELS)) spare-check-patched
+
+spare-check-%:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@python3 checks/spares.py $(or $(CHECK_DEF),$(call spare_base_def,$*)) --lef $(SPARE_LEFS) $(SPARE_LIMITS_$*) \
+	  --inventory $(CHECKS_DIR)/spares/$*.csv > $(CHECKS_DIR)/spares/$*.txt; \
+	  status=$$?; tail -n 1 $(CHECKS_DIR)/spares/$*.txt; exit $$status
+
+spare-check-patched:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@python3 checks/spares.py $(or $(CHECK_DEF),$(FIX_RESULTS)/6_final.def) --lef $(SPARE_LEFS) --used-ok \
+	  $(SPARE_LIMITS_prach_top) --inventory $(CHECKS_DIR)/spares/prach_top_patched.csv \
+	  > $(CHECKS_DIR)/spares/prach_top_patched.txt; \
+	  status=$$?; tail -n 1 $(CHECKS_DIR)/spares/prach_top_patched.txt; exit $$status
 
 # SCAN FLUSH
 # Netlists are written from the level's DEF, with each partition's at the top, and every chain is flushed

@@ -589,6 +589,13 @@ def survey_level(arguments, findings, lines):
     for target, count, distance, where in rows:
         lines.append(f"{target:8} {count:5d} {distance:8.2f}  {'-' if where is None else where[2]}")
     _, _, module_distance, farthest = rows[0]
+    modules = list(survey.whole.values())
+    if modules and survey.logic:
+        shares = []
+        for reach in (15.0, 30.0, 60.0):
+            near = sum(min(math.dist(point[:2], target) for target in modules) <= reach for point in survey.logic)
+            shares.append(f"{100.0 * near / len(survey.logic):.1f}% within {reach:g} um")
+        lines.append("logic cells near a whole module: " + ", ".join(shares))
 
     # LIMITS
     if len(survey.whole) < arguments.modules_min:

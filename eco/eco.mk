@@ -10,10 +10,18 @@ ECO_LEVELS := prach_slice prach_combiner prach_top
 # sign-off's extraction as sign-off does. At the combiner's 50 worst setup endpoints at 940 ps it read at
 # most 1.2 ps above sign-off (after round 1; 0.2 ps on the base), so the margin is that rounded up to
 # 2 ps, with 3 ps for the nets that a round of sizes or buffers reroutes after it has timed them.
-ECO_ROUNDS_prach_slice := 0
+ECO_ROUNDS_prach_slice := 1
 ECO_ROUNDS_prach_combiner := 1
 ECO_ROUNDS_prach_top := 1
 ECO_SETUP_MARGIN := 5
+# The partitions' timing views gave the spare bases a minimum period about 7 ps above their own sign-off's
+# at 940 ps (combiner 942.1 ps against +5.0 ps of setup slack, slice 941.6 ps against +1.9 ps), which the top
+# then failed on, so the partitions' rounds aim 7 ps further. The slice met 940 ps unchanged in release 1.2
+# and takes a round from 2.0.
+ECO_SETUP_MARGIN_prach_combiner := 12
+ECO_SETUP_MARGIN_prach_slice := 12
+eco_setup_margin = $(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN))
+ECO_TOP_KEEP := ports pins pin_order outline clock_tree placement
 ECO_HOLD_MARGIN := none
 
 # A round loads the slow corner alone. With the fast corner loaded too, setup repair also mended hold misses
@@ -57,14 +65,14 @@ eco_timing = mkdir -p $(4) && $(foreach corner,slow fast,CLK_PERIOD_PS=$(ECO_PER
 # A round is redone when the content of its script or settings changes, as the flow's stages are
 define eco_round_rules
 $(call stamp,$(1),eco$(2)): FORCE
-	@python3 flow/stamp.py $$@ eco/round.tcl eco/timing.tcl flow/extract.tcl tools/layout_timing.tcl --value "$(ECO_PERIOD_PS)" "$(ECO_SETUP_MARGIN)" "$(ECO_HOLD_MARGIN)" \
+	@python3 flow/stamp.py $$@ eco/round.tcl eco/timing.tcl flow/extract.tcl tools/layout_timing.tcl --value "$(ECO_PERIOD_PS)" "$(call eco_setup_margin,$(1))" "$(ECO_HOLD_MARGIN)" \
 	  "$(call eco_moves,$(1),$(2))" "$(call eco_thresholds,$(1),$(2))"
 
 $(call eco_results,$(1),$(2))/6_final.gds: $(call eco_start,$(1),$(2)) $(call stamp,$(1),eco$(2)) $(if $(filter prach_top,$(1)),$(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef))
 	mkdir -p $(call eco_results,$(1),$(2))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_MOVES=$(call eco_moves,$(1),$(2)) ECO_THRESHOLDS="$(call eco_thresholds,$(1),$(2))" \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=5_eco FLOW_VARIANT=$(call eco_variant,$(1),$(2)) \
-	  ECO_START=$(call eco_start,$(1),$(2)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS=slow \
+	  ECO_START=$(call eco_start,$(1),$(2)) ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CORNERS=slow \
 	  $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-finish FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) $(call orfs,$(1)) do-gds FLOW_VARIANT=$(call eco_variant,$(1),$(2)) $(call eco_settings,$(1))
@@ -90,11 +98,13 @@ $(ECO_DIR)/$(1)/final/6_final.odb: $(ECO_DIR)/$(1)/final/6_final.gds ;
 
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round))))
 
-# The sign-off's frozen table compares the last round with the base
+# The sign-off's frozen table compares the last round with the base. The top's rounds start from the
+# metal-only ECO, whose logic differs from the base's, and make a new mask set, so its table keeps the
+# placement and not the base layers.
 $(ECO_DIR)/$(1)/frozen.toml: $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(ECO_DIR)/$(1)/round$(round).txt) eco/frozen.py \
   $(call eco_last,$(1))/6_final.gds
 	python3 eco/frozen.py --level $(1) --start $(call relative,$(call results,$(1)))/6_final.def --round $(call eco_last,$(1))/6_final.def \
-	  --out $$@ $(if $(filter prach_top,$(1)),--keep $(FIX_KEEP) --reason "the functional ECO and the rounds took the sites of these fill cells of the base for new and resized cells")
+	  --out $$@ $(if $(filter prach_top,$(1)),--keep $(ECO_TOP_KEEP) --reason "the rounds took the sites of these fill cells of the base for new and resized cells")
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
 
