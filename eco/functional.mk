@@ -89,7 +89,7 @@ eco-fix: $(FIX_DIR)/frozen.toml $(FIX_DIR)/synth/prach_top.v $(FIX_DIR)/synth_co
 # What the record takes beyond sign-off: the GDS comparison (ten minutes), the overflow of both tops and the
 # picture of the patch
 eco-fix-record: $(FIX_DIR)/gds_compare.txt $(FIX_DIR)/congestion/base.log $(FIX_DIR)/congestion/fix.log \
-  doc/images/prach_top_patch.png
+  doc/images/prach_top_patch.png doc/images/prach_top_congestion_spares.png
 
 # SIGN-OFF OF THE PATCHED TOP
 # The base's top configuration reads the patched layout with its frozen table, the patched design
@@ -106,9 +106,17 @@ $(FIX_DIR)/congestion/%.log: $(FLOW_BUILD)/prach_top/results/asap7/prach_top/%/6
 	$(call orfs,prach_top) run RUN_SCRIPT=$(CURDIR)/eco/congestion.tcl RUN_LOG_NAME_STEM=6_congestion FLOW_VARIANT=$* \
 	  CONGESTION_REPORT=$(CURDIR)/$(@D)/$*.rpt > $@ 2>&1 || { tail -5 $@; exit 1; }
 
+# CONGESTION MAP OF THE SPARE BASE
+# The edges that the base's global route left over the adjusted capacity after repair, over its placement
+doc/images/prach_top_congestion_spares.png: $(call results,prach_top)/6_final.gds flow/congestion_map.py
+	python3 flow/congestion_map.py $(FLOW_BUILD)/prach_top/prach_top.place.def \
+	  $(FLOW_BUILD)/prach_top/reports/asap7/prach_top/base/congestion_post_recover_power.rpt $@ \
+	  --lef $(PARTITION_VIEWS) --scale 2
+
 # PICTURE OF THE PATCH
-doc/images/prach_top_patch.png: $(fix_results)/6_final.gds eco/image.tcl
+doc/images/prach_top_patch.png: $(fix_results)/6_final.gds eco/image.tcl $(FIX_DIR)/spares_used.json
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(call orfs,prach_top) run OPENROAD_EXE=$$(command -v $(VIEWER)) FLOW_VARIANT=$(FIX_VARIANT) \
 	  RUN_SCRIPT=$(CURDIR)/eco/image.tcl RUN_LOG_NAME_STEM=6_patch_image LAYOUT_DEF=$(fix_results)/6_final.def \
-	  IMAGE=$(CURDIR)/$@ IMAGE_AREA="243 5 265 45" IMAGE_RESOLUTION=0.04
+	  IMAGE=$(CURDIR)/$@ IMAGE_AREA="120 0 262 50" IMAGE_RESOLUTION=0.1 IMAGE_NETS="eco20_*" \
+	  IMAGE_CELLS="$$(python3 -c "import json; print(' '.join(u['spare'] for u in json.load(open('$(FIX_DIR)/spares_used.json'))))")"

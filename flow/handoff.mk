@@ -8,8 +8,8 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
 # SOURCES
-# The base is the flow's final layout, and the top's is the functional ECO's of release 1.2; the 940 ps
-# revision is the timing ECO's
+# The base is the flow's final layout, and the top's is the metal-only ECO's; the 940 ps revision is the
+# timing ECO's
 HANDOFF_ODB_980_prach_top ?= $(fix_results)/6_final.odb
 HANDOFF_GDS_980_prach_top ?= $(fix_results)/6_final.gds
 HANDOFF_SPEF_980_prach_top ?= $(fix_results)/6_final.rc.spef
@@ -49,7 +49,7 @@ handoff_session = $(call orfs,$(2)) run NUM_CORES=$(HANDOFF_THREADS) RUN_SCRIPT=
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_MACRO_LIBS_$(corner)="$(HANDOFF_MACRO_LIBS_$(1)_$(2)_$(corner))") \
   $(4) > /dev/null || (tail -20 $(HANDOFF)/$(1)/$(2)/logs/$(3).log; exit 1)
 
-handoff_views = $(foreach suffix,.odb .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+handoff_views = $(foreach suffix,.odb .gds .lef .v _spares.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(call handoff_file,$(1),$(2),$(suffix)))
 
 # ROUTED DATABASE AND GDS
@@ -80,6 +80,19 @@ $(call handoff_file,$(1),$(2),_$(3).lib): $(call handoff_file,$(1),$(2),.odb) fl
 $(call handoff_file,$(1),$(2),_$(3).spef): $(call handoff_file,$(1),$(2),_$(3).lib) ;
 endef
 
+# SPARE INVENTORY
+# Name, module, clock, kind, master, place and state of every spare, from the layout of each revision; a
+# spare that a metal-only ECO took is marked used
+HANDOFF_DEF_980_prach_top ?= $(fix_results)/6_final.def
+define handoff_spare_rules
+HANDOFF_DEF_980_$(2) ?= $(call results,$(2))/6_final.def
+HANDOFF_DEF_940_$(2) ?= build/eco/$(2)/final/6_final.def
+$(call handoff_file,$(1),$(2),_spares.csv): $$(HANDOFF_DEF_$(1)_$(2)) checks/spares.py
+	mkdir -p $$(@D)
+	python3 checks/spares.py $$< --lef $$(SPARE_LEFS) --used-ok $(if $(filter prach_top,$(2)),--block $(PARTITIONS)) \
+	  --inventory $$@ > $$(@D)/$(2)_spares.txt || { tail -3 $$(@D)/$(2)_spares.txt; exit 1; }
+endef
+
 # SDC BY MODE
 # Timed at the slow and fast corners together, so that the reference pin of each port delay is the register
 # nearest the mean clock arrival at both
@@ -92,6 +105,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
   $(eval $(call handoff_rules,$(revision),$(level)))\
+  $(eval $(call handoff_spare_rules,$(revision),$(level)))\
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(revision),$(level),$(corner))))\
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(revision),$(level),$(mode))))))
 
