@@ -234,4 +234,73 @@ functional ECO of the routed top.
      - The sequencer counts the status hold, pass-done and error bits only once the port gate's settle
        count has ended. The design plan's reset release table checks every reset stage for this hazard.
      - reset bench test=align_0 to test=align_4, which fail on the frozen RTL with the stall and the
-       count; test=hresetn, test=traffic_levels and test=traffic_dump for the other reset rows
+       count; test=skew_0 to test=skew_4 with the ports' bin 0 up to 1500 cycles apart (the stall in
+       skew_0 and skew_1); test=pass_done, whose pulses catch the slices' pass-done bit, so that every
+       later root reaches the combiner one pass early with a low metric, on the frozen RTL and on the fix
+       without its pass-done mask; test=hresetn, test=traffic_levels and test=traffic_dump for the other
+       reset rows
+
+Spare-cell plan (release 2.0)
+-----------------------------
+
+A review of the plan's spare cells and metal-only changes read the requirements, the plan, the flow, the
+scan scripts, release 1.2's functional ECO and its record, the top's congestion records and the sign-off
+configurations. It did not read the RTL, the SDC in detail or the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops left off the scan chains fail the floorplan and scan check, the stitcher would chain
+       them anyway, and a fix that takes one puts an unscanned register into the function.
+     - serious
+     - Every spare flop is a scan flop stitched like any other, with only D tied.
+     - make scan-flush on the spare base of every level (chain lengths in the release record); the spare
+       check's flop items (checks/spares.py: SI, SE and CLK connected, CLK traced to its port)
+   * - S2
+     - Release 1.2's fix needs 14 OR2-type gates in the sequencer's channel. With one OR2 and no OR3 a
+       module, the ECO takes gates from up to 100 um away, about 200 um of wire a bit, and 1.2 already
+       needed a x4 buffer for a 405 ps slew over 140 um.
+     - serious
+     - Two AND2, two OR2, an OR3 and a x4 buffer in each module, a dense cluster at the top's control
+       logic, and a 30 um limit in the ECO script, which stops when a gate does not map.
+     - the metal-only ECO of release 1.2's fix on the spare base (eco/metal_only.tcl), with each spare's
+       distance, and sign-off's electrical and slack checks of the patched top at SS and FF
+   * - S3
+     - A 20 um grid over the top's 25,312 um2 of channels puts about 63 modules (1,070 cells, 2,140 tied
+       pins) into channels whose global route was already 32 tracks over; padding cells by one site once
+       raised the overflow from 16 to 301 tracks.
+     - serious
+     - The top's modules are sized from its own logic and placed beside it, channel by channel, and the
+       spare base's global route may show no more overflow than release 1.2's.
+     - the global-route overflow of the spare base against release 1.2's, with the congestion map, in the
+       release record
+   * - S4
+     - A metal-only fix cannot add a hold buffer. Hold at FF is +3.7 ps in the slice, and the commonest
+       flop fix (a flop fed by a neighbouring flop) would fail hold.
+     - moderate
+     - Each module holds a hold buffer, and every metal-only fix is timed at FF before sign-off.
+     - FF hold of the patched top (sign-off slack, flat timing) in the ECO record
+   * - S5
+     - Spare flops on one clock cannot serve a fix in the AHB registers or on the hclk side of the
+       configuration crossing: moving a spare's clock fails the frozen clock tree, and a clk flop adds an
+       unlisted crossing.
+     - moderate
+     - Top modules near the AHB registers and the crossing hold hclk flops, all others clk flops, and the
+       clock is part of each spare's name.
+     - the spare inventory by clock and place in the hand-off; the spare check's clock trace and its
+       --expect-clock hclk item at the top
+   * - S6
+     - A regular 20 um grid can miss a 12 um channel entirely, and the router moves neighbouring wires in an
+       incremental route, so unrelated timing can shift.
+     - minor
+     - The top's modules are placed channel by channel, and the ECO is timed again with parasitics from the
+       new routes.
+     - the spare coverage figure of every level (checks/spares.py); timing before and after the ECO in the
+       record

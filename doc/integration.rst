@@ -13,9 +13,9 @@ Revisions
 ---------
 
 We hand off two revisions of one design. They share RTL, outline, pins, macros, power grid and clock
-tree, so the abstract, the bumps and every port below hold for both. Since release 1.2 the top of both
-revisions carries the functional ECO of the reset status masks (design review R1), a patch of 19 cells on
-release 1.1's routed top. The partitions are release 1.1's.
+tree, so the abstract, the bumps and every port below hold for both. From release 2.0 every level's base
+carries spare cells, and the top of both revisions carries the reset status masks (design review R1) as a
+metal-only ECO of the spare base: free spares wired by metal and vias, with no cell added or moved.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ release 1.1's routed top. The partitions are release 1.1's.
    * - 980
      - 980 ps
      - the flow's final layout, ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb`` and ``.gds``; for
-       prach_top the functional ECO's, in the flow variant ``fix`` of the same folder
+       prach_top the metal-only ECO's, in the flow variant ``fix`` of the same folder
      - the base, signed off at every level
    * - 940
      - 940 ps
@@ -40,6 +40,43 @@ both revisions, and ``make handoff-980`` or ``make handoff-940`` one of them. Un
 databases, ``make handoff-940`` stops at the first one missing. The source of each revision and level is a
 make variable (``HANDOFF_ODB_940_prach_top`` and ``HANDOFF_GDS_940_prach_top``, for example), so a run can be
 pointed at another database.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Every level carries spare modules in its base layers, so that a fix found after tapeout changes only the
+metal and via masks (M1 and above, V1 and above). A module is one row of RVT cells: two INVx1, a BUFx4, two
+each of NAND2x1, NOR2x1, AND2x2 and OR2x2, one each of NAND3x1, NOR3x1, OR3x1, AOI22x1, OAI22x1 and XOR2x1,
+a hold buffer (HB1xp67, the flow's hold cell), a scan flop (SDFHx1) and a TIELOx1 and TIEHIx1 that hold the
+other cells' inputs. Outputs are open. The flop is on its domain's clock tree as a sink and on a scan
+chain, with only D tied, so a fix that takes it gets a scanned register whose clock is already balanced.
+Instances are named ``spare_MODULE_CLOCK_KIND`` (``spare_m07_hclk_or2_1``, say), and the hand-off lists
+every one with its place and state in ``LEVEL_spares.csv``.
+
+The partitions hold a module at each point of a 20 um grid that has room, and the top holds modules beside
+its own logic, channel by channel, with a dense cluster at the sequencer, port gate and status stages. The
+top's modules north-west of the combiner, beside the AHB registers and the hclk side of the configuration
+crossing, hold hclk flops; all others hold clk flops. A spare flop can therefore serve a fix in its own
+domain only: an hclk flop for the AHB registers or the crossing's hclk side, a clk flop anywhere else.
+Moving a flop to the other clock would change the frozen tree and add an unlisted crossing.
+
+A metal-only fix is made as follows:
+
+- The change is written as a list of gates and connections (``eco/reset_status.eco`` is release 1.2's
+  fix). A ``gate`` line gives a function, its inputs as base pins or new nets, and its output net. An
+  ``insert`` line cuts the one logic pin that a register output reaches and puts a gate in front of it.
+- ``eco/metal_only.tcl`` reads the list on the routed base. Each gate takes the nearest free spare of a
+  kind that can serve its function (an OR3 can serve an OR2, its third input then held low) within 30 um
+  of the base cells that it joins. A gate beyond that distance stops the stage; the distance is never
+  relaxed, and a fix that does not map needs another module mix or cluster and a new base.
+- The spare's inputs leave its ties, its pins are wired, and only the changed nets are routed again, with
+  every cell, fill and decap cell left in place.
+- The patched layout is timed again at SS and FF with parasitics from the new routes. A slew or hold fault
+  is fixed with spare buffers and hold buffers only.
+- Sign-off judges the patched top with frozen keep ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+  ``outline`` and ``clock_tree`` against the base, and with equivalence against the new RTL.
+  ``eco/compare_gds.py --metal-only`` compares the GDS layer by layer with the base and fails on any change
+  below M1 or V1, or on any cell placed anew.
 
 Views
 -----
