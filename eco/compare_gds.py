@@ -84,7 +84,7 @@ def instances_of(cell, names):
     return placements
 
 
-def own_differences(before, after, layers, names_before, names_after):
+def own_differences(before, after, layers, names_before, names_after, base_cells=frozenset()):
     """What differs in a cell's own shapes, labels and placements, not counting its children's content."""
     reasons = []
     shapes, labels = [], []
@@ -103,13 +103,20 @@ def own_differences(before, after, layers, names_before, names_after):
     before_placements = instances_of(before, names_before)
     after_placements = instances_of(after, names_after)
     if before_placements != after_placements:
-        added = sum((after_placements - before_placements).values())
-        removed = sum((before_placements - after_placements).values())
-        reasons.append(f"placements ({added} added, {removed} removed)")
+        added = after_placements - before_placements
+        removed = before_placements - after_placements
+        reasons.append(f"placements ({sum(added.values())} added, {sum(removed.values())} removed)")
+
+        # Vias are placed as cells of their own; a placement counts against a metal-only change only when
+        # the placed cell draws on a base layer
+        def on_base(counter):
+            return sum(count for text, count in counter.items() if text.split(" ", 1)[0] in base_cells)
+        if on_base(added) or on_base(removed):
+            reasons.append(f"placements of cells on base layers ({on_base(added)} added, {on_base(removed)} removed)")
     return reasons
 
 
-def compare_cells(before, after, top, layers):
+def compare_cells(before, after, top, layers, base_cells=frozenset()):
     before_cells = cells_under(before, top)
     after_cells = cells_under(after, top)
     names_before = {cell.cell_index(): cell.name for cell in before.each_cell()}
@@ -123,7 +130,8 @@ def compare_cells(before, after, top, layers):
         name = names_before[index]
         if name not in common:
             continue
-        reasons = own_differences(before_cells[name], after_cells[name], layers, names_before, names_after)
+        reasons = own_differences(before_cells[name], after_cells[name], layers, names_before, names_after,
+                                  base_cells)
         children = sorted({names_before[child] for child in before_cells[name].each_child_cell()}
                           | {names_after[child] for child in after_cells[name].each_child_cell()})
         changed = [child for child in children if child not in common or child in differing]
@@ -235,11 +243,12 @@ def base_layer_changes(result, names):
     cells = result["cells"]
     for name, reasons in cells["differing"].items():
         for reason in reasons:
-            if reason.startswith("placements"):
+            if reason.startswith("placements of cells on base layers"):
                 faults.append(f"cell {name}: {reason}")
     for side in ("only_before", "only_after"):
-        if cells[side]:
-            faults.append(f"cells {side.replace('_', ' ')}: {', '.join(cells[side])}")
+        drawn = [name for name in cells[side] if name in result["base_cells"]]
+        if drawn:
+            faults.append(f"cells on base layers {side.replace('_', ' ')}: {', '.join(drawn)}")
     return faults
 
 
@@ -259,7 +268,11 @@ def compare(options):
     layers = {f"{layer}/{datatype}": (before.layer(layer, datatype), after.layer(layer, datatype))
               for layer, datatype in infos}
     names = {f"{layer}/{datatype}": name for (layer, datatype), name in names.items()}
-    cells = compare_cells(before, after, options.top, layers)
+    base = [info for info in layers if not METAL_LAYER.match(names.get(info, "") + " ")]
+    base_cells = {layout.cell(index).name for layout in (before, after) for index in range(layout.cells())
+                  if any(not layout.cell(index).begin_shapes_rec(layout.layer(*map(int, info.split("/")))).at_end()
+                         for info in base)}
+    cells = compare_cells(before, after, options.top, layers, base_cells)
     compared = time.monotonic()
     rows = compare_layers(before, after, options.top, layers, options.threads)
 
@@ -276,6 +289,7 @@ def compare(options):
         "totals": {"xor_um2": sum(row["xor_um2"] for row in rows), "polygons": sum(row["polygons"] for row in rows),
                    "labels": sum(row["labels"] for row in rows), "bbox_um": bbox_um(box, before.dbu)},
         "cells": cells,
+        "base_cells": sorted(base_cells),
         "seconds": {"read": read - started, "cells": compared - read, "layers": time.monotonic() - compared},
     }
     return result, names

@@ -178,9 +178,29 @@ def test_metal_only_fails_on_a_base_layer(tmp_path):
 
 def test_metal_only_fails_on_a_new_placement(tmp_path):
     def place(layout, top, slice_cell):
-        inverter = layout.cell("INVx1_ASAP7_75t_R")
-        top.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(50.0, 50.0)))
+        cell = layout.create_cell("TAPCELL_ASAP7_75t_R")
+        cell.shapes(layout.layer(11, 0)).insert(db.DBox(0.0, 0.0, 0.1, 0.2))
+        top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(50.0, 50.0)))
 
-    code, report, _ = run(tmp_path, write(tmp_path, "a.gds"), write(tmp_path, "b.gds", place), "--metal-only")
+    def base_cell(layout, top, slice_cell):
+        layout.create_cell("TAPCELL_ASAP7_75t_R").shapes(layout.layer(11, 0)).insert(db.DBox(0.0, 0.0, 0.1, 0.2))
+
+    code, report, _ = run(tmp_path, write(tmp_path, "a.gds", base_cell), write(tmp_path, "b.gds", place), "--metal-only")
     assert code == 1
-    assert "cell prach_top: placements (1 added, 0 removed)" in report
+    assert "cell prach_top: placements of cells on base layers (1 added, 0 removed)" in report
+
+
+def test_metal_only_passes_a_new_via(tmp_path):
+    def via(layout, top, slice_cell):
+        cell = layout.create_cell("VIA12")
+        cell.shapes(layout.layer(*M1)).insert(db.DBox(0.0, 0.0, 0.1, 0.1))
+        cell.shapes(layout.layer(*M2)).insert(db.DBox(0.0, 0.0, 0.1, 0.1))
+        return cell
+
+    def place(layout, top, slice_cell):
+        top.insert(db.DCellInstArray(via(layout, top, slice_cell).cell_index(), db.DTrans(50.0, 50.0)))
+
+    code, report, _ = run(tmp_path, write(tmp_path, "a.gds", via), write(tmp_path, "b.gds", place), "--metal-only")
+    assert code == 0
+    assert "placements (1 added, 0 removed)" in report
+    assert report.splitlines()[-1].startswith("METAL ONLY PASS")
