@@ -69,6 +69,9 @@ A metal-only fix is made as follows:
   kind that can serve its function (an OR3 can serve an OR2, its third input then held low) within 30 um
   of the base cells that it joins. A gate beyond that distance stops the stage; the distance is never
   relaxed, and a fix that does not map needs another module mix or cluster and a new base.
+- A gate whose output net would reach loads beyond the distance drives them through spare buffers: one
+  beside the gate drives the long wire, and one within the distance of each group of far loads drives
+  that group.
 - The spare's inputs leave its ties, its pins are wired, and only the changed nets are routed again, with
   every cell, fill and decap cell left in place.
 - The patched layout is timed again at SS and FF with parasitics from the new routes. A slew or hold fault
