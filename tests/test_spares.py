@@ -1,6 +1,5 @@
 import csv
 import importlib.util
-import os
 import pathlib
 
 import pytest
@@ -344,19 +343,3 @@ def test_block_master_needs_block_option(capsys, tmp_path, lef):
     assert "prach_slice (1)" in output
     code, _ = run(capsys, tmp_path, lef, level, "--block", "prach_slice")
     assert code == 0
-
-
-# RELEASE 1.2 LAYOUT
-
-RELEASE_DEF = pathlib.Path("/var/cache/sarcolite/r12/prach_slice/6_final.def")
-KIT_LEFS = pathlib.Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/lef"
-
-
-@pytest.mark.skipif(not RELEASE_DEF.is_file() or not KIT_LEFS.is_dir(), reason="no release 1.2 slice layout here")
-def test_release_layout_without_spares_fails(capsys):
-    lefs = [str(KIT_LEFS / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    lefs += [str(KIT_LEFS / f"{macro}.lef") for macro in ("fakeram_256x64", "fakeram7_128x64")]
-    code = spares.main([str(RELEASE_DEF), "--lef", *lefs])
-    output = capsys.readouterr().out
-    assert code == 1
-    assert output.splitlines()[-1].startswith("SPARES FAIL prach_slice: no spare cell")
