@@ -8,7 +8,9 @@ FLAT_TIMER = $(LAYOUT) -exit -no_init
 
 # EQUIVALENCE OF THE CI NETLIST
 # The last netlist of the CI flow (prach_slice placed, its chains stitched) against its RTL. Scan outputs
-# come off both sides and scan_en is held low, as the job file says. The checker refuses inputs behind a
+# come off both sides and scan_en is held low, as the job file says. Spare flops that feed only scan-in
+# pins come off the netlist's copy (checks/bypass_spare_flops.py): the checker cannot pair a register that
+# the RTL lacks, and left them in, it gave no answer (exit 2). The checker refuses inputs behind a
 # symbolic link or in its working folder, so it runs in the real build folder with its inputs one below.
 EQUIV_LEVEL := prach_slice
 EQUIV_DIR = $(abspath $(realpath build))/checks/equiv/$(EQUIV_LEVEL)
@@ -24,6 +26,9 @@ equiv-prach_slice:
 	NETLIST_VERILOG=$(EQUIV_DIR)/in/placed.v $(CHECK_OPENROAD) checks/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/netlist.log; echo "EQUIVALENCE FAIL: no netlist"; exit 1; }
 	@python3 checks/drop_ports.py $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/net.v --top $(EQUIV_LEVEL) --port scan_out
+	@python3 checks/bypass_spare_flops.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v --top $(EQUIV_LEVEL) \
+	  > $(EQUIV_DIR)/spare_flops.log || { cat $(EQUIV_DIR)/spare_flops.log; echo "EQUIVALENCE FAIL: spare flops"; exit 1; }
+	@tail -n 1 $(EQUIV_DIR)/spare_flops.log
 	@gatesyn ref --top $(EQUIV_LEVEL) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(abspath $(call rtl_of,designs/$(EQUIV_LEVEL).json)) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -5 $(EQUIV_DIR)/ref.log; echo "EQUIVALENCE FAIL: no reference"; exit 1; }
