@@ -164,6 +164,7 @@ def compare(args, findings):
     findings.result("slvt share", slvt_pct <= args.max_slvt_pct,
                     f"{slvt_pct:.2f}% ({slvt} of {cells} standard cells), limit {args.max_slvt_pct:g}%")
 
+    args.remastered = [{"inst": name, "from": start[name][0], "to": result[name][0]} for name in sorted(resized)]
     return {
         "start_instances": len(start),
         "round_instances": len(result),
@@ -192,7 +193,10 @@ def main(argv=None):
     parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
     parser.add_argument("--report")
     parser.add_argument("--json")
+    parser.add_argument("--changes", help="writes the round's resized cells as a declared change list "
+                        "(remastered) that the netlist comparison reads")
     args = parser.parse_args(argv)
+    args.remastered = None
 
     findings = Findings(args.level, args.report, title="ECO ROUND")
     figures = {"level": args.level, "start": args.start, "round": args.round}
@@ -201,6 +205,14 @@ def main(argv=None):
     except (CheckError, OSError, ValueError) as error:
         findings.result("input", False, str(error))
     status = findings.finish()
+
+    if args.changes:
+        if args.remastered is None:
+            # no change list from a round that could not be read
+            Path(args.changes).unlink(missing_ok=True)
+        else:
+            Path(args.changes).parent.mkdir(parents=True, exist_ok=True)
+            Path(args.changes).write_text(json.dumps({"remastered": args.remastered}, indent=2) + "\n")
 
     if args.json:
         figures.update(verdict="FAIL" if status else "PASS", failures=findings.failures, lines=findings.lines)

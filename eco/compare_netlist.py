@@ -340,6 +340,39 @@ def read_changes(path):
     return changes
 
 
+def merge_changes(lists, paths):
+    """One change list from several made one after another: a cell remastered twice goes from the first
+    master to the last, a cell added and then remastered counts as added, and any other item declared
+    twice is refused."""
+    merged = {key: [] for key in ("added", "removed", "nets_added", "nets_removed", "rewired", "remastered",
+                                  "nets_routed")}
+    for changes, path in zip(lists, paths):
+        for key in ("added", "removed", "nets_added", "nets_removed", "nets_routed"):
+            for name in changes.get(key, []):
+                if name in merged[key] and key != "nets_routed":
+                    raise NetlistError(f"{path}: {key} {name} is declared in an earlier change list too")
+                if name not in merged[key]:
+                    merged[key].append(name)
+        for entry in changes["rewired"]:
+            if any((old["inst"], old["pin"]) == (entry["inst"], entry["pin"]) for old in merged["rewired"]):
+                raise NetlistError(f"{path}: pin {entry['inst']}/{entry['pin']} is rewired in an earlier list too")
+            merged["rewired"].append(dict(entry))
+        for entry in changes["remastered"]:
+            if entry["inst"] in merged["added"]:
+                # a cell that an earlier list adds is declared as added, whatever its master
+                continue
+            earlier = [old for old in merged["remastered"] if old["inst"] == entry["inst"]]
+            if earlier and earlier[0]["to"] != entry["from"]:
+                raise NetlistError(f"{path}: {entry['inst']} goes from {entry['from']}, but an earlier list "
+                                   f"left it {earlier[0]['to']}")
+            if earlier:
+                earlier[0]["to"] = entry["to"]
+            else:
+                merged["remastered"].append(dict(entry))
+    merged["remastered"] = [entry for entry in merged["remastered"] if entry["from"] != entry["to"]]
+    return merged
+
+
 # COMPARISON
 
 @dataclass
@@ -555,14 +588,15 @@ def main(arguments=None):
     parser.add_argument("--before", required=True, help="netlist before the ECO")
     parser.add_argument("--after", required=True, help="netlist after the ECO")
     parser.add_argument("--top", required=True, help="module to compare")
-    parser.add_argument("--changes", required=True, help="the declared ECO, JSON")
+    parser.add_argument("--changes", required=True, nargs="+",
+                        help="the declared ECO, JSON; several files (a fix, then the rounds after it) are merged")
     parser.add_argument("--out", required=True, help="report file")
     parser.add_argument("--allow-physical", action="append", default=[], metavar="PATTERN",
                         help="glob of physical-only masters (fill, tap, decap) whose differences are allowed")
     options = parser.parse_args(arguments)
 
     try:
-        changes = read_changes(options.changes)
+        changes = merge_changes([read_changes(path) for path in options.changes], options.changes)
         before = read_netlist(options.before, options.top)
         after = read_netlist(options.after, options.top)
     except NetlistError as error:

@@ -83,7 +83,9 @@ $(call eco_results,$(1),$(2))/6_final.odb: $(call eco_results,$(1),$(2))/6_final
 $(ECO_DIR)/$(1)/round$(2).txt: $(call eco_results,$(1),$(2))/6_final.gds eco/check_round.py
 	mkdir -p $$(@D)
 	python3 eco/check_round.py --level $(1) --start $$(patsubst %.odb,%.def,$(call eco_start,$(1),$(2))) \
-	  --round $(call eco_results,$(1),$(2))/6_final.def --report $$@ --json $$(@:.txt=.json)
+	  --round $(call eco_results,$(1),$(2))/6_final.def --report $$@ --json $$(@:.txt=.json) \
+	  --changes $$(@:.txt=_changes.json)
+$(ECO_DIR)/$(1)/round$(2)_changes.json: $(ECO_DIR)/$(1)/round$(2).txt ;
 endef
 
 define eco_level_rules
@@ -173,6 +175,14 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_rules,$(level))))
 signoff-$(ECO_PERIOD_PS)-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
 signoff-$(ECO_PERIOD_PS)-prach_top eco-start-prach_top: $(FIX_DIR)/synth/prach_top.v $(fix_results)/6_final.gds
+# The 940 ps top is the patched top after its timing rounds: its netlist differs from the spare base's by the
+# fix's list and then each round's resized cells
+top_round_changes = $(foreach round,$(shell seq 1 $(ECO_ROUNDS_prach_top)),build/eco/prach_top/round$(round)_changes.json)
+$(FIX_DIR)/netlist_compare_940.txt: build/eco/prach_top/final/6_final.gds $(FIX_DIR)/changes.json $(top_round_changes) \
+  eco/compare_netlist.py
+	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after build/eco/prach_top/final/6_final.v \
+	  --top prach_top --changes $(FIX_DIR)/changes.json $(top_round_changes) --out $@
+
 signoff-$(ECO_PERIOD_PS)-prach_top: $(FIX_DIR)/netlist_compare_940.txt
 eco-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
 ifeq ($(SIGNOFF_ORDER),levels)

@@ -72,11 +72,6 @@ $(FIX_DIR)/netlist_compare.txt: $(fix_results)/6_final.v $(FIX_DIR)/changes.json
 	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after $< --top prach_top \
 	  --changes $(FIX_DIR)/changes.json --out $@
 
-# The 940 ps top is the patched top after its timing round, which takes the same list
-$(FIX_DIR)/netlist_compare_940.txt: build/eco/prach_top/final/6_final.gds $(FIX_DIR)/changes.json eco/compare_netlist.py
-	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after build/eco/prach_top/final/6_final.v \
-	  --top prach_top --changes $(FIX_DIR)/changes.json --out $@
-
 $(FIX_DIR)/gds_compare.txt: $(fix_results)/6_final.gds eco/compare_gds.py
 	python3 eco/compare_gds.py --before $(call results,prach_top)/6_final.gds --after $< --top prach_top --out $@ \
 	  --metal-only

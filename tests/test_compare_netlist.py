@@ -167,3 +167,30 @@ def test_command_exits_one_on_missing_file(tmp_path):
     completed = subprocess.run(command, capture_output=True, text=True)
     assert completed.returncode == 1
     assert completed.stdout.splitlines()[-1].startswith("NETLIST COMPARE FAIL")
+
+
+def test_a_fix_and_a_round_after_it_merge(tmp_path):
+    # the fix adds eco_hold; a round then resizes it and another cell, and resizes output1 twice
+    after = eco_netlist().replace("AND2x2_ASAP7_75t_R eco_hold", "AND2x4_ASAP7_75t_R eco_hold")
+    after = after.replace("BUFx2_ASAP7_75t_R output1", "BUFx4_ASAP7_75t_R output1")
+    (tmp_path / "fix.json").write_text(json.dumps(ECO))
+    (tmp_path / "round1.json").write_text(json.dumps({"remastered": [
+        {"inst": "eco_hold", "from": "AND2x2_ASAP7_75t_R", "to": "AND2x4_ASAP7_75t_R"},
+        {"inst": "output1", "from": "BUFx2_ASAP7_75t_R", "to": "BUFx3_ASAP7_75t_R"}]}))
+    (tmp_path / "round2.json").write_text(json.dumps({"remastered": [
+        {"inst": "output1", "from": "BUFx3_ASAP7_75t_R", "to": "BUFx4_ASAP7_75t_R"}]}))
+    (tmp_path / "before.v").write_text(netlist())
+    (tmp_path / "after.v").write_text(after)
+    arguments = ["--before", str(tmp_path / "before.v"), "--after", str(tmp_path / "after.v"), "--top", "prach_top",
+                 "--out", str(tmp_path / "report.txt"), "--changes"]
+    lists = [str(tmp_path / name) for name in ("fix.json", "round1.json", "round2.json")]
+    assert compare_netlist.main(arguments + lists) == 0, (tmp_path / "report.txt").read_text()
+    # without the rounds' lists the resizes are undeclared
+    assert compare_netlist.main(arguments + lists[:1]) == 1
+    # a round left out shows as a declared change not found
+    assert compare_netlist.main(arguments + [lists[0], lists[2]]) == 1
+    # a list that does not follow on from the one before it is refused
+    (tmp_path / "round2_bad.json").write_text(json.dumps({"remastered": [
+        {"inst": "output1", "from": "BUFx2_ASAP7_75t_R", "to": "BUFx4_ASAP7_75t_R"}]}))
+    assert compare_netlist.main(arguments + lists[:2] + [str(tmp_path / "round2_bad.json")]) == 1
+    assert "an earlier list left it BUFx3_ASAP7_75t_R" in (tmp_path / "report.txt").read_text()

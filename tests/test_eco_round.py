@@ -199,3 +199,26 @@ def test_command_exits_one_on_missing_round(tmp_path):
     finished = subprocess.run(command, capture_output=True, text=True)
     assert finished.returncode == 1
     assert finished.stdout.splitlines()[-1] == f"ECO ROUND FAIL {LEVEL}: 1 findings"
+
+
+def test_changes_list_names_the_resized_cells(tmp_path):
+    cells = start_layout()
+    add_buffers(cells, 1)
+    cells["u_logic/g1"][0] = "INVx3_ASAP7_75t_R"
+    cells["u_logic/g6"][0] = "INVx2_ASAP7_75t_R"
+    changes = tmp_path / "changes.json"
+    status, _ = run(tmp_path, cells, "--changes", str(changes))
+    assert status == 0
+    assert json.loads(changes.read_text()) == {"remastered": [
+        {"inst": "u_logic/g1", "from": "INVx2_ASAP7_75t_R", "to": "INVx3_ASAP7_75t_R"},
+        {"inst": "u_logic/g6", "from": "INVx2_ASAP7_75t_L", "to": "INVx2_ASAP7_75t_R"}]}
+
+
+def test_no_changes_list_from_an_unread_round(tmp_path):
+    changes = tmp_path / "changes.json"
+    changes.write_text("{}")
+    start = write_def(tmp_path / "start.def", start_layout())
+    status = check_round.main(["--level", LEVEL, "--start", str(start), "--round", str(tmp_path / "none.def"),
+                               "--changes", str(changes)])
+    assert status == 1
+    assert not changes.exists()
