@@ -20,6 +20,11 @@ ECO_SETUP_MARGIN := 5
 # and takes a round from 2.0.
 ECO_SETUP_MARGIN_prach_combiner := 12
 ECO_SETUP_MARGIN_prach_slice := 12
+# The top's own check of flat timing takes its port budgets from the mean clock arrival over every
+# register, the partitions' included, which lies about 8 ps later than the top's own registers' mean that
+# sign-off reads with the partitions' views; with the data paths' own difference the fft3 port paths read
+# 12.7 ps worse flat (-9.1 ps against +3.6 ps at a margin of 5). The top's round aims 13 ps further.
+ECO_SETUP_MARGIN_prach_top := 18
 eco_setup_margin = $(or $(ECO_SETUP_MARGIN_$(1)),$(ECO_SETUP_MARGIN))
 ECO_TOP_KEEP := ports pins pin_order outline clock_tree placement
 ECO_HOLD_MARGIN := none
