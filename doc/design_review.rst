@@ -262,7 +262,10 @@ configurations. It did not read the RTL, the SDC in detail or the benches.
      - serious
      - Every spare flop is a scan flop stitched like any other, with only D tied.
      - make scan-flush on the spare base of every level (chain lengths in the release record); the spare
-       check's flop items (checks/spares.py: SI, SE and CLK connected, CLK traced to its port)
+       check's flop items (checks/spares.py: SI, SE and CLK connected, CLK traced to its port); sign-off's
+       equiv and rtl checks at every level with the spare flops in. The CI equivalence check of the placed
+       slice takes the unused spare flops off its netlist's copy, since the RTL has no register to pair
+       them with (checks/bypass_spare_flops.py); one that serves logic stays in
    * - S2
      - Release 1.2's fix needs 14 OR2-type gates in the sequencer's channel. With one OR2 and no OR3 a
        module, the ECO takes gates from up to 100 um away, about 200 um of wire a bit, and 1.2 already

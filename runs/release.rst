@@ -1,6 +1,83 @@
 Release runs
 ============
 
+Release 2.0: make signoff from fresh clones
+-------------------------------------------
+
+Release 2.0 builds every level's base again with spare modules (runs/spare_base.rst) and carries release
+1.2's fix onto the new top as a metal-only ECO (runs/metal_eco.rst). Each release run is a fresh clone into
+a new folder, with build/ a link to an empty folder and the locked limits beside it, and one command,
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+which builds both revisions of every level to GDS, with the metal-only ECO and the 940 ps rounds, runs each
+level's whole sign-off one at a time and then each revision's own checks.
+
+First run, commit 4829b80. It started at 21:34:53 UTC on 2026-12-21 and ended at 23:53:51 UTC, after 2 hours
+19 minutes; make exited 2. Verdicts, in the order in which the runs took the lock::
+
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_slice-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_top: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS prach_top-940: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own check of the 980 ps base passed::
+
+    TARGETS PASS prach_slice, prach_combiner, prach_top
+    SPARES PASS prach_slice: 32 modules, 672 cells (0 used), a module within 15.39 um of every logic cell
+    SPARES PASS prach_combiner: 37 modules, 777 cells (0 used), a module within 15.06 um of every logic cell
+    SPARES PASS prach_top: 40 modules, 840 cells (0 used), a module within 126.23 um of every logic cell
+    SPARES PASS prach_top: 40 modules, 840 cells (20 used), a module within 126.23 um of every logic cell
+    SCAN FLUSH PASS prach_slice: 8 chains, 439 cycles
+    SCAN FLUSH PASS prach_combiner: 8 chains, 877 cycles
+    SCAN FLUSH PASS prach_top: 44 chains, 877 cycles
+    RTL top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    synthesized top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    RESET BENCH PASS (patched RTL, 14 runs)
+    RESET BENCH PASS (patched top's netlist with the partitions' netlists, 14 runs)
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +6.3 ps, func FF hold +8.1 ps)
+    LEVELS PASS prach_top prach_slice prach_combiner (IR sums VDD 2.139%, VSS 1.744%)
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner)
+    OWN CHECKS PASS
+
+Of the 940 ps revision's own checks, the SLVT shares (0.0% at every level), the IR sums (VDD 2.226%, VSS
+1.816%), the level check and both view checks passed, and flat timing failed::
+
+    mode   corner  setup ns   hold ns  top setup  top hold unannotated
+    func   SS       -0.0091    0.0246     0.0036    0.0246        3843
+    FLAT TIMING FAIL: negative slack in func SS; paths in build/checks/flat-940
+
+The worst flat paths are the top's fft3 port paths into u_fft_stage3.beat_count (-9.1, -7.2 and -5.5 ps),
+which the top's own sign-off with the partitions' views passed at +3.6 ps. The top's port budgets count from
+the mean clock arrival over its registers (sign-off's helper); flat, that mean takes in every partition's
+registers too and lies 8.2 ps later (a slice register at 526.3 ps against a top register at 518.1 ps at the
+launch), and the flat data path read 4.5 ps slower. The top's 940 ps round had aimed 5 ps beyond the period
+and left +3.6 ps. Commit fb8e6c8 makes that round aim 18 ps beyond it; nothing else changes. In the
+development build, whose layouts equal this run's byte for byte, the round at 18 ps swapped 9 cells (6 Vt
+swaps, none added or moved), sign-off's slack and electrical checks of the new 940 ps top passed (+17.4 ps
+at func SS, +8.1 ps hold at func FF) and flat timing of the 940 ps revision passed at func SS with +0.4 ps,
+now on a path inside the slices (tone_q[37] to g_lane[1].u_lane.imag_low[32], +3.2 ps in the slice's own
+sign-off).
+
+Second run, commit fb8e6c8: a fresh clone started at 00:07:12 UTC on 2026-12-22, in the same way. Its
+record is added here when it ends; until then the 940 ps top of fb8e6c8 rests on the development build's
+run above.
+
+``make handoff`` in the first run's clone wrote both revisions' views of every level from that run's
+databases, each level's spare inventory (LEVEL_spares.csv: 672, 777 and 840 spares, the top's 20 used
+marked) among them (23:56:20 to 23:59:40 UTC, exit 0, 1.5 GB). The GDS comparison, the overflow measure of
+both tops, the congestion map and the patch's picture (``make eco-fix-record``) and the timing of the spare
+base's top before the ECO were made in the same clone after the run; doc/images holds the pictures that the
+run wrote.
+
+The figures of the two runs agree wherever their inputs do: the flows run at fixed thread counts, and the
+development build's layouts of the partitions, both tops at 980 ps and the partitions' 940 ps rounds equal
+the first run's byte for byte.
+
 Release 1.2: one make signoff from a fresh clone
 ------------------------------------------------
 

@@ -62,3 +62,9 @@ release12,prach_top,signoff,37.8,0,11.0,16,0,2476.6,10842,19005,78.77,0,d55c6df
 release12_940,prach_slice,signoff,12.4,0,3.7,0,0,3496.0,21427,24002,49.08,0,d55c6df
 release12_940,prach_combiner,signoff,3.9,0,7.7,0,0,5065.7,27761,32697,51.21,0,d55c6df
 release12_940,prach_top,signoff,13.8,0,11.0,16,0,2476.6,10842,19005,78.77,0,d55c6df
+release20,prach_slice,signoff,38.2,0,2.4,0,0,3584.4,21427,24931,49.69,0,4829b80
+release20,prach_combiner,signoff,23.5,0,8.0,0,0,5166.1,27761,33681,51.76,0,4829b80
+release20,prach_top,signoff,14.5,0,8.1,6,0,2415.2,10842,18008,78.71,0,4829b80
+release20_940,prach_slice,signoff,3.2,0,2.4,0,0,3584.4,21427,24931,49.69,0,4829b80
+release20_940,prach_combiner,signoff,4.7,0,8.0,0,0,5166.1,27761,33681,51.76,0,4829b80
+release20_940,prach_top,signoff,3.6,0,8.1,6,0,2415.2,10842,18008,78.71,0,4829b80

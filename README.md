@@ -7,70 +7,107 @@ pairs peaks across the main and two alias windows. It reports preamble, timing a
 valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four slice partitions, a combiner
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
-**Status.** Release 1.2 is commit d55c6df. It fixes fault R1 of the design review: a pulse of rst_n that
-spans no clk edge or one edge let the sequencer read the slices' status from before the pulse, which could
-stall alignment until the next reset or count a stale sequence error. The RTL change is a patch of the
-frozen RTL (eco/reset_status.patch, RTL freeze 2 at commit 402883d), and the layouts take it as a functional
-ECO of release 1.1's routed top: 19 cells added, 16 pins moved, 38 nets routed again, nothing else
-changed, and the partitions are release 1.1's (runs/functional_eco.rst). A new reset bench fails on the
-frozen RTL and passes on the patched one (runs/reset_bench.rst). One `make signoff` from a fresh clone of
-d55c6df, with build/ empty, built both revisions of every level to GDS in 2 hours 2 minutes and gave
-SIGNOFF PASS at prach_slice, prach_combiner and prach_top (980 ps) and at prach_slice-940,
-prach_combiner-940 and prach_top-940, and every own check of both revisions passed; `make handoff` in
-the same clone wrote both revisions' views (runs/release.rst). The release bars were not run, since
-signoff/pending still holds the project's own item on the top's global-route overflow (32 tracks over the router's adjusted capacity in
-release 1.1's route of the base, none over the physical tracks; the patch adds none).
+**Status.** Release 2.0 is commit fb8e6c8 (the design and flow; it differs from 4829b80, the first release
+run's commit, only in the top's 940 ps round, and the record's commits after it change only runs/, doc/,
+signoff/pending and this file). Every level's base now carries spare cells in its base layers, so that a fix
+found after tapeout changes only metal and via masks, and release 1.2's fix of fault R1 is carried onto
+the new base's routed top as a metal-only ECO (runs/spare_base.rst, runs/metal_eco.rst):
 
-Release 1.1 (commit dc9e667) and release 1.0 (commit dc67323) still build as released: rtl/ holds the
-frozen RTL, and each commit's `make signoff` rebuilds its own layouts. What changed from 1.1: the top of
-both revisions carries the patch, judged against the patched RTL and frozen against 1.1's routed top in
-ports, pins, outline, clock tree and placement; the reset bench joins the released one; the ECO round
-allows exactly its own threshold step and logs its masters; and the sign-off configuration of release
-1.0's first combiner round, which 1.1 no longer has, is gone.
+- spare modules of 21 RVT cells (inverters, a x4 buffer, NAND2, NOR2, AND2, OR2, NAND3, NOR3, OR3, AOI22,
+  OAI22, XOR2, a hold buffer, a scan flip-flop, and a TIELO and TIEHI that hold every input), inserted by the
+  flow before the logic and fixed: 32 modules (672 cells) in each slice, 37 (777) in the combiner and 40
+  (840; 32 on clk, 8 on hclk beside the AHB registers and the configuration crossing) in the top;
+- every level's 980 ps base built again from RTL freeze 1 with its spares (the spare base), with release
+  1.2's outlines, pins, macros and power grid; the top's global route of the spare base is 3 tracks over
+  the adjusted capacity after repair and 6 in the main route, against 1.2's 32 and 16, none over the
+  physical tracks;
+- the fix (RTL freeze 2) as data (eco/reset_status.eco) wired by eco/metal_only.tcl onto 20 free spares,
+  each within 27.4 um of the logic that it joins (the limit is 30 um): 77 pins rewired, 20 nets added,
+  49 nets routed again, no cell added, moved, resized or removed; the top's GDS differs from the spare
+  base's only on M2 to M7 and V1 to V6 (M1 and every base layer unchanged), and sign-off's frozen check
+  keeps base_layers, ports, pins, pin_order, outline and clock_tree.
 
-The routed top (release 1.1's layout, which the patch leaves as it looks at this scale):
+One `make signoff` from a fresh clone of 4829b80, with build/ empty, built both revisions of every level
+to GDS in 2 hours 19 minutes and gave SIGNOFF PASS at prach_slice, prach_combiner and prach_top (980 ps)
+and at prach_slice-940, prach_combiner-940 and prach_top-940; every own check of the 980 ps revision
+passed, and of the 940 ps revision's all but flat timing, which missed by 9.1 ps at func SS on the top's
+fft3 port paths (+3.6 ps in the top's sign-off). Commit fb8e6c8 makes the top's 940 ps round aim 13 ps
+further, and a second fresh-clone run of it was started (runs/release.rst).
+`make handoff` in the first run's clone wrote both revisions' views with each level's spare inventory
+(runs/release.rst). The release bars were not run, since signoff/pending still holds the project's own
+items: the top's global-route overflow, and the 940 ps flat timing until a fresh-clone run of fb8e6c8 has
+ended.
+
+What changed from 1.2:
+
+- the spare modules (flow/spares.tcl, the top's sites in flow/prach_top/spare_sites.tcl), an own spare
+  check of inventory, wholeness and coverage (checks/spares.py, `make spare-check`), and the inventory in
+  the hand-off (LEVEL_spares.csv);
+- the top's fix is a metal-only ECO of the spare base in place of 1.2's cell-adding patch, compared layer by
+  layer with the base (eco/compare_gds.py --metal-only), and frozen in base_layers as well;
+- the top's post-tree script removes the tree buffers that the port-stage step leaves without a load (2 on
+  this base; 1.2's top kept six);
+- the 940 ps rounds: the slice takes one round as well, the partitions' rounds aim 12 ps beyond the goal
+  so that their views hold it at the top, the top's round aims 18 ps beyond it so that flat timing holds
+  too, and the top's netlist comparison declares its round's resized cells;
+- the reset bench adds runs in which the ports take bin 0 at different cycles, and a case that shows the
+  pass-done mask is needed (runs/reset_bench.rst);
+- the CI equivalence check of the placed slice takes the unused spare flops off its netlist's copy.
+
+Release 1.2 (commit d55c6df), release 1.1 (commit dc9e667) and release 1.0 (commit dc67323) still build as
+released: rtl/ holds RTL freeze 1, and each commit's `make signoff` rebuilds its own layouts.
+
+The routed top of release 2.0 (the patched spare base; the spares are too small to show at this scale):
 
 ![routed top](doc/images/prach_top.png)
 
-The patch, in the channel of the sequencer and the port gate, with the new cells highlighted
-(generated by `make doc/images/prach_top_patch.png`):
+The metal-only patch in the channel of the sequencer and the port gate, with the spares that it takes and
+its new nets highlighted (generated by `make doc/images/prach_top_patch.png`):
 
-![patch of release 1.2](doc/images/prach_top_patch.png)
+![metal-only patch of release 2.0](doc/images/prach_top_patch.png)
+
+The edges that the spare base's global route left over the adjusted capacity after repair, over its
+placement (generated by `make doc/images/prach_top_congestion_spares.png`):
+
+![congestion of the spare base](doc/images/prach_top_congestion_spares.png)
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column; runs/runs.csv holds them all, and runs/*.rst the
-records. Release 1.2's run (d55c6df) repeated every partition figure of release 1.1; the top's changes are
-those of its patch. Every figure that crosses an SRAM rests on its typical-only view
-and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
+records. release20 is the first release run of 2.0 (a fresh clone of 4829b80), release20b the second
+(fb8e6c8, which changes only the top's 940 ps round). Every figure that crosses an SRAM rests on its
+typical-only view and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
 
 | target | specification | 980 ps base | 940 ps ECO | run (commit) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | PASS at every level | PASS at every level, goal period_ns at most 0.94 | release12 (d55c6df); 1.0 under the release bars: release (dc67323) |
-| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.8 / +15.8 / +37.8 ps (slice / combiner / top on the partitions' views; 1.1's top +39.3); flat +35.7 ps | +12.4 / +3.9 / +13.8 ps (1.1's top +15.3); flat +5.5 ps | release12 (d55c6df) |
-| main clock, hold FF | met | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps | +3.7 / +7.7 / +11.0 ps; flat +7.8 ps (1.0: combiner and flat +2.1 ps) | release12 (d55c6df) |
-| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice none; combiner 1 (19 RVT-to-LVT swaps, none added or moved, 0.05% resized); top 1 on the patched top (no change); each signed off whole in the release run. 1.0: combiner 2 rounds, 1,428 resized, 2 added | eco, release12 (d55c6df) |
-| fabric clock | 400 MHz | met at SS and FF | met | base_signoff |
-| scan shift | 100 MHz | shift setup +2.74 / +2.72 / +4.03 ns | as base | base_signoff |
-| occasion time | at most 1,020,408 cycles (1 ms at 980 ps) | 336,958 cycles, pass overhead 8 | same RTL | base_signoff |
-| cells | 24,000 a slice, 18,000 combiner (planned 28,000 since the trial), 10,000 top | 21,427, 27,761, 10,845 synthesized (10,842 for the patched RTL); 24,002, 32,697, 19,005 placed (sign-off count; 1.1's top 18,986) | the top's 19 patch cells; no other cell added (1.0: +2 in the combiner) | base_signoff, release12 |
-| utilization | 50% slice, 52% combiner | 49.08%, 51.21% | same | base_signoff |
-| top channels | at most 12 um | 12 um | same | base_signoff |
-| top global route | no overflow | missed: 32 tracks over the adjusted capacity, none over the tracks (from 970); detailed route clean; on signoff/pending after seven runs. The patch adds none: a fresh route of each top's placement gives 30 tracks for 1.1's and 22 for 1.2's | same layout | top_congestion (2ff9ac5, 9bf58fe), release (dc67323), functional_eco |
-| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.52%, slice 0.45%, combiner 0.26%; summed VDD 1.97%, VSS 1.62% | top 1.58%, slice 0.47%, combiner 0.27%; summed VDD 2.05%, VSS 1.69% | release12 (d55c6df) |
-| clock slew, port skew of clk (top) | 60 ps, 49 ps (47 ps at 940) | 36.1 ps, 21.4 ps | 36.1 ps, 21.4 ps | release12 (d55c6df) |
-| SLVT share | at most 28%, 15% planned | 0% at every level | 0% at every level (1.0: combiner 2.48%) | release12 (d55c6df) |
-| partition views | within 2 ps of the partition's own sign-off at SS and FF, never optimistic (release 1.1's aim) | minimum period gap at SS: combiner +1.40 ps, slice +0.57 ps (1.0: +10.0, +7.1); none optimistic; misses, both pessimistic: the combiner's hold arcs on the gather valid inputs up to 5.6 ps, the slice's minimum period at FF 6.8 ps | combiner +1.30 ps, slice +0.57 ps (1.0: +10.2, +7.1); same misses | views, release11 (dc9e667) |
-| bench, mutants, coverage | sign-off bars | bench passes on the patched RTL; mutants 96.7% / 100% / 96.7% (the top's two survivors are 1.1's); lines and branches 100% | same RTL | release12 (d55c6df) |
-| reset pulses (release 1.2) | a pulse of rst_n or hresetn of any width is safe (design review R1) | reset bench: fails on the frozen RTL (stall in test=align_0 and align_1, stale count in align_2 to align_4), passes on the patched RTL and on the patched top's netlist with the partitions' | same RTL | reset_bench, release12 (d55c6df) |
-| functional ECO of the top (release 1.2) | only the top changes; equivalent to the new RTL; unchanged outside the changed logic | 19 cells added, 16 pins moved, 38 nets routed again, no base cell moved; equiv and rtl PASS; frozen ports, pins, outline, clock tree and placement PASS; netlist comparison PASS; 22 layers of the top's GDS changed over 58.9 um2, M8 and M9 not at all; partitions byte for byte 1.1's but for write dates | same patch, carried by the round | functional_eco, release12 (d55c6df) |
+| sign-off | SIGNOFF PASS at every level | PASS at every level | PASS at every level, goal period_ns at most 0.94 | release20 (4829b80); development build (fb8e6c8) |
+| main clock, setup SS | 980 ps, then 940 ps, with OCV | +38.2 / +23.5 / +14.5 ps (slice / combiner / top on the partitions' views; 1.2: +38.8 / +15.8 / +37.8); flat +6.3 ps | +3.2 / +4.7 ps, top +3.6 ps (first run; +17.4 ps at fb8e6c8, development build); flat -9.1 ps (first run, missed; +0.4 ps at fb8e6c8, development build) | release20 (4829b80); development build (fb8e6c8) |
+| main clock, hold FF | met | +2.4 / +8.0 / +8.1 ps; flat +8.1 ps | +2.4 / +8.0 / +8.1 ps; flat +8.1 ps | release20 (4829b80) |
+| ECO rounds | at most 4 a level, 2% changed, 28% SLVT | | slice 1 (60 Vt swaps, 0.22% resized), combiner 1 (34 Vt swaps, 0.09%), top 1 (2 resized, 1 of them a Vt swap; at fb8e6c8, 9 resized, 6 Vt swaps); none added or moved at any level; SLVT 0% | release20 (4829b80); development build (fb8e6c8) |
+| fabric clock | 400 MHz | met at SS and FF | met | release20 |
+| scan shift | 100 MHz | shift setup +2.74 / +2.73 / +4.07 ns | as base | release20 |
+| occasion time | at most 1,020,408 cycles (1 ms at 980 ps) | 336,958 cycles, pass overhead 8 | 336,962 cycles (bench at 940 ps) | release20 |
+| cells | 24,000 a slice, 18,000 combiner (planned 28,000 since the trial), 10,000 top | 21,427, 27,761, 10,842 synthesized (the top from the patched RTL); 24,931, 33,681, 18,008 placed (sign-off count, spares included) | no cell added | release20 |
+| utilization | 50% slice, 52% combiner | 49.69%, 51.76% with the spares (1.2: 49.08%, 51.21%) | same | release20 |
+| spare cells (release 2.0) | spare modules of every kind in every level's base layers | slice 32 modules, 672 cells (2.0% of logic and spare area), a module within 15.4 um of every logic cell and each kind within 18.6 um; combiner 37, 777 (1.6%), 15.1 um and 18.3 um; top 40, 840 (32 clk, 8 hclk; 3.8%), 126.2 um (64.6% of logic cells within 15 um, 91.6% within 30 um, 99.6% within 60 um; the farthest are the east edge's port buffers) | the top's 20 spares taken by the fix | release20 |
+| top channels | at most 12 um | 12 um | same | release20 |
+| top global route | no overflow | missed: 3 tracks over the adjusted capacity after repair and 6 in the main route, none over the physical tracks (1.2: 32 and 16); detailed route clean; on signoff/pending | same layout | spare_base, release20 |
+| static IR drop | 3% a rail (0.5% each partition, 2.5% top) | top 1.73%, slice 0.40%, combiner 0.30%; summed VDD 2.14%, VSS 1.74% | top 1.80%, slice 0.42%, combiner 0.31%; summed VDD 2.23%, VSS 1.82% (first run) | release20 (4829b80) |
+| clock slew, port skew of clk (top) | 60 ps, 49 ps (47 ps at 940) | 29.0 ps, 32.8 ps | 29.0 ps, 32.8 ps | release20 (4829b80) |
+| SLVT share | at most 28%, 15% planned | 0% at every level | 0% at every level | release20 |
+| partition views | within 2 ps of the partition's own sign-off at SS and FF, never optimistic (release 1.1's aim) | none optimistic; minimum period at SS: slice +3.55 ps, combiner +4.23 ps above the block's; misses, both pessimistic: those, and the combiner's hold arcs on the gather valid inputs up to 5.6 ps | slice +2.95 ps (view 939.71 ps), combiner 0.00 ps; the combiner's hold arcs as at 980 | release20 (4829b80) |
+| bench, mutants, coverage | sign-off bars | bench passes on the patched RTL; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | release20 |
+| reset pulses (release 1.2, widened in 2.0) | a pulse of rst_n or hresetn of any width is safe (design review R1) | reset bench of 14 runs, skewed alignment windows and the pass-done case included: fails 8 of 14 on RTL freeze 1, passes on the patched RTL and on the patched top's netlist with the partitions' | same RTL | reset_bench, release20 |
+| metal-only ECO of the top (release 2.0) | the fix changes only metal and via layers; each gate on a spare within about 30 um; equivalent to the new RTL | 20 spares within 27.4 um, 77 pins rewired, 20 nets added, 49 routed (51 in sign-off's count); no cell added, moved, resized or removed; GDS changed on M2 to M7 and V1 to V6 only (77.0 um2 of XOR), METAL ONLY PASS; frozen base_layers, ports, pins, pin_order, outline and clock_tree PASS; equiv and rtl PASS; setup +14.7 ps before, +14.5 ps after | the 940 ps top carries the same change list (netlist comparison PASS) | metal_eco, release20 (4829b80) |
 
 ## Hand-off
 
 `make handoff` writes each revision's views into `build/handoff/REVISION/LEVEL/` (980 and 940; prach_slice,
 prach_combiner, prach_top): the routed database and GDS (the top's merged with its partitions'), the LEF
-abstract, Liberty and SPEF at SS, TT and FF, the netlist, and the SDC of each mode as the timer writes it.
-doc/integration.rst holds the integration notes.
+abstract, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode as the timer writes it,
+and the level's spare inventory (LEVEL_spares.csv: every spare's name, module, clock, kind, master, place
+and whether a fix has taken it). doc/integration.rst holds the integration notes, with how a metal-only
+fix is made: the script, the distance rule, the check of the base layers and what a spare flop can serve.
 
 ## Layout of the repository
 
@@ -82,9 +119,9 @@ doc/integration.rst holds the integration notes.
 | tb/ | the self-checking top-level testbench, the reset bench and SRAM models |
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | SDC per level, both modes; the ECO's period through CLK_PERIOD_PS |
-| flow/ | floorplan, pins, power grid, scan and placement scripts and settings per level |
-| eco/ | release 1.2's RTL patch and the functional ECO of the top with its comparisons (netlist, GDS, synthesis, partitions); the timing ECO's rounds and their timing, the round check, frozen table, path classes and the comparison with sign-off |
-| checks/ | the project's own checks (scan flush, four-state reset, reset bench on RTL and netlists, flat timing, level sums, targets, partition views) |
+| flow/ | floorplan, pins, power grid, spare modules, scan and placement scripts and settings per level |
+| eco/ | release 1.2's RTL patch, its change list as data (reset_status.eco) and the metal-only ECO of the top with its comparisons (netlist, GDS metal-only, synthesis, partitions); the timing ECO's rounds and their timing, the round check, frozen table, path classes and the comparison with sign-off |
+| checks/ | the project's own checks (spare inventory and coverage, scan flush, four-state reset, reset bench on RTL and netlists, flat timing, level sums, targets, partition views) |
 | signoff/ | sign-off configurations of both revisions, the locked limits and the pending list |
 | runs/ | the run table and the records of runs that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
@@ -116,7 +153,8 @@ Sign-off counts the reset bench ([[extra_bench]] of the top) in coverage and mut
 pass with no mutant on, so CI runs it at RTL; sign-off's gate runs take the released bench alone, and the
 own checks run the reset bench on the patched RTL (`make reset-bench`) and on the patched top's netlist with
 the partitions' netlists (`make reset-bench-netlist`). `make eco-fix-record` writes what the ECO's record
-takes beyond sign-off: the GDS comparison with release 1.1, the overflow of both tops and the patch's
-picture.
+takes beyond sign-off: the GDS comparison of the patched top with the spare base (metal and via layers
+only), the overflow of both tops, the spare base's congestion map and the patch's picture. `make
+spare-check` lists every level's spares and their coverage.
 
 `build/` is a link to a folder under /var/cache on the development machine and an empty folder in CI.
