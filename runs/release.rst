@@ -63,11 +63,36 @@ at func SS, +8.1 ps hold at func FF) and flat timing of the 940 ps revision pass
 now on a path inside the slices (tone_q[37] to g_lane[1].u_lane.imag_low[32], +3.2 ps in the slice's own
 sign-off).
 
-Second run, commit fb8e6c8: a fresh clone started at 00:07:12 UTC on 2026-12-22, in the same way. Its
-record is added here when it ends; until then the 940 ps top of fb8e6c8 rests on the development build's
-run above.
+Second run, commit fb8e6c8, the release's: a fresh clone in the same way. It started at 00:07:12 UTC on
+2026-12-22 and ended at 02:31:58 UTC, after 2 hours 25 minutes; make exited 0. The verdicts and the 980 ps
+revision's own checks are the first run's, line for line (runs/signoff_release20b_NAME.txt)::
 
-``make handoff`` in the first run's clone wrote both revisions' views of every level from that run's
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_slice-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_top: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS prach_top-940: 30 passed; not applicable: antenna, rebuilt, faults, record
+    OWN CHECKS PASS (980 ps revision)
+
+Its top's 940 ps round swapped 9 cells (6 Vt swaps; none added or moved; ECO ROUND PASS), the same layout
+as the development build's, byte for byte. The top's sign-off at 940 ps gave +17.4 ps of setup at func SS
+and +8.1 ps of hold at func FF, and every own check of the 940 ps revision passed::
+
+    PASS ir sum VDD: 2.226% = top 1.804% + prach_slice 0.422%, limit 3%
+    PASS ir sum VSS: 1.816% = top 1.452% + prach_slice 0.364%, limit 3%
+    LEVELS PASS prach_top prach_slice prach_combiner
+    mode   corner  setup ns   hold ns  top setup  top hold unannotated
+    func   SS        0.0004    0.0246     0.0174    0.0246        3843
+    func   FF        0.2687    0.0081     0.2751    0.0081        3843
+    FLAT TIMING PASS: 4 modes and corners
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner)
+
+The flat worst path at 940 ps is now inside the slices (+0.4 ps); the 3,843 unannotated drivers of flat
+timing are the spares' open outputs (3,826), 12 unread AHB inputs and 5 tie cells.
+
+``make handoff`` in the second run's clone wrote both revisions' views of every level from that run's
+databases (02:32:21 to 02:36:15 UTC, exit 0, 1.5 GB), as it had in the first run's clone from that run's
 databases, each level's spare inventory (LEVEL_spares.csv: 672, 777 and 840 spares, the top's 20 used
 marked) among them (23:56:20 to 23:59:40 UTC, exit 0, 1.5 GB). The GDS comparison, the overflow measure of
 both tops, the congestion map and the patch's picture (``make eco-fix-record``) and the timing of the spare

@@ -68,3 +68,9 @@ release20,prach_top,signoff,14.5,0,8.1,6,0,2415.2,10842,18008,78.71,0,4829b80
 release20_940,prach_slice,signoff,3.2,0,2.4,0,0,3584.4,21427,24931,49.69,0,4829b80
 release20_940,prach_combiner,signoff,4.7,0,8.0,0,0,5166.1,27761,33681,51.76,0,4829b80
 release20_940,prach_top,signoff,3.6,0,8.1,6,0,2415.2,10842,18008,78.71,0,4829b80
+release20b,prach_slice,signoff,38.2,0,2.4,0,0,3584.4,21427,24931,49.69,0,fb8e6c8
+release20b,prach_combiner,signoff,23.5,0,8.0,0,0,5166.1,27761,33681,51.76,0,fb8e6c8
+release20b,prach_top,signoff,14.5,0,8.1,6,0,2415.2,10842,18008,78.71,0,fb8e6c8
+release20b_940,prach_slice,signoff,3.2,0,2.4,0,0,3584.4,21427,24931,49.69,0,fb8e6c8
+release20b_940,prach_combiner,signoff,4.7,0,8.0,0,0,5166.1,27761,33681,51.76,0,fb8e6c8
+release20b_940,prach_top,signoff,17.4,0,8.1,6,0,2415.2,10842,18008,78.71,0,fb8e6c8

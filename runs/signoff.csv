@@ -87,7 +87,7 @@ prach_top-940,hold_slack_ns,0.008096
 prach_top-940,max_delays_ns,10.94
 prach_top-940,period_ns,0.94
 prach_top-940,power_mw,164.295
-prach_top-940,setup_slack_ns,0.003566
+prach_top-940,setup_slack_ns,0.017397
 prach_top-940,synth_cells,10842
 prach_top-940,timed_endpoints,13271
 prach_top-940,wire_length_um,286159
