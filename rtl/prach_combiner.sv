@@ -55,6 +55,10 @@ module prach_combiner
 );
 
   logic               reset_n;
+  logic [2:0]         settle_count;
+  logic               reset_window;
+  logic               transform_busy;
+  logic               lag_moving;
   logic               report_ready;
   logic               root_valid;
   root_config_t       root_config;
@@ -117,6 +121,19 @@ module prach_combiner
     };
   end
 
+  // RESET WINDOW
+  // Register gates stay open through reset and seven cycles after it, so that every synchronous reset
+  // acts and the pipelines drain whatever was in flight when reset came
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= 3'd7;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign reset_window = ~reset_n | (settle_count != 3'd0);
+
   // A slice's response is a one-cycle pulse, so its data is caught on its valid and held there
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -157,6 +174,7 @@ module prach_combiner
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
+    .reset_window    (reset_window),
     .root_valid      (root_valid),
     .root_config     (root_config),
     .root_ready      (seq_root_ready),
@@ -175,6 +193,8 @@ module prach_combiner
     .root_start      (root_start),
     .root_energy     (root_energy),
     .root_written    (root_written),
+    .transform_busy  (transform_busy),
+    .lag_moving      (lag_moving),
     .pair_idle       (pair_idle),
     .handoff         (handoff),
     .handoff_config  (handoff_config)
@@ -185,30 +205,36 @@ module prach_combiner
     prach_rotator_lane #(
       .LANE (1'(lane))
     ) u_rotator (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .feed_valid (feed_valid),
-      .feed_first (feed_first),
-      .feed_last  (feed_last),
-      .feed_pair  (feed_pair),
-      .lag_re     (lag_re),
-      .lag_im     (lag_im),
-      .lag_sum    (lag_sum),
-      .sum_valid  (sum_valid[lane]),
-      .sum_re     (sum_re[lane]),
-      .sum_im     (sum_im[lane])
+      .clk          (clk),
+      .rst_n        (reset_n),
+      .scan_en      (scan_en),
+      .reset_window (reset_window),
+      .lag_moving   (lag_moving),
+      .feed_valid   (feed_valid),
+      .feed_first   (feed_first),
+      .feed_last    (feed_last),
+      .feed_pair    (feed_pair),
+      .lag_re       (lag_re),
+      .lag_im       (lag_im),
+      .lag_sum      (lag_sum),
+      .sum_valid    (sum_valid[lane]),
+      .sum_re       (sum_re[lane]),
+      .sum_im       (sum_im[lane])
     );
 
     prach_normalizer u_normalizer (
-      .clk          (clk),
-      .rst_n        (reset_n),
-      .root_start   (root_start),
-      .energy       (root_energy),
-      .sum_valid    (sum_valid[lane]),
-      .sum_re       (sum_re[lane]),
-      .sum_im       (sum_im[lane]),
-      .metric_valid (metric_valid[lane]),
-      .metric       (metric[lane])
+      .clk            (clk),
+      .rst_n          (reset_n),
+      .scan_en        (scan_en),
+      .reset_window   (reset_window),
+      .transform_busy (transform_busy),
+      .root_start     (root_start),
+      .energy         (root_energy),
+      .sum_valid      (sum_valid[lane]),
+      .sum_re         (sum_re[lane]),
+      .sum_im         (sum_im[lane]),
+      .metric_valid   (metric_valid[lane]),
+      .metric         (metric[lane])
     );
   end
 
@@ -217,6 +243,7 @@ module prach_combiner
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
+    .reset_window  (reset_window),
     .root_start    (root_start),
     .metric_valid  (metric_valid[0] & metric_valid[1]),
     .metric_even   (metric[0]),
@@ -237,6 +264,8 @@ module prach_combiner
   prach_peak_pair u_peak_pair (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .reset_window   (reset_window),
     .handoff        (handoff),
     .handoff_config (handoff_config),
     .handoff_energy (root_energy),

@@ -5,6 +5,7 @@ module prach_gather
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                reset_window,   // reset asserted or released less than eight cycles ago
 
   // root offer
   input  logic                root_valid,
@@ -29,6 +30,8 @@ module prach_gather
   output logic                root_start,
   output logic [44:0]         root_energy,
   input  logic                root_written,
+  output logic                transform_busy,
+  output logic                lag_moving,     // the lanes' products and terms follow a new lag
 
   // handoff to the pairing
   input  logic                pair_idle,
@@ -87,6 +90,13 @@ module prach_gather
   logic [2:0]   feed_delay;
   logic         rotate;
   logic [67:0]  head;
+
+  logic         sum_enable;
+  logic         sum_clock;
+  logic         head_moved;
+  logic [1:0]   lag_moved;
+  logic         feed_enable;
+  logic         feed_clock;
 
   // ROOT ACCEPTANCE
   // Valid and ready are both registered at the boundary, so a transfer is seen one cycle after it
@@ -207,7 +217,23 @@ module prach_gather
   assign total_low = {1'b0, base_low} + {1'b0, addend_low};
   assign total_high = base_high + addend_high + {33'b0, energy_phase & total_low[34]};
 
+  assign sum_enable = (gather_state == GATHER_ADD) | reset_window;
+
+  prach_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (sum_enable || gather_state != GATHER_ADD)
+        else $error("gather sum changes behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge sum_clock) begin
     if (gather_state == GATHER_ADD) begin
       sum_low <= total_low[33:0];
       sum_high <= total_high;
@@ -356,9 +382,36 @@ module prach_gather
 
   assign rotate = feed_delay[2];
   assign head = bank_head[transform_bank];
+  assign transform_busy = (transform_state == TRANSFORM_FEED) | (transform_state == TRANSFORM_DRAIN);
+
+  // LANE FEED GATE
+  // The head moves when the transform bank shifts or the banks swap at a handoff. The lanes' products
+  // follow one cycle after the lag registers and their terms two cycles after.
+  always_ff @(posedge clk) begin
+    head_moved <= rotate | (store_lag & (gather_bank == transform_bank)) | handoff;
+    lag_moved <= {lag_moved[0], head_moved};
+  end
+
+  assign lag_moving = |lag_moved;
+  assign feed_enable = head_moved | reset_window;
+
+  prach_clock_gate u_feed_gate (
+    .clk       (clk),
+    .enable    (feed_enable),
+    .scan_en   (scan_en),
+    .gated_clk (feed_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (feed_enable
+              || {head, 35'(signed'(head[33:0])) + 35'(signed'(head[67:34]))} === {lag_im, lag_re, lag_sum})
+        else $error("lane feed changes behind a closed gate");
+    end
+  end
 
   // The lanes multiply the tone by re + im, which is formed here once for both
-  always_ff @(posedge clk) begin
+  always_ff @(posedge feed_clock) begin
     lag_re <= head[33:0];
     lag_im <= head[67:34];
     lag_sum <= 35'(signed'(head[33:0])) + 35'(signed'(head[67:34]));

@@ -4,6 +4,7 @@ module prach_lag_lane
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [31:0]                  near_bin,     // X[k], Q in [31:16] and I in [15:0]
   input  logic [31:0]                  far_bin,      // X[k+l]
@@ -14,7 +15,8 @@ module prach_lag_lane
   output logic signed [LANE_SUM_W-1:0] sum_re,
   output logic signed [LANE_SUM_W-1:0] sum_im,
   output logic                         sum_first,    // the next cycle starts a new sum
-  output logic                         sum_valid     // sum of the pass is complete
+  output logic                         sum_valid,    // sum of the pass is complete
+  output logic                         active        // the datapath may change in this cycle
 );
 
   // TAGS
@@ -38,6 +40,40 @@ module prach_lag_lane
 
   assign sum_first = first_stage[3];
   assign sum_valid = last_stage[4];
+
+  // DATAPATH GATE
+  // The datapath moves from the first bin until the last bin has reached the sum, four cycles after
+  // bin_last. A reset gets the same drain, because it can cut a pass off with products in flight.
+  logic       running;
+  logic [2:0] drain_count;
+  logic       datapath_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      drain_count <= 3'd4;
+    end else begin
+      if (bin_first) begin
+        running <= 1'b1;
+      end else if (bin_last) begin
+        running <= 1'b0;
+      end
+      if (bin_last) begin
+        drain_count <= 3'd4;
+      end else if (drain_count != 3'd0) begin
+        drain_count <= drain_count - 3'd1;
+      end
+    end
+  end
+
+  assign active = !rst_n || bin_first || running || drain_count != 3'd0;
+
+  prach_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (datapath_clk)
+  );
 
   // LAG PRODUCT, STAGE 1
   // Each 16x16 product is split on the second factor into a signed high and an unsigned low byte.
@@ -68,7 +104,7 @@ module prach_lag_lane
   logic signed [23:0] iq_high;
   logic signed [23:0] iq_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     ii_high <= near_i * far_i_high;
     ii_low <= near_i * far_i_low;
     qq_high <= near_q * far_q_high;
@@ -83,7 +119,7 @@ module prach_lag_lane
   logic signed [PRODUCT_W-1:0] product_re;
   logic signed [PRODUCT_W-1:0] product_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     product_re <= (PRODUCT_W'(ii_high) <<< 8) + PRODUCT_W'(ii_low) + (PRODUCT_W'(qq_high) <<< 8)
                   + PRODUCT_W'(qq_low);
     product_im <= (PRODUCT_W'(qi_high) <<< 8) + PRODUCT_W'(qi_low) - (PRODUCT_W'(iq_high) <<< 8)
@@ -127,7 +163,7 @@ module prach_lag_lane
   logic signed [HIGH_W-1:0] imag_high;
   logic signed [PART_W-1:6] imag_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     real_high <= real_high_whole;
     real_low <= real_low_whole[PART_W-1:6];
     imag_high <= imag_high_whole;
@@ -145,15 +181,43 @@ module prach_lag_lane
   assign rotated_re = real_high + HIGH_W'(real_low) + HALF;
   assign rotated_im = imag_high + HIGH_W'(imag_low) + HALF;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     derotated_re <= rotated_re[HIGH_W-1:9];
     derotated_im <= rotated_im[HIGH_W-1:9];
   end
 
   // LANE SUM
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     sum_re <= (sum_first ? '0 : sum_re) + LANE_SUM_W'(derotated_re);
     sum_im <= (sum_first ? '0 : sum_im) + LANE_SUM_W'(derotated_im);
+  end
+
+  // GATE CHECK
+  logic products_held;
+  logic derotation_held;
+  logic sums_held;
+
+  assign products_held = ii_high == near_i * far_i_high && ii_low == near_i * far_i_low
+                         && qq_high == near_q * far_q_high && qq_low == near_q * far_q_low
+                         && qi_high == near_q * far_i_high && qi_low == near_q * far_i_low
+                         && iq_high == near_i * far_q_high && iq_low == near_i * far_q_low
+                         && product_re == (PRODUCT_W'(ii_high) <<< 8) + PRODUCT_W'(ii_low)
+                                          + (PRODUCT_W'(qq_high) <<< 8) + PRODUCT_W'(qq_low)
+                         && product_im == (PRODUCT_W'(qi_high) <<< 8) + PRODUCT_W'(qi_low)
+                                          - (PRODUCT_W'(iq_high) <<< 8) - PRODUCT_W'(iq_low);
+  assign derotation_held = real_high == real_high_whole && real_low == real_low_whole[PART_W-1:6]
+                           && imag_high == imag_high_whole && imag_low == imag_low_whole[PART_W-1:6]
+                           && derotated_re == rotated_re[HIGH_W-1:9]
+                           && derotated_im == rotated_im[HIGH_W-1:9];
+  assign sums_held = sum_re == (sum_first ? '0 : sum_re) + LANE_SUM_W'(derotated_re)
+                     && sum_im == (sum_first ? '0 : sum_im) + LANE_SUM_W'(derotated_im);
+
+  // A compare with unknown bits passes, so four-state runs check the known bits only.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (active || (products_held && derotation_held && sums_held) !== 1'b0)
+        else $error("%m: lane datapath change behind a closed gate");
+    end
   end
 
 endmodule

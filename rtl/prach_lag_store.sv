@@ -14,6 +14,7 @@ module prach_lag_store
   input  logic                                   update,        // the lane sums are complete
   input  logic [LANES-1:0][LANE_SUM_W-1:0]       sum_re,
   input  logic [LANES-1:0][LANE_SUM_W-1:0]       sum_im,
+  input  logic                                   sums_active,   // the lane sums may change in this cycle
   output logic                                   done,
 
   // GATHER
@@ -150,26 +151,89 @@ module prach_lag_store
         lane_pending[stage] <= 1'b0;
         gather_pending[stage] <= 1'b0;
         energy_pending[stage] <= 1'b0;
-        lane_index[stage] <= 2'd0;
-        lane_entry[stage] <= 8'd0;
       end
       data_sram <= 1'b0;
     end else begin
       lane_pending[0] <= lane_read;
       gather_pending[0] <= gather_read;
       energy_pending[0] <= gather_read && request_entry == ENERGY_ADDRESS;
-      lane_index[0] <= read_lane;
-      lane_entry[0] <= read_entry;
       lane_pending[1] <= lane_pending[0];
       gather_pending[1] <= gather_pending[0];
       energy_pending[1] <= energy_pending[0];
-      lane_index[1] <= lane_index[0];
-      lane_entry[1] <= lane_entry[0];
       data_sram <= read_sram;
     end
   end
 
+  // ENTRY GATE
+  // The read entry moves only with a new pass entry, an update or a reset, and the entry registers
+  // follow it two stages deep.
+  logic       entry_cause;
+  logic [1:0] entry_history;
+  logic       entry_enable;
+  logic       entry_clk;
+
+  assign entry_cause = !rst_n || capture || update || updating;
+
   always_ff @(posedge clk) begin
+    entry_history <= {entry_history[0], entry_cause};
+  end
+
+  assign entry_enable = entry_cause || entry_history != 2'b00;
+
+  prach_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  // A compare with unknown bits passes, so four-state runs check the known bits only.
+  logic entries_held;
+
+  assign entries_held = lane_index[0] == read_lane && lane_entry[0] == read_entry
+                        && lane_index[1] == lane_index[0] && lane_entry[1] == lane_entry[0];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (entry_enable || entries_held !== 1'b0) else $error("%m: entry change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 2; stage++) begin
+        lane_index[stage] <= 2'd0;
+        lane_entry[stage] <= 8'd0;
+      end
+    end else begin
+      lane_index[0] <= read_lane;
+      lane_entry[0] <= read_entry;
+      lane_index[1] <= lane_index[0];
+      lane_entry[1] <= lane_entry[0];
+    end
+  end
+
+  // READ DATA GATE
+  logic stored_enable;
+  logic stored_clk;
+
+  assign stored_enable = !rst_n || lane_pending[0] || gather_pending[0];
+
+  prach_clock_gate u_stored_gate (
+    .clk       (clk),
+    .enable    (stored_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stored_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (stored_enable || !(lane_pending[0] || gather_pending[0]))
+        else $error("%m: stored word change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge stored_clk) begin
     if (lane_pending[0] || gather_pending[0]) begin
       stored <= sram_data[data_sram];
     end
@@ -212,7 +276,38 @@ module prach_lag_store
     end
   end
 
+  // VALUE GATE
+  // The value follows the lane sums, the stored word and the entry registers a cycle later, so the
+  // gate opens in the cycle after any of them may have moved.
+  logic value_moved;
+  logic value_enable;
+  logic value_clk;
+
   always_ff @(posedge clk) begin
+    value_moved <= sums_active || stored_enable || entry_enable;
+  end
+
+  assign value_enable = !rst_n || value_moved;
+
+  prach_clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    (value_enable),
+    .scan_en   (scan_en),
+    .gated_clk (value_clk)
+  );
+
+  logic value_held;
+
+  assign value_held = write_value[31:0] == base_re + lane_value_re + STORE_W'(lane_re[7])
+                      && write_value[63:32] == base_im + lane_value_im + STORE_W'(lane_im[7]);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (value_enable || value_held !== 1'b0) else $error("%m: write value change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge value_clk) begin
     write_value[31:0] <= base_re + lane_value_re + STORE_W'(lane_re[7]);
     write_value[63:32] <= base_im + lane_value_im + STORE_W'(lane_im[7]);
   end

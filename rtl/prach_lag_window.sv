@@ -193,8 +193,39 @@ module prach_lag_window
     end
   end
 
-  // Outside a pass X[k] is held at zero, so the lanes add zero products and their sums stay.
+  // LANE INPUT GATE
+  // The taps change only in the cycle after a shift or a new pass index, and X[k] only while a step
+  // runs and once after it.
+  logic bin_update;
+  logic bin_enable;
+  logic bin_clk;
+
   always_ff @(posedge clk) begin
+    bin_update <= !rst_n || run_begin || shift_one[1] || shift_two[1];
+  end
+
+  assign bin_enable = !rst_n || bin_update || step_run[1];
+
+  prach_clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (bin_enable),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  // A compare with unknown bits passes, so four-state runs check the known bits only.
+  logic bins_held;
+
+  assign bins_held = (step_run[1] ? window[0] : '0) == near_bin && tapped == far_bin;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bin_enable || bins_held !== 1'b0) else $error("%m: lane input change behind a closed gate");
+    end
+  end
+
+  // Outside a pass X[k] is held at zero, so the lanes add zero products and their sums stay.
+  always_ff @(posedge bin_clk) begin
     near_bin <= step_run[1] ? window[0] : '0;
     far_bin <= tapped;
   end

@@ -2,6 +2,9 @@
 module prach_normalizer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               reset_window,   // reset asserted or released less than eight cycles ago
+  input  logic               transform_busy, // feed and drain of the root, until its last metric is stored
   input  logic               root_start,
   input  logic [44:0]        energy,         // steady from root_start to the end of the root
   input  logic               sum_valid,
@@ -70,6 +73,9 @@ module prach_normalizer (
   logic [10:0]        mantissa;
   logic signed [8:0]  exponent;
 
+  logic               datapath_enable;
+  logic               datapath_clock;
+
   // LEADING ONE
   always_comb begin
     work_length = '0;
@@ -95,7 +101,7 @@ module prach_normalizer (
   assign square_high = square_input[16:9];
   assign square_low = {1'b0, square_input[8:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clock) begin
     high_high <= square_high * square_high;
     high_low <= square_high * square_low;
     low_low <= square_low * square_low;
@@ -166,8 +172,41 @@ module prach_normalizer (
     end
   end
 
-  // DATAPATH
+  // DATAPATH GATE
+  // While idle the operands follow the lane's sum, which moves only while the root is fed and drained.
+  // The last metric leaves two cycles before its root is written, and the operands and squarer settle
+  // in those two cycles.
+  assign datapath_enable = transform_busy | reset_window;
+
+  prach_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_enable),
+    .scan_en   (scan_en),
+    .gated_clk (datapath_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (datapath_enable || (step == STEP_IDLE && !root_start
+              && operand_re === 46'(sum_re) && operand_im === sum_im
+              && {high_high, high_low, low_low}
+                 === {16'(square_high * square_high), 18'(square_high * square_low), 20'(square_low * square_low)}))
+        else $error("normalizer datapath changes behind a closed gate");
+    end
+  end
+
+  // DIVIDE COUNT
+  always_ff @(posedge clk) begin
+    case (step)
+      STEP_POWER_ALIGN: divide_count <= '0;
+      STEP_DIVIDE: divide_count <= divide_count + 4'd1;
+      default: begin
+      end
+    endcase
+  end
+
+  // DATAPATH
+  always_ff @(posedge datapath_clock) begin
     case (step)
       STEP_IDLE: begin
         if (root_start) begin
@@ -210,12 +249,10 @@ module prach_normalizer (
       STEP_POWER_ALIGN: begin
         work <= 45'(aligned);
         power_length <= length;
-        divide_count <= '0;
       end
       STEP_DIVIDE: begin
         work <= 45'({(quotient_bit ? difference[34:0] : remainder), 1'b0});
         quotient <= {quotient[11:0], quotient_bit};
-        divide_count <= divide_count + 4'd1;
       end
       default: begin
       end

@@ -59,7 +59,14 @@ module prach_occasion_sequencer
 
   // STATUS
   input  logic         end_report,
-  output logic [20:0]  core_status
+  output logic [20:0]  core_status,
+
+  // IDLE HOLD
+  input  logic         tone_busy,
+  input  logic [3:0]   port_busy,            // a beat at the port or in its stage
+  input  logic         gather_busy,          // a request or response in a gather stage
+  input  logic         report_busy,          // a report in the combiner's output or the report stage
+  output logic         idle_hold
 );
 
   localparam logic [9:0] PASS_WAIT = 10'(PASS_SPACING - 1);
@@ -121,6 +128,13 @@ module prach_occasion_sequencer
   logic        gather_done_q;
   logic        end_report_q;
   logic        root_accept;
+
+  // clock gate and idle hold
+  logic        pass_enable;
+  logic        pass_clk;
+  logic [3:0]  open_count;                   // occasions started and not yet closed by their end report
+  logic        closing;
+  logic        quiet;
 
   // counters
   logic [7:0]  occasion_count;
@@ -245,7 +259,25 @@ module prach_occasion_sequencer
     end
   end
 
+  // PASS REGISTERS
+  // issue_now needs WAIT with the pass prepared and the spacing over, so those registers open the gate
+  assign pass_enable = ~rst_n | (state == PREPARE) | ((state == WAIT) & prepared_flag & wait_over);
+
+  prach_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pass_enable || !(issue_now || state == PREPARE))
+        else $error("pass registers change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
     if (issue_now) begin
       issue_root <= root;
       issue_index <= pass;
@@ -255,7 +287,7 @@ module prach_occasion_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (state == PREPARE) begin
       prepare_u <= occasion_u[root];
       prepare_c <= occasion_c[root];
@@ -438,5 +470,45 @@ module prach_occasion_sequencer
   end
 
   assign core_status = {aligned, mixed_count, long_count, short_count, occasion_count};
+
+  // IDLE HOLD
+  // Every occasion closes with exactly one end report. A full count sticks until reset, so that it can
+  // never run down to zero while an occasion is still open.
+  assign closing = end_report_q & (open_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_count <= '0;
+    end else if (open_count != 4'd15) begin
+      if (occasion_start && !closing) begin
+        open_count <= open_count + 4'd1;
+      end else if (closing && !occasion_start) begin
+        open_count <= open_count - 4'd1;
+      end
+    end
+  end
+
+  // Idle only when nothing is issued, offered, gathered, transformed, paired or reported, no slice holds
+  // or aligns a stream and no beat waits at a port. A stream that its source pauses mid-way with the port
+  // stage empty counts as idle, which is safe because no held unit can start before every slice shows a
+  // loaded stream.
+  always_comb begin
+    quiet = (state == IDLE) & ~prepare & ~issue & ~align_go & (tag_count == '0);
+    for (int s = 0; s < 4; s++) begin
+      quiet = quiet & (done_count[s] == '0);
+    end
+    quiet = quiet & ~root_valid & (offered_count == final_count) & previous_gathered & ~gather_done_q;
+    quiet = quiet & ~end_report_q & (open_count == '0);
+    quiet = quiet & (stream_ready == '0) & (align_hold == '0) & (port_busy == '0);
+    quiet = quiet & ~tone_busy & ~gather_busy & ~report_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_hold <= 1'b0;
+    end else begin
+      idle_hold <= quiet;
+    end
+  end
 
 endmodule

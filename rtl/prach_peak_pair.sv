@@ -4,6 +4,8 @@ module prach_peak_pair
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,   // reset asserted or released less than eight cycles ago
 
   // root from the transform
   input  logic         handoff,
@@ -114,6 +116,12 @@ module prach_peak_pair
   logic [63:0]  end_word;
   logic [63:0]  dump_word;
 
+  logic         context_enable;
+  logic         context_clock;
+  logic         pipeline_enable;
+  logic         pipeline_clock;
+  logic [15:0]  candidate_next;
+
   assign idle = (state == PAIR_IDLE);
   assign queue_space = (queue_free != 4'd0);
 
@@ -131,7 +139,23 @@ module prach_peak_pair
   endfunction
 
   // ROOT CONTEXT
+  assign context_enable = handoff | reset_window;
+
+  prach_clock_gate u_context_gate (
+    .clk       (clk),
+    .enable    (context_enable),
+    .scan_en   (scan_en),
+    .gated_clk (context_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (context_enable || !(handoff && state == PAIR_IDLE))
+        else $error("pairing context changes behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge context_clock) begin
     if (handoff && state == PAIR_IDLE) begin
       config_value <= handoff_config;
       energy <= handoff_energy;
@@ -158,9 +182,22 @@ module prach_peak_pair
   assign read_address2 = scan_minus[9:2];
   assign scan_step = config_value.dump ? 10'd3 : 10'd1;
 
+  // PIPELINE GATE
+  // Reads go out only while the pairing is busy, and it leaves a zone scan or a dump only after the
+  // pipeline has drained, so the pipeline and the zone registers move only while it is busy. A pairing
+  // stalled by a full queue stays busy.
+  assign pipeline_enable = (state != PAIR_IDLE) | reset_window;
+
+  prach_clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (pipeline_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clock)
+  );
+
   // READ DATA
   // The memories hold their words between accesses, so the metrics are taken only after one
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     if (read_enable) begin
       access_select[0] <= scan_main[1:0];
       access_select[1] <= scan_plus[1:0];
@@ -169,7 +206,7 @@ module prach_peak_pair
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     if (access_valid) begin
       read_main <= read_data0[{access_select[0], 4'b0} +: 16];
       read_plus <= read_data1[{access_select[1], 4'b0} +: 16];
@@ -182,7 +219,7 @@ module prach_peak_pair
   // Stage one picks the stronger alias, stage two orders the two addends, stage three adds them
   assign alias_minus = (read_minus > read_plus);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     pair_main <= read_main;
     pair_alias <= alias_minus ? read_minus : read_plus;
     pair_doppler <= alias_minus;
@@ -192,7 +229,7 @@ module prach_peak_pair
   assign larger = (pair_alias > pair_main) ? pair_alias : pair_main;
   assign smaller = (pair_alias > pair_main) ? pair_main : pair_alias;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     sum_doppler <= pair_doppler;
     sum_edge <= pair_edge;
     sum_zero <= (larger == 16'h0000);
@@ -205,7 +242,7 @@ module prach_peak_pair
   assign aligned_small = (sum_distance >= 5'd12) ? 12'h000 : (sum_small >> sum_distance);
   assign fraction_total = {2'b01, sum_mantissa} + {1'b0, aligned_small};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     candidate_doppler <= sum_doppler;
     candidate_edge <= sum_edge;
     if (sum_zero) begin
@@ -216,6 +253,24 @@ module prach_peak_pair
       candidate <= {sum_exponent + 5'd1, fraction_total[11:1]};
     end else begin
       candidate <= {sum_exponent, fraction_total[10:0]};
+    end
+  end
+
+  assign candidate_next = sum_zero ? 16'h0000
+                          : (fraction_total[12] && sum_exponent == 5'd31) ? 16'hFFFF
+                          : fraction_total[12] ? {sum_exponent + 5'd1, fraction_total[11:1]}
+                          : {sum_exponent, fraction_total[10:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pipeline_enable || (!(read_enable || access_valid || candidate_valid || state == PAIR_ZONE)
+              && {pair_main, pair_alias, pair_doppler, pair_edge}
+                 === {read_main, alias_minus ? read_minus : read_plus, alias_minus, read_edge}
+              && {sum_doppler, sum_edge, sum_zero, sum_exponent, sum_mantissa, sum_small, sum_distance}
+                 === {pair_doppler, pair_edge, larger == 16'h0000, larger,
+                     (smaller == 16'h0000) ? 12'h000 : {1'b1, smaller[10:0]}, 5'(larger[15:11] - smaller[15:11])}
+              && {candidate_doppler, candidate_edge, candidate} === {sum_doppler, sum_edge, candidate_next}))
+        else $error("pairing pipeline changes behind a closed gate");
     end
   end
 
@@ -244,7 +299,7 @@ module prach_peak_pair
 
   // BEST AND RUNNER-UP
   // The delays just outside the zone are kept for the edge test and do not compete
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     if (state == PAIR_ZONE) begin
       best <= 16'h0000;
       runner <= 16'h0000;

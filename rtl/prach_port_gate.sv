@@ -5,6 +5,7 @@ module prach_port_gate (
   input  logic       config_taken,
   output logic [3:0] slice_rst_n,
   output logic       combiner_rst_n,
+  output logic       settled,                // every partition has left reset
   output logic       port_open
 );
 
@@ -13,7 +14,6 @@ module prach_port_gate (
   localparam int SETTLE_CYCLES = 7;
 
   logic [2:0] settle_count;
-  logic       settled;
 
   // PARTITION RESETS
   always_ff @(posedge clk) begin

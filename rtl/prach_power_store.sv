@@ -3,6 +3,7 @@ module prach_power_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        reset_window,          // reset asserted or released less than eight cycles ago
 
   // transform side
   input  logic        root_start,
@@ -33,6 +34,8 @@ module prach_power_store (
   logic [15:0] pair_peak;
   logic        peak_update;
   logic [1:0]  finish;
+  logic        metric_enable;
+  logic        metric_clock;
 
   logic [7:0]  read_address [3];
   logic [63:0] bank_data [3][2];
@@ -45,7 +48,26 @@ module prach_power_store (
   assign write_address = pair[8:1];
   assign write_word = {(last_pair ? 16'h0000 : metric_odd), metric_even, held};
 
+  // METRIC GATE
+  // The held half, the pair peak and the root peak load only on a metric, one cycle after it, or at a
+  // root's start
+  assign metric_enable = metric_valid | peak_update | root_start | reset_window;
+
+  prach_clock_gate u_metric_gate (
+    .clk       (clk),
+    .enable    (metric_enable),
+    .scan_en   (scan_en),
+    .gated_clk (metric_clock)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (metric_enable || !(metric_valid || root_start || (peak_update && pair_peak > peak)))
+        else $error("power store metric registers change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge metric_clock) begin
     if (metric_valid && !pair[0]) begin
       held <= {metric_odd, metric_even};
     end
@@ -68,13 +90,13 @@ module prach_power_store (
   end
 
   // ROOT PEAK
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clock) begin
     if (metric_valid) begin
       pair_peak <= (metric_odd > metric_even) ? metric_odd : metric_even;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clock) begin
     if (root_start) begin
       peak <= '0;
     end else if (peak_update && pair_peak > peak) begin

@@ -4,6 +4,9 @@ module prach_rotator_lane #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               reset_window,   // reset asserted or released less than eight cycles ago
+  input  logic               lag_moving,     // the lag registers changed one or two cycles ago
   input  logic               feed_valid,
   input  logic               feed_first,
   input  logic               feed_last,
@@ -46,20 +49,48 @@ module prach_rotator_lane #(
   logic signed [34:0] term_re;
   logic signed [34:0] term_im;
 
+  logic               lane_enable;
+  logic               lane_clock;
+
+  // LANE GATE
+  // A feed beat moves the phase, then the twiddle, tone terms, products, terms and sum one stage a
+  // cycle, so the delayed valids cover its drain. A new lag moves only the products and terms.
+  assign lane_enable = feed_valid | (|valid_delay) | lag_moving | reset_window;
+
+  prach_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (lane_enable || (!(valid_delay[0] || valid_delay[1])
+              && {cosine, tone_minus, tone_plus} === {tone_re, -13'(signed'(tone_im)) - 13'(signed'(tone_re)),
+                                                     13'(signed'(tone_re)) - 13'(signed'(tone_im))}
+              && {sum_cosine_low, sum_cosine_high, re_minus_low, re_minus_high, im_plus_low, im_plus_high}
+                 === {41'(lag_sum * cosine_low), 41'(lag_sum * cosine_high), 41'(lag_re * minus_low),
+                     41'(lag_re * minus_high), 41'(lag_im * plus_low), 41'(lag_im * plus_high)}
+              && {term_re, term_im} === {35'(rounded_re >>> 11), 35'(rounded_im >>> 11)}))
+        else $error("rotator lane changes behind a closed gate");
+    end
+  end
+
   // PHASE
   // The phase of lag l is l*d mod 839, stepped by d from lag to lag. Delay 839 of the last pair wraps
   // to 0; its sum is never stored.
   assign delay = {feed_pair, LANE};
   assign phase_sum = {1'b0, feed_first ? 10'd0 : phase} + {1'b0, delay};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (feed_valid) begin
       phase <= (phase_sum >= 11'd839) ? 10'(phase_sum - 11'd839) : phase_sum[9:0];
     end
   end
 
   prach_twiddle u_twiddle (
-    .clk     (clk),
+    .clk     (lane_clock),
     .phase   (phase),
     .tone_re (tone_re),
     .tone_im (tone_im)
@@ -82,7 +113,7 @@ module prach_rotator_lane #(
   // TONE TERMS
   // R * conj(T) takes three products: k1 = (a + b)c, k2 = a(-d - c) and k3 = b(c - d) give
   // re = k1 - k3 and im = k1 + k2, for R = a + jb and T = c + jd.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     cosine <= tone_re;
     tone_minus <= -13'(signed'(tone_im)) - 13'(signed'(tone_re));
     tone_plus <= 13'(signed'(tone_re)) - 13'(signed'(tone_im));
@@ -97,7 +128,7 @@ module prach_rotator_lane #(
   assign plus_low = {1'b0, tone_plus[5:0]};
   assign plus_high = tone_plus[12:6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     sum_cosine_low <= lag_sum * cosine_low;
     sum_cosine_high <= lag_sum * cosine_high;
     re_minus_low <= lag_re * minus_low;
@@ -112,13 +143,13 @@ module prach_rotator_lane #(
   assign rounded_im = ((48'(sum_cosine_high) + 48'(re_minus_high)) <<< 6) + 48'(sum_cosine_low)
                       + 48'(re_minus_low) + 48'sd1024;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     term_re <= 35'(rounded_re >>> 11);
     term_im <= 35'(rounded_im >>> 11);
   end
 
   // DELAY SUM
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (valid_delay[5]) begin
       sum_re <= (first_delay[5] ? 40'sd0 : sum_re) + 40'(term_re);
       sum_im <= (first_delay[5] ? 40'sd0 : sum_im) + 40'(term_im);

@@ -137,6 +137,8 @@ module prach_slice
   prach_slice_input u_input (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .port_valid      (fft_valid_q),
     .beat_valid      (fft_valid_q && fft_ready_q),
     .beat_first      (fft_first_q),
     .beat_occasion   (fft_occasion_q),
@@ -250,11 +252,13 @@ module prach_slice
   logic [LANES-1:0][LANE_SUM_W-1:0] sum_im;
   logic [LANES-1:0]                 sum_first;
   logic [LANES-1:0]                 sum_valid;
+  logic [LANES-1:0]                 lane_active;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     prach_lag_lane u_lane (
       .clk       (clk),
       .rst_n     (reset_n),
+      .scan_en   (scan_en),
       .near_bin  (near_bin),
       .far_bin   (far_bin[lane]),
       .bin_first (bin_first),
@@ -263,7 +267,8 @@ module prach_slice
       .sum_re    (sum_re[lane]),
       .sum_im    (sum_im[lane]),
       .sum_first (sum_first[lane]),
-      .sum_valid (sum_valid[lane])
+      .sum_valid (sum_valid[lane]),
+      .active    (lane_active[lane])
     );
   end
 
@@ -282,6 +287,7 @@ module prach_slice
     .update          (sum_valid[0]),
     .sum_re          (sum_re),
     .sum_im          (sum_im),
+    .sums_active     (|lane_active),
     .done            (store_done),
     .request         (gather_valid_q),
     .request_address (gather_addr_q),

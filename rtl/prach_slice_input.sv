@@ -4,8 +4,10 @@ module prach_slice_input
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // PORT BEATS, REGISTERED AT THE BOUNDARY
+  input  logic                       port_valid,      // fft_valid in the previous cycle, taken or not
   input  logic                       beat_valid,      // beat taken at the port in the previous cycle
   input  logic                       beat_first,
   input  logic [1:0]                 beat_occasion,
@@ -91,7 +93,49 @@ module prach_slice_input
     end
   end
 
+  // INPUT GATES
+  // The port stage in the top moves fft_data only together with fft_valid, so the registers that
+  // follow the boundary data open on that valid, even when the beat is not taken, or on a held skid
+  // entry. The stages behind open on its history.
+  logic       input_enable;
+  logic [2:0] input_history;
+  logic       write_stage_enable;
+  logic       square_enable;
+  logic       skid_clk;
+  logic       write_stage_clk;
+  logic       square_clk;
+
+  assign input_enable = !rst_n || port_valid || from_skid;
+
   always_ff @(posedge clk) begin
+    input_history <= {input_history[1:0], input_enable};
+  end
+
+  assign write_stage_enable = input_enable || input_history[0];
+  assign square_enable = !rst_n || input_history != 3'b000;
+
+  prach_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (input_enable),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  prach_clock_gate u_write_stage_gate (
+    .clk       (clk),
+    .enable    (write_stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_stage_clk)
+  );
+
+  prach_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (square_enable),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     case (skid_count)
       2'd0: begin
         if (beat_valid && !take) begin
@@ -238,7 +282,7 @@ module prach_slice_input
   // BANK WRITES
   logic [31:0] even_bin;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge skid_clk) begin
     if (run_beat && (head_first || !bin_count[0])) begin
       even_bin <= head_data;
     end
@@ -252,7 +296,7 @@ module prach_slice_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_stage_clk) begin
     write_bank <= load_bank;
     write_word <= bin_count[9:1];
     if (complete) begin
@@ -338,7 +382,7 @@ module prach_slice_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_stage_clk) begin
     energy_bin <= head_data;
   end
 
@@ -358,18 +402,73 @@ module prach_slice_input
   assign low_i = {1'b0, energy_bin[7:0]};
   assign low_q = {1'b0, energy_bin[23:16]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge square_clk) begin
     high_squares <= 16'(high_i * high_i) + 16'(high_q * high_q);
     low_squares <= 17'(energy_bin[7:0] * energy_bin[7:0]) + 17'(energy_bin[23:16] * energy_bin[23:16]);
     cross_i <= 16'(high_i * low_i);
     cross_q <= 16'(high_q * low_q);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge square_clk) begin
     bin_energy <= ({16'd0, high_squares} << 16) + ((32'(cross_i) + 32'(cross_q)) <<< 9) + {15'd0, low_squares};
   end
 
+  // A compare with unknown bits passes, so four-state runs check the known bits only.
+  logic write_stage_held;
+  logic squares_held;
+
+  assign write_stage_held = write_bank == load_bank && write_word == bin_count[9:1]
+                            && write_data == (complete ? {32'd0, head_data} : {head_data, even_bin})
+                            && energy_bin == head_data;
+  assign squares_held = high_squares == 16'(high_i * high_i) + 16'(high_q * high_q)
+                        && low_squares == 17'(energy_bin[7:0] * energy_bin[7:0])
+                                          + 17'(energy_bin[23:16] * energy_bin[23:16])
+                        && cross_i == 16'(high_i * low_i) && cross_q == 16'(high_q * low_q)
+                        && bin_energy == ({16'd0, high_squares} << 16)
+                                         + ((32'(cross_i) + 32'(cross_q)) <<< 9) + {15'd0, low_squares};
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (input_enable || (skid_count == 2'd0 && !beat_valid && !run_beat))
+        else $error("%m: skid or even bin change behind a closed gate");
+      assert (write_stage_enable || write_stage_held !== 1'b0)
+        else $error("%m: write stage change behind a closed gate");
+      assert (square_enable || squares_held !== 1'b0)
+        else $error("%m: energy square change behind a closed gate");
+    end
+  end
+
+  // ENERGY GATES
+  logic stream_enable;
+  logic total_enable;
+  logic stream_clk;
+  logic total_clk;
+
+  assign stream_enable = !rst_n || energy_valid[2];
+  assign total_enable = !rst_n || stream_energy_done;
+
+  prach_clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (stream_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clk)
+  );
+
+  prach_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (total_enable),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (stream_enable || !energy_valid[2]) else $error("%m: stream energy change behind a closed gate");
+      assert (total_enable || !stream_energy_done) else $error("%m: energy total change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
     if (energy_valid[2]) begin
       stream_energy <= (energy_first[2] ? '0 : stream_energy) + STREAM_ENERGY_W'(bin_energy);
     end
@@ -383,13 +482,13 @@ module prach_slice_input
 
   // The occasion energy leaves the slice on a gather, so it is reset; the sums behind it start
   // afresh with every stream 0 and need none.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     if (stream_energy_done) begin
       energy_total <= energy_sum;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     if (!rst_n) begin
       occasion_energy <= '0;
     end else if (stream_energy_done && last_index == 2'd3) begin

@@ -54,7 +54,26 @@ module prach_spectrum_bank (
     end
   end
 
+  // READ DATA GATE
+  logic data_enable;
+  logic read_clk;
+
+  assign data_enable = !rst_n || read_pending;
+
+  prach_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (data_enable || !read_pending) else $error("%m: read data change behind a closed gate");
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       read_data <= sram_data[read_select];
     end

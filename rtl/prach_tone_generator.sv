@@ -4,6 +4,8 @@ module prach_tone_generator
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                idle_hold,     // nothing in flight, every gate held closed
 
   // FROM THE SEQUENCER
   input  logic                issue,
@@ -25,7 +27,11 @@ module prach_tone_generator
   output logic [1:0]          pass_stream,
   output logic                pass_last,
   output logic                pass_skip,
-  output logic [LANES*24-1:0] tone_data
+  output logic [LANES*24-1:0] tone_data,
+
+  // CLOCK GATE STATUS
+  output logic                busy,
+  output logic                tone_bus_enable
 );
 
   // The phase register leads the tone register by the twiddle's two stages
@@ -63,6 +69,17 @@ module prach_tone_generator
   logic [9:0] step [LANES];
   logic [9:0] step_wrapped [LANES];           // step - 839, modulo 1024
   logic [9:0] wrap_limit [LANES];             // 839 - step: the phases at which a step wraps
+
+  // clock gates
+  logic       tone_window;
+  logic       phase_enable;
+  logic [3:1] tone_delay;                    // phase_enable one to three cycles back
+  logic       tone_enable;
+  logic       step_enable;
+  logic       engine_enable;
+  logic       tone_clk;
+  logic       step_clk;
+  logic       engine_clk;
 
   function automatic logic [9:0] reduce(input logic [10:0] value);
     return (value >= 11'(BINS)) ? 10'(value - 11'(BINS)) : value[9:0];
@@ -160,13 +177,13 @@ module prach_tone_generator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_start) begin
       lag_base <= 5'(LANES * prepare_index);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_busy && !engine_reduce) begin
       raw_u <= {1'b0, term_u} + {1'b0, prepare_u};
       raw_next <= {1'b0, term_next} + {1'b0, prepare_u};
@@ -174,7 +191,7 @@ module prach_tone_generator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (engine_init) begin
       lag <= 5'd1;
       term_u <= '0;
@@ -190,10 +207,59 @@ module prach_tone_generator
     end
   end
 
+  // CLOCK GATES
+  // Every enable is the group's load condition from registers, held low by the idle hold and forced high in
+  // reset. The phases step in the tone window; their changes reach the twiddle's two stages and the tone bus
+  // stage one, two and three cycles later, which the delay line tracks.
+  assign tone_window = lead_active | running;
+  assign phase_enable = ~rst_n | (~idle_hold & tone_window);
+  assign tone_enable = ~rst_n | (~idle_hold & (tone_window | tone_delay[1] | tone_delay[2]));
+  assign step_enable = ~rst_n | (~idle_hold & lead_active);
+  assign engine_enable = ~rst_n | (~idle_hold & (engine_pending | engine_init | engine_busy));
+  assign tone_bus_enable = ~idle_hold & tone_delay[3];
+  assign busy = tone_window | engine_pending | engine_init | engine_busy | (|tone_delay);
+
+  always_ff @(posedge clk) begin
+    tone_delay <= {tone_delay[2:1], phase_enable};
+  end
+
+  prach_clock_gate u_tone_gate (
+    .clk       (clk),
+    .enable    (tone_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tone_clk)
+  );
+
+  prach_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_enable),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  prach_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_enable),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  // No register of a group may change while its gate is closed
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (tone_enable || !(lead_end || running || tone_delay[1] || tone_delay[2]))
+        else $error("tone registers change behind a closed gate");
+      assert (step_enable || !lead_end)
+        else $error("step registers change behind a closed gate");
+      assert (engine_enable || !(engine_start || engine_init || engine_busy))
+        else $error("engine registers change behind a closed gate");
+    end
+  end
+
   // LANES
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-      always_ff @(posedge clk) begin
+      always_ff @(posedge engine_clk) begin
         if (engine_capture && lag == lag_base + 5'(i + 1)) begin
           start_next[i] <= reduced_sum;
           step_next[i] <= reduced_u;
@@ -201,7 +267,7 @@ module prach_tone_generator
       end
 
       // The bin loop closes in one cycle, so both sums and the wrap test come straight from registers
-      always_ff @(posedge clk) begin
+      always_ff @(posedge tone_clk) begin
         if (!rst_n) begin
           phase[i] <= '0;
         end else if (lead_end) begin
@@ -211,7 +277,7 @@ module prach_tone_generator
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge step_clk) begin
         if (lead_end) begin
           step[i] <= step_next[i];
           step_wrapped[i] <= step_next[i] + 10'(1024 - BINS);
@@ -220,7 +286,7 @@ module prach_tone_generator
       end
 
       prach_twiddle u_twiddle (
-        .clk     (clk),
+        .clk     (tone_clk),
         .phase   (phase[i]),
         .tone_re (tone_data[24*i +: 12]),
         .tone_im (tone_data[24*i + 12 +: 12])

@@ -66,6 +66,7 @@ module prach_top
   logic                  core_rst_n;
   logic [3:0]            slice_rst_n;
   logic                  combiner_rst_n;
+  logic                  ports_settled;
   logic                  port_open;
   logic                  config_taken;
 
@@ -161,6 +162,18 @@ module prach_top
   logic                  report_stage_empty;
   logic                  unused_bits;
 
+  // CHANNEL GATES AND IDLE HOLD
+  logic                  idle_hold;
+  logic                  tone_busy;
+  logic                  tone_bus_enable;
+  logic [3:0]            port_busy;
+  logic                  gather_busy;
+  logic                  report_busy;
+  logic                  channel_reset;
+  logic                  command_enable;
+  logic                  request_enable [4];
+  logic                  response_enable [4];
+
   // CORE RESET
   prach_reset_sync u_reset_sync (
     .clk        (clk),
@@ -175,6 +188,7 @@ module prach_top
     .config_taken   (config_taken),
     .slice_rst_n    (slice_rst_n),
     .combiner_rst_n (combiner_rst_n),
+    .settled        (ports_settled),
     .port_open      (port_open)
   );
 
@@ -229,16 +243,19 @@ module prach_top
   );
 
   // SEQUENCER
+  // The slices leave reset two edges after the sequencer, so their status stages can still hold a word
+  // from before a short rst_n pulse when the sequencer starts. Its event bits count only once the settle
+  // count has ended. The other fields are read only after an alignment, which needs the hold bits.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      align_hold[s] = status_q[s][10];
+      align_hold[s] = ports_settled & status_q[s][10];
       align_occasion[2*s +: 2] = status_q[s][9:8];
       stream_ready[s] = status_q[s][7];
       stream_occasion[2*s +: 2] = status_q[s][6:5];
       stream_index[2*s +: 2] = status_q[s][4:3];
-      pass_done[s] = status_q[s][2];
-      error_short[s] = status_q[s][1];
-      error_long[s] = status_q[s][0];
+      pass_done[s] = ports_settled & status_q[s][2];
+      error_short[s] = ports_settled & status_q[s][1];
+      error_long[s] = ports_settled & status_q[s][0];
     end
   end
 
@@ -290,34 +307,84 @@ module prach_top
     .cfg_fraction    (cfg_fraction),
     .cfg_dump        (cfg_dump),
     .end_report      (end_report),
-    .core_status     (core_status)
+    .core_status     (core_status),
+    .tone_busy       (tone_busy),
+    .port_busy       (port_busy),
+    .gather_busy     (gather_busy),
+    .report_busy     (report_busy),
+    .idle_hold       (idle_hold)
   );
 
   prach_tone_generator u_tone_generator (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .issue         (issue),
-    .issue_root    (issue_root),
-    .issue_index   (issue_index),
-    .issue_stream  (issue_stream),
-    .issue_last    (issue_last),
-    .issue_skip    (issue_skip),
-    .prepare       (prepare),
-    .prepare_u     (prepare_u),
-    .prepare_c     (prepare_c),
-    .prepare_index (prepare_index),
-    .prepared      (prepared),
-    .pass_start    (pass_start),
-    .pass_root     (pass_root),
-    .pass_index    (pass_index),
-    .pass_stream   (pass_stream),
-    .pass_last     (pass_last),
-    .pass_skip     (pass_skip),
-    .tone_data     (tone_data)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .idle_hold       (idle_hold),
+    .issue           (issue),
+    .issue_root      (issue_root),
+    .issue_index     (issue_index),
+    .issue_stream    (issue_stream),
+    .issue_last      (issue_last),
+    .issue_skip      (issue_skip),
+    .prepare         (prepare),
+    .prepare_u       (prepare_u),
+    .prepare_c       (prepare_c),
+    .prepare_index   (prepare_index),
+    .prepared        (prepared),
+    .pass_start      (pass_start),
+    .pass_root       (pass_root),
+    .pass_index      (pass_index),
+    .pass_stream     (pass_stream),
+    .pass_last       (pass_last),
+    .pass_skip       (pass_skip),
+    .tone_data       (tone_data),
+    .busy            (tone_busy),
+    .tone_bus_enable (tone_bus_enable)
   );
 
   // The alignment command shares the pass command's channel stage
   assign command = {align_go, align_target, pass_start, pass_root, pass_index, pass_stream, pass_last, pass_skip, tone_data};
+
+  // CHANNEL GATES
+  // Each tone bus stage holds the tones while the phases stand still. The gather stages hold the request
+  // address and the response data between valids. The response data follows the store's read register
+  // during passes but is read only with its valid, so the stage takes it only then. The settle count
+  // covers the partitions' own delayed resets of what they drive into the stages.
+  assign channel_reset = ~core_rst_n | ~ports_settled;
+  assign command_enable = ~core_rst_n | tone_bus_enable;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      request_enable[s] = channel_reset | combiner_request_valid[s];
+      response_enable[s] = channel_reset | slice_response_valid[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        assert (command_enable || slice_command[s][TONE_BUS_W-1:0] === tone_data)
+          else $error("tone bus stage %0d changes behind a closed gate", s);
+        assert (request_enable[s] || slice_request_addr[s] === combiner_request_addr[s])
+          else $error("gather request stage %0d changes behind a closed gate", s);
+        assert (response_enable[s] || !slice_response_valid[s])
+          else $error("gather response stage %0d takes a response behind a closed gate", s);
+      end
+    end
+  end
+
+  // IDLE HOLD INPUTS
+  always_comb begin
+    gather_busy = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      port_busy[s] = slice_fft_valid[s];
+      gather_busy = gather_busy | combiner_request_valid[s] | slice_request_valid[s];
+      gather_busy = gather_busy | slice_response_valid[s] | combiner_response_valid[s];
+    end
+    port_busy = port_busy | {fft3_valid, fft2_valid, fft1_valid, fft0_valid};
+  end
+
+  assign report_busy = combiner_rpt_valid | ~report_stage_empty;
 
   // SLICE 0 CHANNEL STAGES
   prach_fft_stage u_fft_stage0 (
@@ -337,9 +404,12 @@ module prach_top
   );
 
   prach_pipe_stage #(
-    .WIDTH (COMMAND_W)
+    .WIDTH      (COMMAND_W),
+    .HELD_WIDTH (TONE_BUS_W)
   ) u_command_stage0 (
     .clk      (clk),
+    .enable   (command_enable),
+    .scan_en  (scan_en),
     .data_in  (command),
     .data_out (slice_command[0])
   );
@@ -348,22 +418,30 @@ module prach_top
     .WIDTH (11)
   ) u_status_stage0 (
     .clk      (clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
     .data_in  (slice_status[0]),
     .data_out (status_q[0])
   );
 
   prach_pipe_stage #(
-    .WIDTH (9)
+    .WIDTH      (9),
+    .HELD_WIDTH (8)
   ) u_request_stage0 (
     .clk      (clk),
+    .enable   (request_enable[0]),
+    .scan_en  (scan_en),
     .data_in  ({combiner_request_valid[0], combiner_request_addr[0]}),
     .data_out ({slice_request_valid[0], slice_request_addr[0]})
   );
 
   prach_pipe_stage #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .HELD_WIDTH (64)
   ) u_response_stage0 (
     .clk      (clk),
+    .enable   (response_enable[0]),
+    .scan_en  (scan_en),
     .data_in  ({slice_response_valid[0], slice_response_data[0]}),
     .data_out ({combiner_response_valid[0], combiner_response_data[0]})
   );
@@ -422,9 +500,12 @@ module prach_top
   );
 
   prach_pipe_stage #(
-    .WIDTH (COMMAND_W)
+    .WIDTH      (COMMAND_W),
+    .HELD_WIDTH (TONE_BUS_W)
   ) u_command_stage1 (
     .clk      (clk),
+    .enable   (command_enable),
+    .scan_en  (scan_en),
     .data_in  (command),
     .data_out (slice_command[1])
   );
@@ -433,22 +514,30 @@ module prach_top
     .WIDTH (11)
   ) u_status_stage1 (
     .clk      (clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
     .data_in  (slice_status[1]),
     .data_out (status_q[1])
   );
 
   prach_pipe_stage #(
-    .WIDTH (9)
+    .WIDTH      (9),
+    .HELD_WIDTH (8)
   ) u_request_stage1 (
     .clk      (clk),
+    .enable   (request_enable[1]),
+    .scan_en  (scan_en),
     .data_in  ({combiner_request_valid[1], combiner_request_addr[1]}),
     .data_out ({slice_request_valid[1], slice_request_addr[1]})
   );
 
   prach_pipe_stage #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .HELD_WIDTH (64)
   ) u_response_stage1 (
     .clk      (clk),
+    .enable   (response_enable[1]),
+    .scan_en  (scan_en),
     .data_in  ({slice_response_valid[1], slice_response_data[1]}),
     .data_out ({combiner_response_valid[1], combiner_response_data[1]})
   );
@@ -507,9 +596,12 @@ module prach_top
   );
 
   prach_pipe_stage #(
-    .WIDTH (COMMAND_W)
+    .WIDTH      (COMMAND_W),
+    .HELD_WIDTH (TONE_BUS_W)
   ) u_command_stage2 (
     .clk      (clk),
+    .enable   (command_enable),
+    .scan_en  (scan_en),
     .data_in  (command),
     .data_out (slice_command[2])
   );
@@ -518,22 +610,30 @@ module prach_top
     .WIDTH (11)
   ) u_status_stage2 (
     .clk      (clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
     .data_in  (slice_status[2]),
     .data_out (status_q[2])
   );
 
   prach_pipe_stage #(
-    .WIDTH (9)
+    .WIDTH      (9),
+    .HELD_WIDTH (8)
   ) u_request_stage2 (
     .clk      (clk),
+    .enable   (request_enable[2]),
+    .scan_en  (scan_en),
     .data_in  ({combiner_request_valid[2], combiner_request_addr[2]}),
     .data_out ({slice_request_valid[2], slice_request_addr[2]})
   );
 
   prach_pipe_stage #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .HELD_WIDTH (64)
   ) u_response_stage2 (
     .clk      (clk),
+    .enable   (response_enable[2]),
+    .scan_en  (scan_en),
     .data_in  ({slice_response_valid[2], slice_response_data[2]}),
     .data_out ({combiner_response_valid[2], combiner_response_data[2]})
   );
@@ -592,9 +692,12 @@ module prach_top
   );
 
   prach_pipe_stage #(
-    .WIDTH (COMMAND_W)
+    .WIDTH      (COMMAND_W),
+    .HELD_WIDTH (TONE_BUS_W)
   ) u_command_stage3 (
     .clk      (clk),
+    .enable   (command_enable),
+    .scan_en  (scan_en),
     .data_in  (command),
     .data_out (slice_command[3])
   );
@@ -603,22 +706,30 @@ module prach_top
     .WIDTH (11)
   ) u_status_stage3 (
     .clk      (clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
     .data_in  (slice_status[3]),
     .data_out (status_q[3])
   );
 
   prach_pipe_stage #(
-    .WIDTH (9)
+    .WIDTH      (9),
+    .HELD_WIDTH (8)
   ) u_request_stage3 (
     .clk      (clk),
+    .enable   (request_enable[3]),
+    .scan_en  (scan_en),
     .data_in  ({combiner_request_valid[3], combiner_request_addr[3]}),
     .data_out ({slice_request_valid[3], slice_request_addr[3]})
   );
 
   prach_pipe_stage #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .HELD_WIDTH (64)
   ) u_response_stage3 (
     .clk      (clk),
+    .enable   (response_enable[3]),
+    .scan_en  (scan_en),
     .data_in  ({slice_response_valid[3], slice_response_data[3]}),
     .data_out ({combiner_response_valid[3], combiner_response_data[3]})
   );
@@ -720,6 +831,6 @@ module prach_top
   // The flow stitches the top's own flops between scan_in[43:40] and scan_out[43:40]
   assign scan_out[43:40] = 4'b0;
 
-  assign unused_bits = &{1'b0, ahb_hsize, scan_in[43:40], report_stage_empty};
+  assign unused_bits = &{1'b0, ahb_hsize, scan_in[43:40]};
 
 endmodule
