@@ -20,17 +20,6 @@ ci-bench: $(addprefix ci-bench-,$(CI_LEVELS))
 ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-$*
 
-# The top is judged on release 1.2's patched RTL. CI has no layout, so the top's configuration reads the
-# patched design description from a folder whose frozen table is empty.
-CI_FIX := $(CI_DIR)/fix
-$(CI_FIX)/frozen.toml: $(FIX_DIR)/design.json
-	mkdir -p $(@D)
-	cp $< $(@D)/design.json
-	printf '# CI runs no layout, so nothing is frozen here\n' > $@
-
-ci-bench-prach_top: $(CI_FIX)/frozen.toml
-	signoff run signoff/prach_top.toml -D fix=$(CI_FIX) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-prach_top
-
 ci-flow: place-prach_slice
 	mkdir -p $(CI_DIR)/gate
 	LEVEL=prach_slice PLACED_DEF=build/flow/prach_slice/prach_slice.place.def SDC=constraints/prach_slice.sdc \
@@ -42,7 +31,7 @@ ci-flow: place-prach_slice
 	$(MAKE) --no-print-directory check-targets-prach_slice equiv-prach_slice
 
 # The combiner is placed too, since its scan exceptions match paths only once its chains are stitched
-ci-early: place-prach_combiner $(FIX_DIR)/synth/prach_top.v $(CI_FIX)/frozen.toml
+ci-early: place-prach_combiner synth-prach_top
 	signoff run signoff/prach_slice.toml --early build/flow/prach_slice/prach_slice.place.def --out $(CI_DIR)/early-prach_slice
 	signoff run signoff/prach_combiner.toml --early build/flow/prach_combiner/prach_combiner.place.def --out $(CI_DIR)/early-prach_combiner
-	signoff run signoff/prach_top.toml -D fix=$(CI_FIX) --early $(FIX_DIR)/synth/prach_top.v --out $(CI_DIR)/early-prach_top
+	signoff run signoff/prach_top.toml --early build/flow/prach_top/synth/prach_top.v --out $(CI_DIR)/early-prach_top

@@ -20,8 +20,7 @@ lefs_of = $(CHECK_LEFS) $(if $(filter prach_top,$(1)),$(CHECK_VIEWS))
 # The floorplan check takes the placed DEF unless told otherwise, the others auto; CHECK_DEF names one file.
 CHECK_STAGE ?=
 placed_def = build/flow/$(1)/$(1).place.def
-# The top's layout is the functional ECO's of release 1.2
-final_def = $(if $(filter prach_top,$(1)),$(FIX_RESULTS),build/flow/$(1)/results/asap7/$(1)/base)/6_final.def
+final_def = build/flow/$(1)/results/asap7/$(1)/base/6_final.def
 stage_def = $(if $(filter place,$(2)),$(call placed_def,$(1)),$(if $(filter final,$(2)),$(call final_def,$(1)),$(or $(wildcard $(call final_def,$(1))),$(call placed_def,$(1)))))
 level_def = $(call stage_def,$(1),$(or $(CHECK_STAGE),auto))
 partition_defs = $(foreach level,$(CHECK_PARTITIONS),$(level)=$(call $(2),$(level)))
@@ -55,7 +54,7 @@ $(CHECK_LIBERTY)/%.lib: $(CHECK_LIB_DIR)/%.lib
 # Every check runs even when an earlier one fails; the target fails at the end
 checks:
 	@failed=""; \
-	for target in check-targets spare-check scan-flush xcheck reset-bench reset-bench-netlist flat-timing check-levels view-check; do \
+	for target in check-targets spare-check scan-flush xcheck reset-bench reset-bench-netlist port-trace flat-timing check-levels view-check idle-power; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -82,20 +81,13 @@ SPARE_LIMITS_prach_slice := --modules-min 30 --module-distance-max 16
 SPARE_LIMITS_prach_combiner := --modules-min 35 --module-distance-max 16
 SPARE_LIMITS_prach_top := --modules-min 38 --module-distance-max 130 --expect-clock hclk \
   --block $(CHECK_PARTITIONS)
-spare-check: $(addprefix spare-check-,$(CHECK_LEVELS)) spare-check-patched
+spare-check: $(addprefix spare-check-,$(CHECK_LEVELS))
 
 spare-check-%:
 	@mkdir -p $(CHECKS_DIR)/spares
 	@python3 checks/spares.py $(or $(CHECK_DEF),$(call spare_base_def,$*)) --lef $(SPARE_LEFS) $(SPARE_LIMITS_$*) \
 	  --inventory $(CHECKS_DIR)/spares/$*.csv > $(CHECKS_DIR)/spares/$*.txt; \
 	  status=$$?; tail -n 1 $(CHECKS_DIR)/spares/$*.txt; exit $$status
-
-spare-check-patched:
-	@mkdir -p $(CHECKS_DIR)/spares
-	@python3 checks/spares.py $(or $(CHECK_DEF),$(FIX_RESULTS)/6_final.def) --lef $(SPARE_LEFS) --used-ok \
-	  $(SPARE_LIMITS_prach_top) --inventory $(CHECKS_DIR)/spares/prach_top_patched.csv \
-	  > $(CHECKS_DIR)/spares/prach_top_patched.txt; \
-	  status=$$?; tail -n 1 $(CHECKS_DIR)/spares/prach_top_patched.txt; exit $$status
 
 # SCAN FLUSH
 # Netlists are written from the level's DEF, with each partition's at the top, and every chain is flushed
@@ -129,8 +121,8 @@ scan-flush-%: $(CELL_MODELS)
 # The RTL top, then the synthesized top with the partitions as RTL, both of release 1.2's patched RTL. The
 # patched copy is remade whenever rtl/ changes, which is cheap; the netlist must already stand.
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-XCHECK_DESIGN := $(FIX_DIR)/design.json
-XCHECK_NETLIST := $(FIX_DIR)/synth/prach_top.v
+XCHECK_DESIGN := design.json
+XCHECK_NETLIST := build/flow/prach_top/synth/prach_top.v
 rtl_of = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 recipe_rtl_of = $$(python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 

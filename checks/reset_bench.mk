@@ -2,7 +2,7 @@
 # Short rst_n and hresetn pulses through the alignment window and in traffic, on the RTL that a design
 # description lists, or on a top netlist with the partitions' netlists beside it. Both run in the four-state
 # simulator, so that an unknown output fails as well.
-RESET_DESIGN ?= build/eco/fix/design.json
+RESET_DESIGN ?= design.json
 RESET_NETLIST ?= $(call final_def,prach_top)
 RESET_RUNS := align_0 align_1 align_2 align_3 align_4 skew_0 skew_1 skew_2 skew_3 skew_4 hresetn traffic_levels traffic_dump \
   pass_done
@@ -33,8 +33,7 @@ reset_inputs = for file in $(1); do \
 .PHONY: reset-bench reset-bench-netlist
 
 # RTL
-# The patched copy is remade from rtl/ and the patch whenever either changes
-reset-bench: $(if $(filter $(FIX_DIR)/design.json,$(RESET_DESIGN)),$(FIX_DIR)/design.json)
+reset-bench:
 	@echo "reset bench on the RTL of $(RESET_DESIGN)"
 	@test -s $(RESET_DESIGN) || { echo "RESET BENCH FAIL: missing input: $(RESET_DESIGN)"; exit 1; }
 	@rm -rf $(RESET_DIR)/rtl

@@ -41,12 +41,12 @@ eco_thresholds = $(if $(filter 1,$(2)),RVT LVT,LVT SLVT)
 eco_variant = eco$(ECO_PERIOD_PS)r$(2)
 eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call eco_variant,$(1),$(2))
 eco_previous = $(word $(2),0 1 2 3)
-# The top's rounds start from the functional ECO's layout of release 1.2, the partitions' from their bases
-eco_base = $(if $(filter prach_top,$(1)),$(fix_results),$(call results,$(1)))
+# Every level's rounds start from its base
+eco_base = $(call results,$(1))
 eco_start = $(if $(filter 1,$(2)),$(call eco_base,$(1))/6_final.odb,$(call eco_results,$(1),$(call eco_previous,$(1),$(2)))/6_final.odb)
 # A level that meets the ECO period unchanged takes no round, and its last layout is the base's
 eco_last = $(if $(filter 0,$(ECO_ROUNDS_$(1))),$(call eco_base,$(1)),$(call eco_results,$(1),$(ECO_ROUNDS_$(1))))
-eco_last_variant = $(if $(filter 0,$(ECO_ROUNDS_$(1))),$(if $(filter prach_top,$(1)),$(FIX_VARIANT),base),$(call eco_variant,$(1),$(ECO_ROUNDS_$(1))))
+eco_last_variant = $(if $(filter 0,$(ECO_ROUNDS_$(1))),base,$(call eco_variant,$(1),$(ECO_ROUNDS_$(1))))
 eco_views = $(FLOW_BUILD)/$(1)/views-$(ECO_PERIOD_PS)
 ECO_DIR := build/eco
 relative = $(patsubst $(CURDIR)/%,%,$(1))
@@ -105,9 +105,8 @@ $(ECO_DIR)/$(1)/final/6_final.odb: $(ECO_DIR)/$(1)/final/6_final.gds ;
 
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(eval $(call eco_round_rules,$(1),$(round))))
 
-# The sign-off's frozen table compares the last round with the base. The top's rounds start from the
-# metal-only ECO, whose logic differs from the base's, and make a new mask set, so its table keeps the
-# placement and not the base layers.
+# The sign-off's frozen table compares the last round with the base. The top's rounds take fill sites
+# for resized cells, so its table keeps the placement and not the base layers.
 $(ECO_DIR)/$(1)/frozen.toml: $(foreach round,$(shell seq 1 $(ECO_ROUNDS_$(1))),$(ECO_DIR)/$(1)/round$(round).txt) eco/frozen.py \
   $(call eco_last,$(1))/6_final.gds
 	python3 eco/frozen.py --level $(1) --start $(call relative,$(call results,$(1)))/6_final.def --round $(call eco_last,$(1))/6_final.def \
@@ -131,8 +130,8 @@ eco: $(addprefix eco-,$(ECO_LEVELS))
 
 # DESIGN DESCRIPTIONS AT THE ECO PERIOD
 eco_design = $(if $(filter prach_top,$(1)),design.json,designs/$(1).json)
-$(ECO_DIR)/designs/%.json: eco/design.py design.json designs/prach_slice.json designs/prach_combiner.json $(FIX_DIR)/src/patched
-	python3 eco/design.py $(call eco_design,$*) $(ECO_PERIOD_PS) $@ $(if $(filter prach_top,$*),--rtl $(FIX_DIR)/src)
+$(ECO_DIR)/designs/%.json: eco/design.py design.json designs/prach_slice.json designs/prach_combiner.json
+	python3 eco/design.py $(call eco_design,$*) $(ECO_PERIOD_PS) $@
 
 # STARTING POINT
 # The base's routed layouts timed at the ECO period, with the ECO's sign-off configuration and a frozen
@@ -179,16 +178,14 @@ signoff-$(ECO_PERIOD_PS)-$(1): eco-$(1)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff_rules,$(level))))
 signoff-$(ECO_PERIOD_PS)-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
-signoff-$(ECO_PERIOD_PS)-prach_top eco-start-prach_top: $(FIX_DIR)/synth/prach_top.v $(fix_results)/6_final.gds
-# The 940 ps top is the patched top after its timing rounds: its netlist differs from the spare base's by the
-# fix's list and then each round's resized cells
+signoff-$(ECO_PERIOD_PS)-prach_top eco-start-prach_top: synth-prach_top $(call results,prach_top)/6_final.gds
+# The 940 ps top's netlist differs from the base's only by its rounds' resized cells
 top_round_changes = $(foreach round,$(shell seq 1 $(ECO_ROUNDS_prach_top)),build/eco/prach_top/round$(round)_changes.json)
-$(FIX_DIR)/netlist_compare_940.txt: build/eco/prach_top/final/6_final.gds $(FIX_DIR)/changes.json $(top_round_changes) \
-  eco/compare_netlist.py
+$(ECO_DIR)/prach_top/netlist_compare_940.txt: build/eco/prach_top/final/6_final.gds $(top_round_changes) eco/compare_netlist.py
 	python3 eco/compare_netlist.py --before $(call results,prach_top)/6_final.v --after build/eco/prach_top/final/6_final.v \
-	  --top prach_top --changes $(FIX_DIR)/changes.json $(top_round_changes) --out $@
+	  --top prach_top --changes $(top_round_changes) --out $@
 
-signoff-$(ECO_PERIOD_PS)-prach_top: $(FIX_DIR)/netlist_compare_940.txt
+signoff-$(ECO_PERIOD_PS)-prach_top: $(ECO_DIR)/prach_top/netlist_compare_940.txt
 eco-prach_top: $(foreach level,$(PARTITIONS),$(call eco_views,$(level))/$(level).lef)
 ifeq ($(SIGNOFF_ORDER),levels)
 signoff-$(ECO_PERIOD_PS)-prach_top: $(addprefix signoff-$(ECO_PERIOD_PS)-,$(PARTITIONS))
@@ -201,7 +198,7 @@ signoff-$(ECO_PERIOD_PS): $(addprefix signoff-$(ECO_PERIOD_PS)-,$(ECO_LEVELS))
 	  status=$$(cat build/signoff/$$level-$(ECO_PERIOD_PS).status); echo "$$level-$(ECO_PERIOD_PS): sign-off exit $$status"; \
 	  [ "$$status" = 0 ] || failed="$$failed $$level-$(ECO_PERIOD_PS)"; \
 	done; \
-	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory -k flat-timing-$(ECO_PERIOD_PS) check-levels-$(ECO_PERIOD_PS) view-check VIEW_REVISION=$(ECO_PERIOD_PS) \
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory -k flat-timing-$(ECO_PERIOD_PS) check-levels-$(ECO_PERIOD_PS) idle-power-$(ECO_PERIOD_PS) view-check VIEW_REVISION=$(ECO_PERIOD_PS) \
 	  || failed="$$failed own-checks";) \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

@@ -55,3 +55,11 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/post_cts.tcl
 # Flat timing reads hold inside a partition up to 6 ps worse than the partition alone. A margin of 10 ps
 # covers that; at 20 ps two scan links in five took a delay cell.
 export HOLD_SLACK_MARGIN = 10
+
+# POWER RECOVERY
+# Paths keep 52 ps at the slow corner, the 940 ps revision's 40 ps of period and its round's 12 ps, so that
+# the timing ECO finds every path it must mend as the base built it
+export POWER_RECOVERY_SETUP_MARGIN = 52
+export POWER_RECOVERY_ROUTE_GUARD = 3
+export POWER_RECOVERY_HOLD_MARGIN = 0
+export POWER_RECOVERY_VT_SWAP = 1

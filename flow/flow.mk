@@ -39,7 +39,8 @@ CTS_NAMES := CTS_* *_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
 GRT_NAMES := *GLOBAL_ROUTE* FASTROUTE_TCL SKIP_INCREMENTAL_REPAIR *ANTENNAS_ITER_GRT RECOVER_POWER
 ROUTE_NAMES := *DETAIL_ROUTE* *DETAILED_ROUTE* *FILLCELL* FILL_CELLS *ANTENNAS_ITER_DRT *ANTENNA_REPAIR_POST_DRT OR_SEED
 FINAL_NAMES := *FINAL_REPORT* *DENSITY_FILL* USE_FILL GDS_* ADDITIONAL_GDS
-LATER_NAMES := $(PLACE_NAMES) $(CTS_NAMES) $(GRT_NAMES) $(ROUTE_NAMES) $(FINAL_NAMES)
+RECOVERY_NAMES := POWER_RECOVERY_*
+LATER_NAMES := $(PLACE_NAMES) $(CTS_NAMES) $(GRT_NAMES) $(ROUTE_NAMES) $(RECOVERY_NAMES) $(FINAL_NAMES)
 quoted = $(foreach name,$(1),'$(name)')
 
 FLOORPLAN_SCRIPTS = flow/rc.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/spares.tcl flow/pdn_partition.tcl \
@@ -49,6 +50,13 @@ CTS_SCRIPTS = flow/post_cts.tcl $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_
 GRT_SCRIPTS :=
 ROUTE_SCRIPTS :=
 FINAL_SCRIPTS :=
+
+# POWER RECOVERY
+# The partitions take the stage; the top's channels are left as routed
+RECOVERY_LEVELS := prach_slice prach_combiner
+RECOVERY_SCRIPTS := flow/power_recovery.tcl eco/timing.tcl flow/extract.tcl tools/layout_timing.tcl
+recovery_settings = EXTRACT_LEFS="$(call extract_lefs,/$(1)/)" $(EXTRACT_SETTINGS) \
+  EXTRACT_SCRIPT=$(CURDIR)/flow/extract.tcl VIEWER=$(VIEWER)
 
 .PHONY: FORCE
 FORCE:
@@ -92,6 +100,8 @@ $(call stamp,$(1),grt): FORCE
 	@python3 flow/stamp.py $$@ $(GRT_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(GRT_NAMES))
 $(call stamp,$(1),route): FORCE
 	@python3 flow/stamp.py $$@ $(ROUTE_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(ROUTE_NAMES))
+$(call stamp,$(1),recover): FORCE
+	@python3 flow/stamp.py $$@ $(RECOVERY_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(RECOVERY_NAMES))
 $(call stamp,$(1),final): FORCE
 	@python3 flow/stamp.py $$@ $(FINAL_SCRIPTS) --settings $(call SETTINGS,$(1)) --names $(call quoted,$(FINAL_NAMES))
 
@@ -142,8 +152,22 @@ $(FLOW_BUILD)/$(1)/$(1).grt.rpt: $(call results,$(1))/5_1_grt.odb flow/report_la
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_layout.tcl RUN_LOG_NAME_STEM=5_report \
 	  LAYOUT_STAGE=5_1_grt LAYOUT_REPORT=$$@
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb $(call stamp,$(1),route)
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(call results,$(1))/5_3_fillcell.odb: $(call results,$(1))/5_1_grt.odb $(call stamp,$(1),route)
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell
+
+# POWER RECOVERY
+# Cells on paths well above the margin at the slow corner are sized down and rerouted, then hold is timed
+# again at the fast corner, each corner in a session of its own. The stage saves its own database, which
+# the final stage reads as the routed layout.
+$(call results,$(1))/5_4_recover.odb: $(call results,$(1))/5_3_fillcell.odb $(call stamp,$(1),recover)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/power_recovery.tcl RUN_LOG_NAME_STEM=5_4_recover_setup \
+	  CORNERS=slow POWER_RECOVERY_START=$$< POWER_RECOVERY_RESULT=$$(@D)/5_4_recover_setup.odb $$(call recovery_settings,$(1))
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/power_recovery.tcl RUN_LOG_NAME_STEM=5_4_recover_hold \
+	  CORNERS=fast POWER_RECOVERY_START=$$(@D)/5_4_recover_setup.odb POWER_RECOVERY_RESULT=$$@ $$(call recovery_settings,$(1))
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/$(if $(filter $(1),$(RECOVERY_LEVELS)),5_4_recover.odb,5_3_fillcell.odb)
+	$(if $(filter $(1),$(RECOVERY_LEVELS)),cp $$< $$@,$(call orfs,$(1)) do-5_route)
+	$(call orfs,$(1)) do-5_route.sdc
 
 # FINAL REPORT AND GDS
 $(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb $(call stamp,$(1),final)

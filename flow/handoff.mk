@@ -8,11 +8,7 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
 # SOURCES
-# The base is the flow's final layout, and the top's is the metal-only ECO's; the 940 ps revision is the
-# timing ECO's
-HANDOFF_ODB_980_prach_top ?= $(fix_results)/6_final.odb
-HANDOFF_GDS_980_prach_top ?= $(fix_results)/6_final.gds
-HANDOFF_SPEF_980_prach_top ?= $(fix_results)/6_final.rc.spef
+# The base is the flow's final layout and the 940 ps revision the timing ECO's
 define handoff_sources
 HANDOFF_ODB_980_$(1) ?= $(call results,$(1))/6_final.odb
 HANDOFF_GDS_980_$(1) ?= $(call results,$(1))/6_final.gds
@@ -83,7 +79,6 @@ endef
 # SPARE INVENTORY
 # Name, module, clock, kind, master, place and state of every spare, from the layout of each revision; a
 # spare that a metal-only ECO took is marked used
-HANDOFF_DEF_980_prach_top ?= $(fix_results)/6_final.def
 define handoff_spare_rules
 HANDOFF_DEF_980_$(2) ?= $(call results,$(2))/6_final.def
 HANDOFF_DEF_940_$(2) ?= build/eco/$(2)/final/6_final.def

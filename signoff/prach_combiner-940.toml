@@ -25,3 +25,9 @@ vars = { CLK_PERIOD_PS = "940" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/prach_combiner.sdc"]
+
+# POWER
+# Release 3.0 target: no partition's power rises above its release 2.0 figure (the plan, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 23.32

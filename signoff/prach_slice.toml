@@ -35,3 +35,9 @@ build = "python3 tests/faults/swap_flop_input.py"
 command = "make --no-print-directory equiv-prach_slice"
 says = "EQUIVALENCE FAIL prach_slice"
 needs = ["build/flow/prach_slice/prach_slice.place.def"]
+
+# POWER
+# Release 3.0 target: no partition's power rises above its release 2.0 figure (the plan, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 32.1

@@ -13,7 +13,7 @@ figure = "period_ns"
 max = 0.94
 
 [files]
-synth = "build/eco/fix/synth/prach_top.v"
+synth = "build/flow/prach_top/synth/prach_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -26,6 +26,15 @@ files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_re
 plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=skew_0",
   "+test=skew_1", "+test=skew_2", "+test=skew_3", "+test=skew_4", "+test=hresetn", "+test=traffic_levels",
   "+test=traffic_dump", "+test=pass_done"]
+timescale = "1ns/1ps"
+
+# OVERLAP BENCH
+# Occasions that start while the previous one is still paired (review finding P4), an idle stretch with
+# the configuration committed, a stream held back while the other ports wait, and a reset during idle
+[[extra_bench]]
+top = "prach_overlap_tb"
+files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv", "tb/prach_overlap_tb.sv"]
+plusargs = ["+test=overlap", "+test=overlap_zones", "+test=idle_after", "+test=hold_loaded", "+test=reset_idle"]
 timescale = "1ns/1ps"
 
 [[mode]]
@@ -53,3 +62,9 @@ lef = "build/flow/prach_combiner/views-940/prach_combiner.lef"
 report = "build/signoff-results/prach_combiner-940/report.json"
 gds = "build/eco/prach_combiner/final/6_final.gds"
 lib = { slow = "build/flow/prach_combiner/views-940/prach_combiner_slow.lib", typical = "build/flow/prach_combiner/views-940/prach_combiner_typical.lib", fast = "build/flow/prach_combiner/views-940/prach_combiner_fast.lib" }
+
+# POWER
+# Release 3.0 target: sign-off's power of the whole block under the workload run at FF, 10% below release 2.0's 164.3 mW (the plan, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 147.9

@@ -1,14 +1,11 @@
-include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml", "$fix/frozen.toml"]
-design = "$fix/design.json"
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml"]
+design = "design.json"
 
-# The spare base's routed top with the metal-only ECO of the reset status masks, judged against the patched
-# RTL and its synthesis, and frozen against the spare base
 [vars]
-fix = "build/eco/fix"
-layout = "build/flow/prach_top/results/asap7/prach_top/fix"
+layout = "build/flow/prach_top/results/asap7/prach_top/base"
 
 [files]
-synth = "$fix/synth/prach_top.v"
+synth = "build/flow/prach_top/synth/prach_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
@@ -21,6 +18,15 @@ files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_re
 plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=skew_0",
   "+test=skew_1", "+test=skew_2", "+test=skew_3", "+test=skew_4", "+test=hresetn", "+test=traffic_levels",
   "+test=traffic_dump", "+test=pass_done"]
+timescale = "1ns/1ps"
+
+# OVERLAP BENCH
+# Occasions that start while the previous one is still paired (review finding P4), an idle stretch with
+# the configuration committed, a stream held back while the other ports wait, and a reset during idle
+[[extra_bench]]
+top = "prach_overlap_tb"
+files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv", "tb/prach_overlap_tb.sv"]
+plusargs = ["+test=overlap", "+test=overlap_zones", "+test=idle_after", "+test=hold_loaded", "+test=reset_idle"]
 timescale = "1ns/1ps"
 
 [[mode]]
@@ -51,7 +57,7 @@ name = "hreadyout_unreset"
 build = "python3 tests/faults/unreset_hreadyout.py"
 command = "make --no-print-directory xcheck"
 says = "XCHECK FAIL on the RTL"
-needs = ["build/eco/fix/synth/prach_top.v"]
+needs = ["build/flow/prach_top/synth/prach_top.v"]
 
 # The patch loses its masks of the status event bits, so the reset bench must fail on the patched RTL
 [[fault]]
@@ -66,6 +72,13 @@ name = "pass_done_unmasked"
 build = "python3 tests/faults/unmask_pass_done.py"
 command = "make --no-print-directory reset-bench"
 says = "RESET BENCH FAIL: 1 of"
+
+# One clock gate closes a cycle before its drain ends, so the port-trace comparison with freeze 2 must fail
+[[fault]]
+name = "gate_drain_cut"
+build = "python3 tests/faults/cut_gate_drain.py"
+command = "make --no-print-directory port-trace"
+says = "PORT TRACE FAIL"
 
 # The own checks below read each level's sign-off results as make keeps them in build/signoff-results/: the
 # partitions' from their whole runs, the top's from its run of parasitics, power and ir that comes before
@@ -99,7 +112,7 @@ build = "python3 tests/faults/lower_top_voltage.py"
 command = "make --no-print-directory check-levels"
 says = "FAIL ir sum VDD"
 needs = ["build/signoff-results/prach_top/ir/VDD.voltage.csv", "build/signoff-results/prach_top/ir/VSS.voltage.csv",
-         "build/flow/prach_top/results/asap7/prach_top/fix/6_final.def",
+         "build/flow/prach_top/results/asap7/prach_top/base/6_final.def",
          "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
          "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
          "build/signoff-results/prach_slice/ir/VDD.voltage.csv", "build/signoff-results/prach_slice/ir/VSS.voltage.csv",
@@ -111,8 +124,14 @@ build = "python3 tests/faults/shift_bump_grid.py"
 command = "make --no-print-directory check-levels"
 says = "FAIL B1 bumps: VDD and VSS bumps stand 20.0 um apart in x"
 needs = ["build/signoff-results/prach_top/ir/VDD.voltage.csv", "build/signoff-results/prach_top/ir/VSS.voltage.csv",
-         "build/flow/prach_top/results/asap7/prach_top/fix/6_final.def",
+         "build/flow/prach_top/results/asap7/prach_top/base/6_final.def",
          "build/flow/prach_slice/results/asap7/prach_slice/base/6_final.def",
          "build/flow/prach_combiner/results/asap7/prach_combiner/base/6_final.def",
          "build/signoff-results/prach_slice/ir/VDD.voltage.csv", "build/signoff-results/prach_slice/ir/VSS.voltage.csv",
          "build/signoff-results/prach_combiner/ir/VDD.voltage.csv", "build/signoff-results/prach_combiner/ir/VSS.voltage.csv"]
+
+# POWER
+# Release 3.0 target: sign-off's power of the whole block under the workload run at FF, 10% below release 2.0's 160.0 mW (the plan, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 144.0

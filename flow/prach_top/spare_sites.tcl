@@ -9,6 +9,9 @@
 # of the east cluster, so that channel took four more modules. The second overflowed global routing where
 # the gather and response buses turn into the north channel beside slice 1 and slice 2, so the modules
 # there were taken out.
+#
+# Release 2.0 left the east edge's scan port buffers 126 um from the nearest module, so the east channel
+# takes three, about 48 um apart.
 set ::spare_sites {
   252.9   6.0 clk
   252.9  12.0 clk
@@ -50,4 +53,7 @@ set ::spare_sites {
   405.8  60.0 clk
   405.8  85.0 clk
   529.3 140.0 clk
+  652.7  30.0 clk
+  652.7  78.0 clk
+  652.7 126.0 clk
 }

@@ -1,0 +1,34 @@
+include = ["signoff/prach_slice.limits.toml", "signoff/prach_slice.design.toml", "$eco/frozen.toml"]
+design = "build/power/designs/prach_slice-940-idle.json"
+
+# The ECO's folder of this level, and the layout that it signs off
+[vars]
+eco = "build/eco/prach_slice"
+layout = "build/eco/prach_slice/final"
+
+# The revision's own target: the included limit holds the clock to the base's 0.98 ns, so this goal holds
+# the revision to 940 ps (the customer's requirements, targets: main clock)
+[[goal]]
+figure = "period_ns"
+max = 0.94
+
+[files]
+synth = "build/flow/prach_slice/synth/prach_slice.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_slice.sdc"]
+vars = { CLK_PERIOD_PS = "940" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_slice.sdc"]
+
+# IDLE WINDOW
+# The idle bench prints its window once the configuration is committed and the core has settled
+[power]
+workload = "test=idle"
+from_ns = "idle_from_ns"
+to_ns = "idle_to_ns"
