@@ -63,7 +63,7 @@ module prach_occasion_sequencer
 
   // IDLE HOLD
   input  logic         tone_busy,
-  input  logic [3:0]   port_busy,            // a beat at the port or in its stage
+  input  logic [3:0]   port_busy,            // a beat in a spectrum stage
   input  logic         gather_busy,          // a request or response in a gather stage
   input  logic         report_busy,          // a report in the combiner's output or the report stage
   output logic         idle_hold

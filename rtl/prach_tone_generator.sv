@@ -75,10 +75,8 @@ module prach_tone_generator
   logic       phase_enable;
   logic [3:1] tone_delay;                    // phase_enable one to three cycles back
   logic       tone_enable;
-  logic       step_enable;
   logic       engine_enable;
   logic       tone_clk;
-  logic       step_clk;
   logic       engine_clk;
 
   function automatic logic [9:0] reduce(input logic [10:0] value);
@@ -214,8 +212,10 @@ module prach_tone_generator
   assign tone_window = lead_active | running;
   assign phase_enable = ~rst_n | (~idle_hold & tone_window);
   assign tone_enable = ~rst_n | (~idle_hold & (tone_window | tone_delay[1] | tone_delay[2]));
-  assign step_enable = ~rst_n | (~idle_hold & lead_active);
-  assign engine_enable = ~rst_n | (~idle_hold & (engine_pending | engine_init | engine_busy));
+  // The step registers load from step_next and share the engine's gate: on gates of their own the two
+  // groups sat on branches 86 ps apart at the fast corner, and the hold cells for that took the step paths'
+  // setup.
+  assign engine_enable = ~rst_n | (~idle_hold & (lead_active | engine_pending | engine_init | engine_busy));
   assign tone_bus_enable = ~idle_hold & tone_delay[3];
   assign busy = tone_window | engine_pending | engine_init | engine_busy | (|tone_delay);
 
@@ -230,13 +230,6 @@ module prach_tone_generator
     .gated_clk (tone_clk)
   );
 
-  prach_clock_gate u_step_gate (
-    .clk       (clk),
-    .enable    (step_enable),
-    .scan_en   (scan_en),
-    .gated_clk (step_clk)
-  );
-
   prach_clock_gate u_engine_gate (
     .clk       (clk),
     .enable    (engine_enable),
@@ -249,7 +242,7 @@ module prach_tone_generator
     if (rst_n) begin
       assert (tone_enable || !(lead_end || running || tone_delay[1] || tone_delay[2]))
         else $error("tone registers change behind a closed gate");
-      assert (step_enable || !lead_end)
+      assert (engine_enable || !lead_end)
         else $error("step registers change behind a closed gate");
       assert (engine_enable || !(engine_start || engine_init || engine_busy))
         else $error("engine registers change behind a closed gate");
@@ -277,7 +270,7 @@ module prach_tone_generator
         end
       end
 
-      always_ff @(posedge step_clk) begin
+      always_ff @(posedge engine_clk) begin
         if (lead_end) begin
           step[i] <= step_next[i];
           step_wrapped[i] <= step_next[i] + 10'(1024 - BINS);

@@ -381,7 +381,6 @@ module prach_top
       gather_busy = gather_busy | combiner_request_valid[s] | slice_request_valid[s];
       gather_busy = gather_busy | slice_response_valid[s] | combiner_response_valid[s];
     end
-    port_busy = port_busy | {fft3_valid, fft2_valid, fft1_valid, fft0_valid};
   end
 
   assign report_busy = combiner_rpt_valid | ~report_stage_empty;

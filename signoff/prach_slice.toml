@@ -36,6 +36,13 @@ command = "make --no-print-directory equiv-prach_slice"
 says = "EQUIVALENCE FAIL prach_slice"
 needs = ["build/flow/prach_slice/prach_slice.place.def"]
 
+# A lag lane's gate loses its drain, so the port-trace comparison with freeze 2 must fail
+[[fault]]
+name = "lane_drain_cut"
+build = "python3 tests/faults/cut_lane_drain.py"
+command = "make --no-print-directory port-trace PORT_TRACE_RUNS=workload"
+says = "lane datapath change behind a closed gate"
+
 # POWER
 # Release 3.0 target: no partition's power rises above its release 2.0 figure (the plan, Power recovery)
 [[goal]]

@@ -77,8 +77,8 @@ says = "RESET BENCH FAIL: 1 of"
 [[fault]]
 name = "gate_drain_cut"
 build = "python3 tests/faults/cut_gate_drain.py"
-command = "make --no-print-directory port-trace"
-says = "PORT TRACE FAIL"
+command = "make --no-print-directory port-trace PORT_TRACE_RUNS=workload"
+says = "tone registers change behind a closed gate"
 
 # The own checks below read each level's sign-off results as make keeps them in build/signoff-results/: the
 # partitions' from their whole runs, the top's from its run of parasitics, power and ir that comes before
