@@ -307,3 +307,120 @@ configurations. It did not read the RTL, the SDC in detail or the benches.
        new routes.
      - the spare coverage figure of every level (checks/spares.py); timing before and after the ECO in the
        record
+
+Power-recovery plan (release 3.0)
+---------------------------------
+
+A review of the plan's power recovery read the requirements, the plan, the specification and interface,
+the power records and the RTL of the slice input, slice control, lag store, spectrum bank, SRAM wrapper,
+port stages and gate, occasion sequencer, tone generator and combiner. It did not read the lanes, window,
+rotators, normalizer, power store, report queue, AHB block, crossing, SDC or scripts. A second read of the
+specification's power section against the RTL of freeze 3 is listed below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Gating the slice input as a unit on the registered beat valid stops its alignment and bank
+       accounting, which change on align_go and stream_release with no beat at the port. After a reset
+       every port then waits with fft_ready low, and at the first stream change stream 1's passes read
+       bank A. The lag store's shared request register loses gather requests the same way.
+     - serious
+     - Registers are gated, not units. Control state stays on the ungated clock, and each data register
+       group is gated on its own load condition.
+     - the port-trace comparison with freeze 2 (make port-trace) on the reset bench's align and skew runs
+       and the bench's order and workload runs
+   * - P2
+     - A gate keyed to a unit's start closes before its work ends: root 7's pairing and the end report
+       are lost, a stalled pairing under back-pressure loses its clock, and the energy pipeline freezes
+       before the occasion energy is latched.
+     - serious
+     - Each enable is the group's load condition ORed with every in-flight state behind it, with its drain
+       length in the specification.
+     - the port-trace comparison on test=backpressure and test=workload; the assertion beside every gate
+       that no register of its group takes a new value while the gate is closed, checked in every run of
+       the comparison
+   * - P3
+     - Holding the gather buses when no pass runs blocks the last root's 25 gather requests, which all
+       come after the last pass, in every occasion and in the zero-root occasion after every reset.
+     - serious
+     - Request and response stages are enabled on their own valid, and each tone-bus stage on the tone
+       window at its own depth.
+     - the port-trace comparison on every run of the bench and of the reset bench
+   * - P4
+     - A source that starts occasion n+1 while occasion n ends sends its first beats while no occasion is
+       in flight, and an idle hold would drop about 439 beats of stream 0.
+     - serious
+     - Idle needs no slice loading or holding a stream, empty port stages and nothing pending, and the
+       input path's data registers open on the beat valid whatever the idle hold says.
+     - test=overlap of the overlap bench (tb/prach_overlap_tb.sv), compared with freeze 2 by port trace
+   * - P5
+     - Sign-off adds each SRAM's stated power as a constant, so an idle window reads at least about 58 mW
+       before any clock or register power, and 20% of 144.0 mW cannot be met.
+     - serious
+     - The idle target is stated on the power less the stated SRAM power, against the busy figure on the
+       same basis, and release 2.0's idle figure is measured the same way.
+     - busy and idle power of 2.0 and 3.0 at both revisions in the power record (runs/power.rst) and the
+       idle check (make idle-power)
+
+A second review read the specification's power section against the RTL of freeze 3 (every file changed
+from freeze 2, with the clock gate, port gate, reset synchronizer, spectrum and skid stages, twiddle, report
+queue and crossing gates), checks/port_trace.py and the benches' run lists, ran the port-trace comparison
+and a checker of the idle hold bound into its own build. It did not read the bench bodies, the idle check,
+the power scripts, prach_slice_control, prach_ahb_regs, the twiddle ROM or the SRAM wrappers, and ran no
+synthesis or timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The idle hold never changes a gate's enable: its conditions hold every term that it masks a cycle
+       earlier, so each held enable is already low (0 of 1,170 to 30,101 held cycles in seven runs).
+     - moderate
+     - The specification says that the hold closes nothing on its own and that the idle figures come
+       from each group's own enable; the hold stays as the plan's guard.
+     - the idle power runs (make idle-power), which measure what the groups' own enables give
+   * - R3-2
+     - fft0..3_valid fed the idle hold's flop through its AND, a new path from an input port to a flop
+       outside the port stages.
+     - moderate
+     - The raw port term is removed; the spectrum stage's valid stands for a waiting beat.
+     - the port-trace comparison on the changed RTL; the top's sign-off slack
+   * - R3-3
+     - The gather stages' enables come from the partitions' boundary flops across the channel to the
+       gates' enable pins, a path that the port budgets were not set for.
+     - minor
+     - None in the RTL; the gates' enable paths are timed with the rest.
+     - sign-off's slack check at the top (clock-gating checks of both revisions)
+   * - R3-4
+     - Ten assertions check "condition implies enable" where the enable is that condition, so they
+       cannot fail on this RTL, and only one gate had been shown to fail the comparison.
+     - minor
+     - A fault at every level: the lane's drain (slice), the rotator lane's lag term (combiner) and the
+       tone gate's drain (top), each caught by its assertion in the workload run.
+     - the [[fault]] entries lane_drain_cut, rotator_lag_term_dropped and gate_drain_cut
+   * - R3-5
+     - The text called the crossing's clk side ungated, though its shadow set keeps its gate from release
+       1.0, and applied the rules to gates that freeze 1 already had.
+     - minor
+     - The rules name release 3.0's gates and list the older ones, and the crossing's handshake and
+       synchronizer flops are named.
+     - reading the specification's power section
+   * - R3-6
+     - A few registers that steer control sit behind their data group's gate (pairing positions, tone
+       engine lag, issue_last and issue_skip).
+     - minor
+     - Listed as exceptions in the specification; each changes only in its group's enabled cycles.
+     - the assertions of those gates and the port-trace comparison
