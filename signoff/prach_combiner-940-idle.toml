@@ -1,4 +1,5 @@
-include = ["signoff/prach_combiner.limits.toml", "signoff/prach_combiner.design.toml", "$eco/frozen.toml"]
+include = ["signoff/prach_combiner.limits.toml", "signoff/prach_combiner.design.toml"]
+# The idle run times power alone, so no frozen table is read
 design = "build/power/designs/prach_combiner-940-idle.json"
 
 # The ECO's folder of this level, and the layout that it signs off

@@ -1,4 +1,5 @@
-include = ["signoff/prach_slice.limits.toml", "signoff/prach_slice.design.toml", "$eco/frozen.toml"]
+include = ["signoff/prach_slice.limits.toml", "signoff/prach_slice.design.toml"]
+# The idle run times power alone, so no frozen table is read
 design = "build/power/designs/prach_slice-940-idle.json"
 
 # The ECO's folder of this level, and the layout that it signs off

@@ -1,4 +1,5 @@
-include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml", "$eco/frozen.toml"]
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top.design.toml"]
+# The idle run times power alone, so no frozen table is read
 design = "build/power/designs/prach_top-940-idle.json"
 
 # The ECO's folder of this level, and the layout that it signs off
