@@ -239,6 +239,32 @@ foreach net [$block getNets] {
     }
   }
 }
+# The scan enable's buffer tree is constant in the functional mode that the stage times, so its slews
+# would go unseen there; it stays as built
+set pending {}
+set visited [dict create]
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+        && ![dict exists $visited [$inst getName]]} {
+      dict set visited [$inst getName] 1
+      dict set kept [$inst getName] 1
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] getType] ne "CORE"
       || [regexp {^(DFF|SDF|ICG|TIE|TAP|FILLER|DECAP)} [[$inst getMaster] getName]]} {
