@@ -17,6 +17,10 @@ PROBE = "prach_port_probe"
 PROBE_INSTANCE = "u_port_probe"
 PERIOD_NS = "0.98"
 
+# The gate assertions are the bench's and are bound into the current tree only, because freeze 2 has
+# other gates
+GATE_CHECKS = "checks/gate_checks.sv"
+
 BENCHES = {
     "bench": {
         "top": "prach_tb",
@@ -300,6 +304,41 @@ def extract_reference(folder):
     return rtl
 
 
+# GATE CHECKS
+def gate_checks(rtl):
+    """Checks that every checker is bound to a module of the tree and returns the file and the checkers."""
+    path = REPOSITORY / GATE_CHECKS
+    if not path.is_file():
+        raise TraceError(f"missing {GATE_CHECKS}")
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    checkers = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    binds = re.findall(r"^\s*bind\s+(\w+)\s+(\w+)\s+\w+\s*\(", text, re.M)
+    if not checkers or not binds:
+        raise TraceError(f"{GATE_CHECKS} holds no checker or no bind")
+    modules = set()
+    for source in sorted(pathlib.Path(rtl).glob("*.sv")):
+        modules.update(re.findall(r"^\s*module\s+(\w+)", source.read_text(), re.M))
+    for target, checker in binds:
+        if target not in modules:
+            raise TraceError(f"{GATE_CHECKS} binds {checker} to {target}, which is no module of {rtl}")
+        if checker not in checkers:
+            raise TraceError(f"{GATE_CHECKS} binds {checker}, which it does not define")
+    unbound = sorted(checkers - {checker for _, checker in binds})
+    if unbound:
+        raise TraceError(f"{GATE_CHECKS} never binds {unbound[0]}")
+    if not re.search(r"\$error\(", text):
+        raise TraceError(f"{GATE_CHECKS} holds no $error message")
+    return [path], sorted(checkers)
+
+
+def unbound_checkers(tree, checkers):
+    """Returns the checkers that the elaborated design of a bench never instantiates."""
+    text = tree.read_text(errors="replace")
+    addresses = dict(re.findall(r'"type":"MODULE","name":"(\w+)","addr":"([^"]+)"', text))
+    instantiated = set(re.findall(r'"type":"CELL",[^{}]*?"modp":"([^"]+)"', text))
+    return [checker for checker in checkers if addresses.get(checker) not in instantiated]
+
+
 # BUILD
 def file_list(bench, rtl, folder):
     source = REPOSITORY / BENCHES[bench]["files"]
@@ -340,17 +379,18 @@ def fingerprint(paths, words):
     return digest.hexdigest()
 
 
-def build(bench, rtl, folder, probe_files, jobs):
+def build(bench, rtl, folder, probe_files, jobs, checks=None):
     top = BENCHES[bench]["top"]
+    check_files, checkers = checks or ([], [])
     listing, inputs = file_list(bench, rtl, folder)
     verilator = shutil.which("verilator")
     if verilator is None:
         raise TraceError("verilator not found")
     command = ["verilator", "--main", "--exe", "--timing", "--assert", "--trace", "-Wno-fatal",
                "--timescale", "1ns/1ps", "--top-module", top, "-f", str(listing),
-               *[str(path) for path in probe_files], "-Mdir", str(folder / "obj")]
+               *[str(path) for path in list(probe_files) + check_files], "-Mdir", str(folder / "obj")]
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
-    stamp = fingerprint(inputs + list(probe_files), command + [version])
+    stamp = fingerprint(inputs + list(probe_files) + check_files, command + [version])
     binary = folder / "obj" / f"V{top}"
     stamp_file = folder / "stamp"
     if binary.is_file() and stamp_file.is_file() and stamp_file.read_text() == stamp:
@@ -363,6 +403,19 @@ def build(bench, rtl, folder, probe_files, jobs):
         verilate = subprocess.run(command, cwd=REPOSITORY, stdout=output, stderr=subprocess.STDOUT)
         if verilate.returncode != 0:
             raise TraceError(f"verilator failed on {bench}, see {log}")
+        if checkers:
+            tree = folder / "elaborated"
+            elaborate = subprocess.run(["verilator", "--json-only",
+                                        *[word for word in command[1:command.index("-Mdir")]
+                                          if word not in ("--main", "--exe", "--trace")],
+                                        "-Mdir", str(tree)], cwd=REPOSITORY, stdout=output,
+                                       stderr=subprocess.STDOUT)
+            if elaborate.returncode != 0:
+                raise TraceError(f"verilator could not elaborate {bench} for its gate checks, see {log}")
+            unbound = unbound_checkers(tree / f"V{top}.tree.json", checkers)
+            if unbound:
+                raise TraceError(f"{unbound[0]} is bound to no instance of {bench}" +
+                                 (f" (and {len(unbound) - 1} more)" if len(unbound) > 1 else ""))
         objects = folder / "obj"
         wrapper = objects / "port_trace_build.mk"
         rules = [f"include V{top}.mk"]
@@ -402,7 +455,10 @@ def simulate(binary, run, folder, timeout):
     failed = [line for line in text.splitlines()
               if line.startswith("ERROR") or line.startswith("%Error") or "Assertion failed" in line]
     if failed:
-        return trace, seconds, failed[0][:200]
+        # A checker's %m repeats the instance path that the simulator already prints, and the path can
+        # push the message out of the line's first 200 characters
+        line = re.sub(r"Assertion failed in (\S+): \1: ", r"Assertion failed in \1: ", failed[0])
+        return trace, seconds, line[:240]
     if status != 0:
         return trace, seconds, f"exit status {status}"
     if last != "BENCH PASS":
@@ -455,6 +511,11 @@ def main(arguments=None):
     ports = reference_ports
     probe_files = write_probe(ports, out / "probe")
     trees = {"freeze2": reference_rtl, "current": current_rtl}
+    try:
+        checks = {"current": gate_checks(current_rtl)}
+    except (TraceError, OSError) as error:
+        print(f"PORT TRACE FAIL: {error}")
+        return 1
     print(f"comparing {current_rtl} with freeze 2 ({REFERENCE_COMMIT} and {REFERENCE_PATCH}) "
           f"on {len(ports)} ports of {TOP}", flush=True)
 
@@ -475,7 +536,8 @@ def main(arguments=None):
         futures = {}
         for bench in sorted({bench for bench, _ in runs}, key=benches.index):
             for tree, rtl in trees.items():
-                futures[pool.submit(build, bench, rtl, out / tree / bench, probe_files, build_jobs)] = (bench, tree)
+                futures[pool.submit(build, bench, rtl, out / tree / bench, probe_files, build_jobs,
+                                      checks.get(tree))] = (bench, tree)
         for future in concurrent.futures.as_completed(futures):
             bench, tree = futures[future]
             try:

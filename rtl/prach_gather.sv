@@ -226,13 +226,6 @@ module prach_gather
     .gated_clk (sum_clock)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (sum_enable || gather_state != GATHER_ADD)
-        else $error("gather sum changes behind a closed gate");
-    end
-  end
-
   always_ff @(posedge sum_clock) begin
     if (gather_state == GATHER_ADD) begin
       sum_low <= total_low[33:0];
@@ -401,14 +394,6 @@ module prach_gather
     .scan_en   (scan_en),
     .gated_clk (feed_clock)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (feed_enable
-              || {head, 35'(signed'(head[33:0])) + 35'(signed'(head[67:34]))} === {lag_im, lag_re, lag_sum})
-        else $error("lane feed changes behind a closed gate");
-    end
-  end
 
   // The lanes multiply the tone by re + im, which is formed here once for both
   always_ff @(posedge feed_clock) begin

@@ -192,32 +192,4 @@ module prach_lag_lane
     sum_im <= (sum_first ? '0 : sum_im) + LANE_SUM_W'(derotated_im);
   end
 
-  // GATE CHECK
-  logic products_held;
-  logic derotation_held;
-  logic sums_held;
-
-  assign products_held = ii_high == near_i * far_i_high && ii_low == near_i * far_i_low
-                         && qq_high == near_q * far_q_high && qq_low == near_q * far_q_low
-                         && qi_high == near_q * far_i_high && qi_low == near_q * far_i_low
-                         && iq_high == near_i * far_q_high && iq_low == near_i * far_q_low
-                         && product_re == (PRODUCT_W'(ii_high) <<< 8) + PRODUCT_W'(ii_low)
-                                          + (PRODUCT_W'(qq_high) <<< 8) + PRODUCT_W'(qq_low)
-                         && product_im == (PRODUCT_W'(qi_high) <<< 8) + PRODUCT_W'(qi_low)
-                                          - (PRODUCT_W'(iq_high) <<< 8) - PRODUCT_W'(iq_low);
-  assign derotation_held = real_high == real_high_whole && real_low == real_low_whole[PART_W-1:6]
-                           && imag_high == imag_high_whole && imag_low == imag_low_whole[PART_W-1:6]
-                           && derotated_re == rotated_re[HIGH_W-1:9]
-                           && derotated_im == rotated_im[HIGH_W-1:9];
-  assign sums_held = sum_re == (sum_first ? '0 : sum_re) + LANE_SUM_W'(derotated_re)
-                     && sum_im == (sum_first ? '0 : sum_im) + LANE_SUM_W'(derotated_im);
-
-  // A compare with unknown bits passes, so four-state runs check the known bits only.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (active || (products_held && derotation_held && sums_held) !== 1'b0)
-        else $error("%m: lane datapath change behind a closed gate");
-    end
-  end
-
 endmodule

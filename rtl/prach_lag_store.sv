@@ -187,18 +187,6 @@ module prach_lag_store
     .gated_clk (entry_clk)
   );
 
-  // A compare with unknown bits passes, so four-state runs check the known bits only.
-  logic entries_held;
-
-  assign entries_held = lane_index[0] == read_lane && lane_entry[0] == read_entry
-                        && lane_index[1] == lane_index[0] && lane_entry[1] == lane_entry[0];
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (entry_enable || entries_held !== 1'b0) else $error("%m: entry change behind a closed gate");
-    end
-  end
-
   always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 2; stage++) begin
@@ -225,13 +213,6 @@ module prach_lag_store
     .scan_en   (scan_en),
     .gated_clk (stored_clk)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (stored_enable || !(lane_pending[0] || gather_pending[0]))
-        else $error("%m: stored word change behind a closed gate");
-    end
-  end
 
   always_ff @(posedge stored_clk) begin
     if (lane_pending[0] || gather_pending[0]) begin
@@ -295,17 +276,6 @@ module prach_lag_store
     .scan_en   (scan_en),
     .gated_clk (value_clk)
   );
-
-  logic value_held;
-
-  assign value_held = write_value[31:0] == base_re + lane_value_re + STORE_W'(lane_re[7])
-                      && write_value[63:32] == base_im + lane_value_im + STORE_W'(lane_im[7]);
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (value_enable || value_held !== 1'b0) else $error("%m: write value change behind a closed gate");
-    end
-  end
 
   always_ff @(posedge value_clk) begin
     write_value[31:0] <= base_re + lane_value_re + STORE_W'(lane_re[7]);

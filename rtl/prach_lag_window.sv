@@ -213,17 +213,6 @@ module prach_lag_window
     .gated_clk (bin_clk)
   );
 
-  // A compare with unknown bits passes, so four-state runs check the known bits only.
-  logic bins_held;
-
-  assign bins_held = (step_run[1] ? window[0] : '0) == near_bin && tapped == far_bin;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (bin_enable || bins_held !== 1'b0) else $error("%m: lane input change behind a closed gate");
-    end
-  end
-
   // Outside a pass X[k] is held at zero, so the lanes add zero products and their sums stay.
   always_ff @(posedge bin_clk) begin
     near_bin <= step_run[1] ? window[0] : '0;

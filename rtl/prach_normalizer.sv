@@ -185,16 +185,6 @@ module prach_normalizer (
     .gated_clk (datapath_clock)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (datapath_enable || (step == STEP_IDLE && !root_start
-              && operand_re === 46'(sum_re) && operand_im === sum_im
-              && {high_high, high_low, low_low}
-                 === {16'(square_high * square_high), 18'(square_high * square_low), 20'(square_low * square_low)}))
-        else $error("normalizer datapath changes behind a closed gate");
-    end
-  end
-
   // DIVIDE COUNT
   always_ff @(posedge clk) begin
     case (step)

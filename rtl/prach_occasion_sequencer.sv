@@ -270,13 +270,6 @@ module prach_occasion_sequencer
     .gated_clk (pass_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (pass_enable || !(issue_now || state == PREPARE))
-        else $error("pass registers change behind a closed gate");
-    end
-  end
-
   always_ff @(posedge pass_clk) begin
     if (issue_now) begin
       issue_root <= root;

@@ -120,7 +120,6 @@ module prach_peak_pair
   logic         context_clock;
   logic         pipeline_enable;
   logic         pipeline_clock;
-  logic [15:0]  candidate_next;
 
   assign idle = (state == PAIR_IDLE);
   assign queue_space = (queue_free != 4'd0);
@@ -147,13 +146,6 @@ module prach_peak_pair
     .scan_en   (scan_en),
     .gated_clk (context_clock)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (context_enable || !(handoff && state == PAIR_IDLE))
-        else $error("pairing context changes behind a closed gate");
-    end
-  end
 
   always_ff @(posedge context_clock) begin
     if (handoff && state == PAIR_IDLE) begin
@@ -253,24 +245,6 @@ module prach_peak_pair
       candidate <= {sum_exponent + 5'd1, fraction_total[11:1]};
     end else begin
       candidate <= {sum_exponent, fraction_total[10:0]};
-    end
-  end
-
-  assign candidate_next = sum_zero ? 16'h0000
-                          : (fraction_total[12] && sum_exponent == 5'd31) ? 16'hFFFF
-                          : fraction_total[12] ? {sum_exponent + 5'd1, fraction_total[11:1]}
-                          : {sum_exponent, fraction_total[10:0]};
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (pipeline_enable || (!(read_enable || access_valid || candidate_valid || state == PAIR_ZONE)
-              && {pair_main, pair_alias, pair_doppler, pair_edge}
-                 === {read_main, alias_minus ? read_minus : read_plus, alias_minus, read_edge}
-              && {sum_doppler, sum_edge, sum_zero, sum_exponent, sum_mantissa, sum_small, sum_distance}
-                 === {pair_doppler, pair_edge, larger == 16'h0000, larger,
-                     (smaller == 16'h0000) ? 12'h000 : {1'b1, smaller[10:0]}, 5'(larger[15:11] - smaller[15:11])}
-              && {candidate_doppler, candidate_edge, candidate} === {sum_doppler, sum_edge, candidate_next}))
-        else $error("pairing pipeline changes behind a closed gate");
     end
   end
 

@@ -60,13 +60,6 @@ module prach_power_store (
     .gated_clk (metric_clock)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (metric_enable || !(metric_valid || root_start || (peak_update && pair_peak > peak)))
-        else $error("power store metric registers change behind a closed gate");
-    end
-  end
-
   always_ff @(posedge metric_clock) begin
     if (metric_valid && !pair[0]) begin
       held <= {metric_odd, metric_even};

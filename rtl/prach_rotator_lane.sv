@@ -64,19 +64,6 @@ module prach_rotator_lane #(
     .gated_clk (lane_clock)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (lane_enable || (!(valid_delay[0] || valid_delay[1])
-              && {cosine, tone_minus, tone_plus} === {tone_re, -13'(signed'(tone_im)) - 13'(signed'(tone_re)),
-                                                     13'(signed'(tone_re)) - 13'(signed'(tone_im))}
-              && {sum_cosine_low, sum_cosine_high, re_minus_low, re_minus_high, im_plus_low, im_plus_high}
-                 === {41'(lag_sum * cosine_low), 41'(lag_sum * cosine_high), 41'(lag_re * minus_low),
-                     41'(lag_re * minus_high), 41'(lag_im * plus_low), 41'(lag_im * plus_high)}
-              && {term_re, term_im} === {35'(rounded_re >>> 11), 35'(rounded_im >>> 11)}))
-        else $error("rotator lane changes behind a closed gate");
-    end
-  end
-
   // PHASE
   // The phase of lag l is l*d mod 839, stepped by d from lag to lag. Delay 839 of the last pair wraps
   // to 0; its sum is never stored.

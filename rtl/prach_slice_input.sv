@@ -413,31 +413,6 @@ module prach_slice_input
     bin_energy <= ({16'd0, high_squares} << 16) + ((32'(cross_i) + 32'(cross_q)) <<< 9) + {15'd0, low_squares};
   end
 
-  // A compare with unknown bits passes, so four-state runs check the known bits only.
-  logic write_stage_held;
-  logic squares_held;
-
-  assign write_stage_held = write_bank == load_bank && write_word == bin_count[9:1]
-                            && write_data == (complete ? {32'd0, head_data} : {head_data, even_bin})
-                            && energy_bin == head_data;
-  assign squares_held = high_squares == 16'(high_i * high_i) + 16'(high_q * high_q)
-                        && low_squares == 17'(energy_bin[7:0] * energy_bin[7:0])
-                                          + 17'(energy_bin[23:16] * energy_bin[23:16])
-                        && cross_i == 16'(high_i * low_i) && cross_q == 16'(high_q * low_q)
-                        && bin_energy == ({16'd0, high_squares} << 16)
-                                         + ((32'(cross_i) + 32'(cross_q)) <<< 9) + {15'd0, low_squares};
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (input_enable || (skid_count == 2'd0 && !beat_valid && !run_beat))
-        else $error("%m: skid or even bin change behind a closed gate");
-      assert (write_stage_enable || write_stage_held !== 1'b0)
-        else $error("%m: write stage change behind a closed gate");
-      assert (square_enable || squares_held !== 1'b0)
-        else $error("%m: energy square change behind a closed gate");
-    end
-  end
-
   // ENERGY GATES
   logic stream_enable;
   logic total_enable;
@@ -460,13 +435,6 @@ module prach_slice_input
     .scan_en   (scan_en),
     .gated_clk (total_clk)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (stream_enable || !energy_valid[2]) else $error("%m: stream energy change behind a closed gate");
-      assert (total_enable || !stream_energy_done) else $error("%m: energy total change behind a closed gate");
-    end
-  end
 
   always_ff @(posedge stream_clk) begin
     if (energy_valid[2]) begin

@@ -67,12 +67,6 @@ module prach_spectrum_bank (
     .gated_clk (read_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (data_enable || !read_pending) else $error("%m: read data change behind a closed gate");
-    end
-  end
-
   always_ff @(posedge read_clk) begin
     if (read_pending) begin
       read_data <= sram_data[read_select];

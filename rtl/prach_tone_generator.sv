@@ -237,18 +237,6 @@ module prach_tone_generator
     .gated_clk (engine_clk)
   );
 
-  // No register of a group may change while its gate is closed
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (tone_enable || !(lead_end || running || tone_delay[1] || tone_delay[2]))
-        else $error("tone registers change behind a closed gate");
-      assert (engine_enable || !lead_end)
-        else $error("step registers change behind a closed gate");
-      assert (engine_enable || !(engine_start || engine_init || engine_busy))
-        else $error("engine registers change behind a closed gate");
-    end
-  end
-
   // LANES
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_lane

@@ -360,19 +360,6 @@ module prach_top
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        assert (command_enable || slice_command[s][TONE_BUS_W-1:0] === tone_data)
-          else $error("tone bus stage %0d changes behind a closed gate", s);
-        assert (request_enable[s] || slice_request_addr[s] === combiner_request_addr[s])
-          else $error("gather request stage %0d changes behind a closed gate", s);
-        assert (response_enable[s] || !slice_response_valid[s])
-          else $error("gather response stage %0d takes a response behind a closed gate", s);
-      end
-    end
-  end
-
   // IDLE HOLD INPUTS
   always_comb begin
     gather_busy = 1'b0;

@@ -43,9 +43,3 @@ reason = "|S(d)| is at most 24 * (E / 2^12) plus rounding, so no metric exceeds 
 module = "prach_peak_pair"
 text = ["end else if (fraction_total[12] && sum_exponent == 5'd31) begin"]
 reason = "a paired metric adds two metrics below 2^10, so no sum carries out of exponent 31"
-
-
-[[coverage.exclude]]
-module = "prach_peak_pair"
-text = [": (fraction_total[12] && sum_exponent == 5'd31) ? 16'hFFFF"]
-reason = "the pipeline gate's assertion recomputes the candidate, and a paired metric adds two metrics below 2^10, so no sum carries out of exponent 31"

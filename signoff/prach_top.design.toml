@@ -68,11 +68,6 @@ text = ["end else if (fraction_total[12] && sum_exponent == 5'd31) begin"]
 reason = "a paired metric adds two metrics below 2^10, so no sum carries out of exponent 31"
 
 [[coverage.exclude]]
-module = "prach_peak_pair"
-text = [": (fraction_total[12] && sum_exponent == 5'd31) ? 16'hFFFF"]
-reason = "the pipeline gate's assertion recomputes the candidate, and a paired metric adds two metrics below 2^10, so no sum carries out of exponent 31"
-
-[[coverage.exclude]]
 module = "prach_occasion_sequencer"
 text = ["end else if (open_count != 4'd15) begin"]
 reason = "at most two occasions are in flight, one in the slices and one in the combiner, so the count of open occasions never reaches its ceiling of 15"
