@@ -343,9 +343,9 @@ specification's power section against the RTL of freeze 3 is listed below it.
      - serious
      - Each enable is the group's load condition ORed with every in-flight state behind it, with its drain
        length in the specification.
-     - the port-trace comparison on test=backpressure and test=workload; the assertion beside every gate
-       that no register of its group takes a new value while the gate is closed, checked in every run of
-       the comparison
+     - the port-trace comparison on test=backpressure and test=workload; the bench-side checker of every
+       gate (checks/gate_checks.sv), bound into every run of the comparison, which fails when a register
+       of its group takes a new value while the gate is closed
    * - P3
      - Holding the gather buses when no pass runs blocks the last root's 25 gather requests, which all
        come after the last pass, in every occasion and in the zero-root occasion after every reset.
@@ -409,7 +409,9 @@ synthesis or timing.
        cannot fail on this RTL, and only one gate had been shown to fail the comparison.
      - minor
      - A fault at every level: the lane's drain (slice), the rotator lane's lag term (combiner) and the
-       tone gate's drain (top), each caught by its assertion in the workload run.
+       tone gate's drain (top), each caught by its checker in the workload run. The checkers moved out of
+       the RTL into checks/gate_checks.sv, because sign-off's gate-level runs start other levels' RTL from
+       random states, where an RTL assertion fired before reset had acted.
      - the [[fault]] entries lane_drain_cut, rotator_lag_term_dropped and gate_drain_cut
    * - R3-5
      - The text called the crossing's clk side ungated, though its shadow set keeps its gate from release
