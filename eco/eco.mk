@@ -10,7 +10,7 @@ ECO_LEVELS := prach_slice prach_combiner prach_top
 # sign-off's extraction as sign-off does. At the combiner's 50 worst setup endpoints at 940 ps it read at
 # most 1.2 ps above sign-off (after round 1; 0.2 ps on the base), so the margin is that rounded up to
 # 2 ps, with 3 ps for the nets that a round of sizes or buffers reroutes after it has timed them.
-ECO_ROUNDS_prach_slice := 1
+ECO_ROUNDS_prach_slice := 2
 ECO_ROUNDS_prach_combiner := 1
 ECO_ROUNDS_prach_top := 1
 ECO_SETUP_MARGIN := 5
@@ -18,6 +18,8 @@ ECO_SETUP_MARGIN := 5
 # at 940 ps (combiner 942.1 ps against +5.0 ps of setup slack, slice 941.6 ps against +1.9 ps), which the top
 # then failed on, so the partitions' rounds aim 7 ps further. The slice met 940 ps unchanged in release 1.2
 # and takes a round from 2.0.
+# On freeze 3 the slice's first round (RVT to LVT) left a lane multiplier path at -2.0 ps (qq_low to
+# product_re[32], already LVT), so a second round takes LVT to SLVT.
 ECO_SETUP_MARGIN_prach_combiner := 12
 ECO_SETUP_MARGIN_prach_slice := 12
 # The top's own check of flat timing takes its port budgets from the mean clock arrival over every
