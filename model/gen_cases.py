@@ -152,8 +152,16 @@ def case_order():
         "NCS 40 makes each zone longer than 32 delays"])
 
 
+def case_floor():
+    return Case("floor", 104, [
+        Occasion([38], ncs=20, zones=8, truths=[Truth(0, 2, 14, -0.35, -10.0)], fraction=4),
+    ], ["one root at -10 dB a bin with FRACTION 4, whose largest metric has an odd exponent",
+        "zones 0 and 5 pass THRESHOLD and their edge tests, and their best paired metrics lie within a factor of "
+        "two below the scaled root peak, so only the preamble's zone reports"])
+
+
 CASES = [case_workload, case_levels, case_roots_u, case_zero, case_strong, case_dump, case_rootcount,
-         case_order, case_handoff]
+         case_order, case_handoff, case_floor]
 
 
 # BUILDING

@@ -77,3 +77,74 @@ which no metric near 576 reaches.
 The bench has 12 runs, 19.4 to 23.4 s together as sign-off measures them. A probe of the combiner's
 capture of a root's configuration (a weakness that an earlier sequencer showed) found no failing case in
 three runs that check every end report's root count. We list it as checked by these runs, not proved.
+
+Release 3.0
+-----------
+
+RTL freeze 3 adds register clock gates, hold conditions on the channel stages and the idle hold. The
+mutants check on it (``signoff run --only mutants`` at each level, at 4b5566d) fell below release 2.0's
+figures at every level, so we read each survivor against the plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 2.0
+     - freeze 3, before
+     - after
+   * - prach_slice
+     - 96.7% / 90%
+     - 96.7% / 85%
+     - no run added
+   * - prach_combiner
+     - 100% / 95%
+     - 96.7% / 90%
+     - 100% / 90%
+   * - prach_top
+     - 96.7% / 95%
+     - 93.3% / 95%
+     - no run added
+
+The first figure is over all modules, the second over control logic. The combiner's rerun is
+``signoff run signoff/prach_combiner.toml --only design,bench,coverage,mutants``, which passed its bench
+and kept lines and branches at 100%. Its design's own bench alone gives 96.7% / 90%.
+
+Killed
+~~~~~~
+
+* Bit 11 of the power store's pair peak stuck at 0 (combiner). It is the low exponent bit, so a root
+  whose largest metric has an odd exponent gets a peak up to a factor of two low, and the scaled peak
+  that each zone's best must reach falls with it. The new case floor has such a root at -10 dB a bin with
+  FRACTION 4. Zones 0 and 5 pass THRESHOLD and their edge tests but lie less than a factor of two below the
+  scaled peak, so only the preamble's zone reports. With the mutant zones 0 and 5 report as well. The
+  case is played by a new bench, prach_cases_tb (run floor, about 1 s), which checks every report
+  bit-exactly and is an [[extra_bench]] of the combiner's configuration.
+
+Not observable at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors are new in freeze 3. Each sits on a load or hold condition that saves power, and each
+changes a register only in cycles in which no output depends on it.
+
+* Slice 1's response word taken when its valid is low (combiner). The top's response stage holds the
+  word from one valid to the next, and a slice answers only a new request, which the gather issues after
+  its add. The gather reads the word in its add state, at least three cycles after the valid, when the
+  mutant's copy has caught up.
+* Slice 0's response valid stuck at 1 behind the top's response stage (top). The four slices run in
+  lockstep and answer each request in the same cycle, so slice 0 only looks arrived early. The gather
+  still waits for the other three, and by then slice 0's word has arrived as well. The idle hold's busy
+  term then never lets the block go idle, which costs power and moves no output.
+* The lane input gate of the lag window with its condition inverted (slice). On every step of a pass the
+  near and far bins load in both designs. Outside a pass the mutant misses some loads and adds others,
+  but the lane datapath is then stopped, or drains products that arrive after the last bin's, and every
+  sum restarts at the next pass's first bin.
+
+The other five are those of release 2.0 (above): the reset synchronizer's first stage (top), the
+store's done pulse one cycle early (slice), the store's energy flag and the power store's peak update
+without reset (slice and combiner), and the slice's alignment target, which here loads on any go pulse.
+The sequencer sends that pulse only while all four slices hold, so the target is the same.
+
+The release 3.0 targets therefore stay missed for the slice's control logic (85% against 90%), the
+combiner's control logic (90% against 95%) and the top over all modules (93.3% against 96.7%), and
+each missing kill is one of the survivors above. Sign-off counts the cases bench for the check, but a
+release counts the design's own bench alone, which already has its twelve runs.

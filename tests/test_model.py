@@ -130,6 +130,26 @@ def test_root_counts_and_saturated_detections():
     assert len(detections("rootcount", 0)) == 512
 
 
+
+def test_floor_zones_lie_within_a_factor_of_two_below_the_scaled_peak():
+    case, _, _ = built("floor")
+    occasion = case.occasions[0]
+    rng = np.random.default_rng(case.seed)
+    occasion_spectra([], rng, amplitude=gen_cases.AMPLITUDE)
+    data = gen_cases.occasion_data(occasion, rng)
+    config = gen_cases.occasion_config(occasion)
+    root = config.roots[0]
+    powers = model.metrics(model.transform(model.gathered_sums(data, root.u, root.c)), model.occasion_energy(data))
+    peak = max(powers)
+    assert (peak >> model.MANTISSA_BITS) % 2 == 1
+    floor = model.fraction_scale(peak, config.fraction)
+    halved = model.fraction_scale(max(power & ~(1 << model.MANTISSA_BITS) for power in powers), config.fraction)
+    zones = model.pair_root(powers, root.u, root.zones, config.ncs, config.threshold, config.fraction)
+    assert [zone.zone for zone in zones if zone.reported] == [2]
+    for number in (0, 5):
+        assert config.threshold <= halved <= zones[number].best < floor
+    assert [fields["preamble"] for fields in detections("floor")] == [2]
+
 # METRIC
 
 def test_metric_zero_energy_and_zero_power():
