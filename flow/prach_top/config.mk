@@ -39,6 +39,11 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max
 export PRE_CTS_TCL = $(PROJECT_FLOW)/prach_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/prach_top/post_cts.tcl
 
+# HOLD
+# With freeze 3's gates in its tree, the top's routed layout missed hold on fft3_data[20] by 0.16 ps at FF
+# with a margin of 10 ps
+export HOLD_SLACK_MARGIN = 15
+
 # GDS
 # The partitions' own layouts are merged into the top's stream
 export ADDITIONAL_GDS = $(FLOW_BUILD)/prach_slice/results/asap7/prach_slice/base/6_final.gds \
