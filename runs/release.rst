@@ -1,6 +1,63 @@
 Release runs
 ============
 
+Release 3.0 candidate: run release30c
+-------------------------------------
+
+Run release30c was a fresh clone of 4b5566d in its own folder, with build/ a link to an empty folder and
+the locked limits beside it, and ``make signoff SIGNOFF_FLAGS=--record``. It started at 11:48:12 UTC on
+2026-12-22. The session ended before its own checks had finished, so it has no exit status. Verdicts, in
+the order in which the runs took the lock::
+
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL prach_slice-940 (not signed off): 28 passed; failed: slack; ...
+    SIGNOFF PASS prach_combiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL prach_top (not signed off): 27 passed; failed: slack, electrical; open: goals; ...
+    SIGNOFF FAIL prach_top-940 (not signed off): 24 passed; failed: slack, clocks, electrical, levels; open: goals; ...
+
+The six idle power runs (SIGNOFF PARTIAL, power passed) ran before them. What failed, and what we changed:
+
+* prach_slice-940, setup at SS: -1.9 ps on one lane multiplier path (qq_low[0] to product_re[32]). The
+  slice's single round swaps RVT to LVT, and that path's cells were LVT already, so the round ended at
+  -2.0 ps and still passed its own check, which limits changes and not slack. Commit ab93f01 gives the
+  slice a second round (LVT to SLVT, 90 cells, 0.24% SLVT). In the development build that round reads
+  +11.9 ps setup at SS and +12.3 ps hold at FF, and ``signoff run --only slack,clocks,electrical`` on it
+  passed all three checks.
+* prach_top, electrical at SS: the fourth response stage's gate (an ICGx1) drove four leaf buffers of its
+  tree over a long net, 0.389 ns of slew against 0.32 ns. The top's post-tree script now gives a gate with
+  more than one load, or a net over 40 um, the ICGx4 cell (5 of 36 gates in the development build).
+* prach_top, hold at FF: fft3_data[20] to its skid register missed by 0.16 ps, with the top's hold margin
+  at 10 ps. The top's margin is now 15 ps. With both changes the development build's global route ended
+  4 tracks over the adjusted capacity in the main route and after repair_design (release30c: 10 and 9),
+  with 1,600 hold buffers (1,744), and ``signoff run --only slack,clocks,electrical`` on it passed all
+  three checks: setup +72.4 ps at SS, hold +6.5 ps at FF, no slew over its limit. No whole run has
+  judged it yet.
+* prach_top-940 failed on the same two items, on the slice-940's failed view (levels, and the slices'
+  minimum period, -9.0 ps), and on port skew: 31 of 404 port registers up to 48.9 ps from the mean
+  against 47 ps. The last is not yet understood, and is open.
+
+Everything else passed at the top, drc, lvs, ir, gatesim, mutants and faults included. The busy power
+goals failed as listed in signoff/pending: 148.48 mW at 980 ps against 144.0, 152.34 mW at 940 ps
+against 147.9.
+
+=========================== ======= ======= ======= =======
+figure                      980 ps  940 ps  2.0 980 2.0 940
+=========================== ======= ======= ======= =======
+prach_slice power (mW)      30.43   31.25   32.10   32.99
+prach_combiner power (mW)   19.18   19.46   22.89   23.32
+prach_top whole power (mW)  148.48  152.34  159.96  164.30
+slice setup at SS (ps)      +38.1   -1.9
+slice hold at FF (ps)       +12.3   +12.3
+combiner setup at SS (ps)   +24.3   +11.2
+combiner hold at FF (ps)    +3.4    +4.2
+top setup at SS (ps)        +72.1   +48.1
+top hold at FF (ps)         -0.2    -0.2
+=========================== ======= ======= ======= =======
+
+The combiner's hold at FF (+3.4 ps at 980 ps) is now the thinnest margin that passed, against the slice's
++2.4 ps in release 2.0.
+
 Release 2.0: make signoff from fresh clones
 -------------------------------------------
 
