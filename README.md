@@ -29,20 +29,26 @@ included. What changed from 2.0 so far:
   and times hold again. The top's east channel takes three spare modules beside the scan port buffers.
 - Each configuration carries a power goal, and `make idle-power` checks the idle target.
 
-The power record is runs/power.rst. The first release-candidate run of freeze 3 (run release30b, commit
-e3adc4e) gave the 3.0 figures below; it had not finished every sign-off run when this was written, and
-the figures that it has not reached are marked. Three attempts on the busy target were made (gating with
-the recovery stage, smaller clock buffers, a circular lag window), and the busy target is missed by the
-best of them (table below).
+The power record is runs/power.rst, and the release record runs/release.rst. The release-candidate run
+of freeze 3 (run release30c, commit 4b5566d) signed off prach_slice, prach_combiner and prach_combiner-940,
+and failed prach_slice-940 (setup, -1.9 ps), prach_top (clock slew, hold -0.16 ps) and prach_top-940 (the
+same, with port skew and the slice's view). Commits ab93f01 and 49260a4 mend the first three, each passing
+`signoff run --only slack,clocks,electrical` on the development build, and no whole run has judged them
+yet. Three attempts were made on the busy target (gating with the recovery stage, smaller clock buffers,
+a circular lag window), and the best of them misses it (table below).
 
 | power at FF, 980 ps (mW) | 2.0 busy | 3.0 busy | 2.0 idle | 3.0 idle |
 |---|---|---|---|---|
 | prach_slice (each) | 32.10 | 30.43 | 16.27 | 12.41 |
-| prach_combiner | 22.89 | see runs/power.rst | 19.34 | 14.71 |
+| prach_combiner | 22.89 | 19.18 | 19.34 | 14.71 |
 | prach_top, own cells | 8.65 | 7.55 | 5.32 | 3.36 |
-| whole block | 159.96 | see runs/power.rst (target 144.0) | 89.72 | 67.70 |
-| whole block less the stated 53.6 mW | 106.36 | | 36.12 (34.0% of busy) | 14.10 |
-| service average over 1 ms | 113.51 | see runs/power.rst | | |
+| whole block | 159.96 | 148.48 (target 144.0) | 89.72 | 67.70 |
+| whole block less the stated 53.6 mW | 106.36 | 94.88 | 36.12 (34.0% of busy) | 14.10 (14.9% of busy) |
+| service average over 1 ms | 113.51 | 95.06 | | |
+
+At 940 ps the whole block draws 152.34 mW busy (target 147.9; 2.0: 164.30) and 68.12 mW idle (14.7% of busy
+less the stated power). 3.0 figures: run release30c (4b5566d); the whole-block idle figure adds each
+level's idle run as runs/power.rst describes.
 
 ### Release 2.0
 
@@ -138,11 +144,11 @@ typical-only view and is an estimate, as are power and IR drop, which rest on th
 | bench, mutants, coverage | sign-off bars | bench passes on the patched RTL; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | release20b |
 | reset pulses (release 1.2, widened in 2.0) | a pulse of rst_n or hresetn of any width is safe (design review R1) | reset bench of 14 runs, skewed alignment windows and the pass-done case included: fails 8 of 14 on RTL freeze 1, passes on the patched RTL and on the patched top's netlist with the partitions' | same RTL | reset_bench, release20b |
 | metal-only ECO of the top (release 2.0) | the fix changes only metal and via layers; each gate on a spare within about 30 um; equivalent to the new RTL | 20 spares within 27.4 um, 77 pins rewired, 20 nets added, 49 routed (51 in sign-off's count); no cell added, moved, resized or removed; GDS changed on M2 to M7 and V1 to V6 only (77.0 um2 of XOR), METAL ONLY PASS; frozen base_layers, ports, pins, pin_order, outline and clock_tree PASS; equiv and rtl PASS; setup +14.7 ps before, +14.5 ps after | the 940 ps top carries the same change list (netlist comparison PASS) | metal_eco, release20b (fb8e6c8) |
-| busy power (release 3.0) | at most 144.0 mW (980) and 147.9 mW (940) at the top; no partition above its 2.0 figure | slice 30.43 mW (2.0: 32.10), top own cells 7.55 mW (8.65); whole block see runs/power.rst; missed after three attempts | not reached by the run | release30b (e3adc4e) |
-| idle power (release 3.0) | idle less the stated SRAM power at most 20% of busy on the same basis | slice 12.41 mW, combiner 14.71, top own 3.36; whole block 67.70 mW, 14.10 mW less the stated 53.6 | slice 12.46 mW; the rest not reached | release30b (e3adc4e) |
+| busy power (release 3.0) | at most 144.0 mW (980) and 147.9 mW (940) at the top; no partition above its 2.0 figure | whole block 148.48 mW, slice 30.43, combiner 19.18: the top's goal missed after three attempts (signoff/pending) | whole block 152.34 mW, slice 31.25, combiner 19.46 | release30c (4b5566d) |
+| idle power (release 3.0) | idle less the stated SRAM power at most 20% of busy on the same basis | 14.9% (whole block 67.70 mW idle, 14.10 less the stated 53.6) | 14.7% (68.12 mW) | release30c (4b5566d) |
 | cycle identity (release 3.0) | every output port in every cycle as freeze 2, on every bench run | PORT TRACE PASS, 31 of 31 runs, 41 ports; fails with one gate's drain cut | same RTL | make port-trace at e3adc4e |
-| mutants and coverage (release 3.0) | at least release 2.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85% (2.0: 96.7 / 90), combiner 96.7 / 80 (100 / 95), top 93.3 / 95 (96.7 / 95): missed, with the survivors listed in runs/power.rst | same RTL | CI dry run at 44a1cae |
-| top global route (release 3.0) | no more overflow than release 2.0 (3 tracks after repair) | missed: 10 tracks in the main route, 10 after repair (22 after timing repair), none over the physical tracks | same layout | release30b (e3adc4e) |
+| mutants and coverage (release 3.0) | at least release 2.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85% (2.0: 96.7 / 90), combiner 100 / 90 with the cases bench (100 / 95), top 93.3 / 95 (96.7 / 95): missed, the nine survivors argued in runs/bench.rst | same RTL | signoff --only mutants at 4b5566d and 3495914 |
+| top global route (release 3.0) | no more overflow than release 2.0 (3 tracks after repair) | missed: 10 tracks in the main route, 9 after repair (release30c); 4 and 4 in the development build of 49260a4, not yet signed off | same layout | release30c (4b5566d) |
 
 ## Hand-off
 
