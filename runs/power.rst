@@ -218,3 +218,34 @@ Not measured
 - The bench's own overlap run (test=idle_after of tb/prach_overlap_tb.sv) was not used. Its idle window
   can replace this one by a change of bench in the idle design descriptions.
 - Hold, timing and every other check on the idle configurations. Only the power check was run.
+
+Release 3.0 candidate figures
+-----------------------------
+
+Run release30c (a fresh clone of 4b5566d, runs/release.rst) measured freeze 3 by sign-off's own power
+check, busy under the workload run and idle on the idle bench's window, at FF (mW):
+
+================ ==== ====== ====== ====== ======
+level            ps   2.0    3.0    2.0    3.0
+                      busy   busy   idle   idle
+================ ==== ====== ====== ====== ======
+slice            980  32.10  30.43  16.27  12.41
+slice            940  32.99  31.25  16.48  12.46
+combiner         980  22.89  19.18  19.34  14.71
+combiner         940  23.32  19.46  19.62  14.79
+top, own cells   980  8.65   7.55   5.32   3.36
+top, own cells   940  9.01   7.88   5.54   3.49
+top, whole       980  159.96 148.48 89.72  67.70
+top, whole       940  164.30 152.34 91.08  68.12
+================ ==== ====== ====== ====== ======
+
+The whole-top busy figures are sign-off's. The whole-top idle figures add each level's idle run as for
+release 2.0 (note 1 above). Less the stated SRAM power, idle is 14.9% of busy at 980 ps and 14.7% at
+940 ps, against 34.0% in 2.0 and the target of 20%. The service average over 1 ms at 980 ps, weighted as
+above, is 95.06 mW (113.51 mW in 2.0).
+
+The busy target of 144.0 mW is missed by 4.5 mW. The largest rows of the 2.0 table were the register
+clock pins and the clock tree, which the gates and the idle hold address, and the slices' logic, which
+stays busy through an occasion. The split of freeze 3 by unit (``make power-split POWER_RELEASE=30``)
+was not run, so the gain of each change by row is not yet recorded, and the top's own 940 ps busy figure
+(7.88 mW) is taken as the whole figure less its partitions' runs.
