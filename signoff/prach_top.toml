@@ -22,10 +22,12 @@ timescale = "1ns/1ps"
 
 # OVERLAP BENCH
 # Occasions that start while the previous one is still paired (review finding P4), an idle stretch with
-# the configuration committed, a stream held back while the other ports wait, and a reset during idle
+# the configuration committed, a stream held back while the other ports wait, and a reset during idle. The
+# idle hold probe holds the sequencer's idle hold high through idle_after's idle window (plan, Power).
 [[extra_bench]]
 top = "prach_overlap_tb"
-files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv", "tb/prach_overlap_tb.sv"]
+files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv", "tb/prach_overlap_tb.sv",
+  "tb/prach_idle_hold_probe.sv"]
 plusargs = ["+test=overlap", "+test=overlap_zones", "+test=idle_after", "+test=hold_loaded", "+test=reset_idle"]
 timescale = "1ns/1ps"
 

@@ -198,6 +198,7 @@ module prach_overlap_tb;
   // OUTPUT RULES
   bit clk_armed = 0;
   bit quiet = 0;                   // set over a window in which no beat or report may move
+  bit idle_window = 0;             // set over idle_after's window, in which the idle hold must stay high
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
   logic [63:0] previous_data = '0;
@@ -584,11 +585,13 @@ module prach_overlap_tb;
 
     // IDLE WINDOW
     quiet = 1;
+    idle_window = 1;
     idle_from = cycle;
     $display("FIGURE idle_from_ns %0d", longint'($realtime));
     repeat (IDLE_CYCLES) @(posedge clk);
     $display("FIGURE idle_to_ns %0d", longint'($realtime));
     quiet = 0;
+    idle_window = 0;
     $display("%s: idle from cycle %0d for %0d cycles", test_name, idle_from, cycle - idle_from);
 
     sources_stop_at(-1, 3);
