@@ -26,6 +26,21 @@ vars = { CLK_PERIOD_PS = "940" }
 name = "shift"
 sdc = ["constraints/prach_combiner.sdc"]
 
+# CASES BENCH
+# Cases added after release 2.0, played through the top with every report checked bit-exactly: the root
+# peak floor under FRACTION 4. The rest of the RTL comes first, as in the design's own bench.
+[[extra_bench]]
+top = "prach_cases_tb"
+files = ["rtl/prach_sram_128x64.sv", "rtl/prach_slice_input.sv", "rtl/prach_spectrum_bank.sv",
+  "rtl/prach_lag_window.sv", "rtl/prach_lag_lane.sv", "rtl/prach_lag_store.sv", "rtl/prach_slice_control.sv",
+  "rtl/prach_slice.sv", "rtl/prach_sync.sv", "rtl/prach_reset_sync.sv", "rtl/prach_skid_stage.sv",
+  "rtl/prach_pipe_stage.sv", "rtl/prach_fft_stage.sv", "rtl/prach_port_gate.sv", "rtl/prach_ahb_regs.sv",
+  "rtl/prach_config_cdc.sv", "rtl/prach_occasion_sequencer.sv", "rtl/prach_tone_generator.sv",
+  "rtl/prach_top.sv", "tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv",
+  "tb/prach_cases_tb.sv"]
+plusargs = ["+test=floor"]
+timescale = "1ns/1ps"
+
 # POWER
 # Release 3.0 target: no partition's power rises above its release 2.0 figure (the plan, Power recovery)
 [[goal]]
