@@ -11,7 +11,7 @@ ECO_LEVELS := prach_slice prach_combiner prach_top
 # most 1.2 ps above sign-off (after round 1; 0.2 ps on the base), so the margin is that rounded up to
 # 2 ps, with 3 ps for the nets that a round of sizes or buffers reroutes after it has timed them.
 ECO_ROUNDS_prach_slice := 2
-ECO_ROUNDS_prach_combiner := 1
+ECO_ROUNDS_prach_combiner := 2
 ECO_ROUNDS_prach_top := 1
 ECO_SETUP_MARGIN := 5
 # The partitions' timing views gave the spare bases a minimum period about 7 ps above their own sign-off's
@@ -20,8 +20,15 @@ ECO_SETUP_MARGIN := 5
 # and takes a round from 2.0.
 # On freeze 3 the slice's first round (RVT to LVT) left a lane multiplier path at -2.0 ps (qq_low to
 # product_re[32], already LVT), so a second round takes LVT to SLVT.
-ECO_SETUP_MARGIN_prach_combiner := 12
-ECO_SETUP_MARGIN_prach_slice := 12
+# On freeze 3 the views' minimum period lies further above the partitions' own: in run release30d (a1795bf)
+# the combiner's view read 947.23 ps against 928.82 ps (+11.2 ps of slack), the slice's 943.25 ps against
+# 928.14 ps, and flat timing agreed with the views (-7.0 ps on the combiner's gather-to-rotator paths, -2.9 ps
+# on the slices' tone-to-lane paths, each between registers behind different clock gates). The rounds now
+# aim 22 ps (slice) and 26 ps (combiner) beyond 940 ps: the views' excess of 15.1 and 18.4 ps with about
+# 7 ps to spare for rerouted nets and the round's reading of sign-off. The combiner takes a second round,
+# LVT to SLVT, as the slice does.
+ECO_SETUP_MARGIN_prach_combiner := 26
+ECO_SETUP_MARGIN_prach_slice := 22
 # The top's own check of flat timing takes its port budgets from the mean clock arrival over every
 # register, the partitions' included, which lies about 8 ps later than the top's own registers' mean that
 # sign-off reads with the partitions' views; with the data paths' own difference the fft3 port paths read
