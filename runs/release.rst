@@ -1,6 +1,60 @@
 Release runs
 ============
 
+Release 3.0 candidate: run release30d
+-------------------------------------
+
+Run release30d was a fresh clone of a1795bf, made in the same way as release30c, with ``make signoff
+SIGNOFF_FLAGS=--record``. It started at 17:35:15 UTC on 2026-12-22 and ended at 19:29:41 UTC, after
+1 hour 54 minutes; make exited 2. Verdicts, in the order in which the runs took the lock::
+
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_slice-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN prach_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF FAIL prach_top-940 (not signed off): 27 passed; failed: slack; open: goals; ...
+
+ab93f01 and 49260a4 mended what release30c failed on: the slice at 940 ps passed (setup +11.9 ps at SS),
+and the top at 980 ps passed every check but its power goal (148.49 mW against 144.0): hold +6.5 ps at FF,
+setup +72.4 ps at SS, clock slew and port skew within their limits. At 940 ps the top's port skew was
+37.8 ps against 47 ps (48.9 ps in release30c; the check passed in a probe of this run's layout before its
+whole run, and again in the whole run).
+
+Every own check of the 980 ps revision passed (OWN CHECKS PASS): targets, spares (slice 32 modules, 672
+cells, within 15.52 um of every logic cell; combiner 37, 777, 15.42 um; top 43, 903, 74.89 um), scan flush
+(8, 8 and 44 chains), four-state reset on the RTL and the synthesized top, the reset bench on the RTL and
+on the netlists, the port trace (31 of 31 runs match), flat timing (+31.2 ps setup at func SS, +6.6 ps hold
+at func FF), the level sums (IR VDD 1.413%, VSS 1.589%), both view checks and the idle check (14.9%).
+
+prach_top-940 failed on the partitions' minimum period, which sign-off reads from their timing views::
+
+    fail min_period/func/SS: -0.007233 ns (at least 0), u_combiner/clk; 5 of 5 endpoints miss, by 0.02024 ns in all
+
+The four slices' views miss by 3.25 ps each and the combiner's by 7.23 ps. The view checks put the views'
+minimum period at 943.25 ps (slice) and 947.23 ps (combiner), against 928.14 and 928.82 ps in the blocks'
+own timing, 15.1 and 18.4 ps pessimistic (release 2.0 at 940 ps: 2.95 and 0.00 ps). Flat timing agreed with the
+views, not with the blocks' own sign-off::
+
+    mode   corner  setup ns   hold ns  top setup  top hold unannotated
+    func   SS       -0.0070    0.0093     0.0484    0.0252        3948
+    FLAT TIMING FAIL: negative slack in func SS; paths in build/checks/flat-940
+
+Its worst paths run inside the partitions, between registers behind different clock gates: the combiner's
+u_gather.lag_re[19] (behind the gather's feed gate) to g_lane[0].u_rotator.re_minus_high[39] (behind the
+lane gate), -7.0 ps; lag_sum[15] to a rotator's sum_cosine_low[40], -5.9 ps; a normalizer path, -4.0 ps;
+each slice's tone_q[23] to g_lane[0].u_lane.imag_high[27], -2.9 ps. The cause of the larger gap between
+the blocks' own timing and the in-context timing was not isolated. Commit 07e8a38 makes the partitions'
+940 ps rounds aim past it: the slice's rounds 22 ps beyond 940 ps (12 before), the combiner's 26 ps, with
+a second combiner round, LVT to SLVT. The busy power at 940 ps was 152.38 mW (goal 147.9).
+
+The power goals were OPEN at both tops, as signoff/pending lists. Mutants at a1795bf: slice 96.7% / 85%,
+combiner 100% / 90% (the cases bench counted), top 93.3% / 95%; the 940 ps combiner configuration lacked
+the cases bench and counted the pair-peak mutant (30) as a survivor, which d2b512d mends. The top's
+global route ended 4 tracks over the adjusted capacity in the main route and after repair_design, 18 after
+repair_timing and 9 after the recovery stage, at the end of global routing (release30c: 10 in the main
+route, 9 at the end; release 2.0: 3 after repair).
+
 Release 3.0 candidate: run release30c
 -------------------------------------
 
