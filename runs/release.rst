@@ -1,6 +1,96 @@
 Release runs
 ============
 
+Release 3.0: run release30e
+---------------------------
+
+Run release30e is the release run of 3.0: a fresh clone of 07e8a38 into a new folder, with build/ a link
+to an empty folder and the locked limits beside it, and ``make signoff SIGNOFF_FLAGS=--record``. It
+started at 20:02:40 UTC on 2026-12-22 and ended at 21:49:23 UTC, after 1 hour 47 minutes; make exited 0.
+The release bars were not run, since signoff/pending holds the power goal and two project items. Verdicts,
+in the order in which the runs took the lock (runs/signoff_release30e_NAME.txt holds each run's figures and
+checks)::
+
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_slice-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN prach_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF OPEN prach_top-940 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partitions are signed off at both revisions. Both tops pass every check but the goals, where the busy
+power goal stays open as signoff/pending lists (148.49 mW against 144.0 at 980 ps, 152.56 mW against 147.9
+at 940 ps). A top that is OPEN is not signed off, so release 3.0 is not signed off at the top.
+
+The 940 ps rounds: the slice's first round swapped 3 cells RVT to LVT and its second 627 cells LVT to SLVT
+(1.58% SLVT); the combiner's first round swapped 527 cells to LVT (529 resized) and its second 320 to SLVT
+(0.55% SLVT); the top's round changed nothing. No cell was added, moved or removed at any level, and every
+round passed its own check (ECO ROUND PASS). The views' minimum period now lies 17.28 ps (slice) and
+15.65 ps (combiner) above the blocks' own, and the top at 940 ps passed slack with them.
+
+Own checks of the 980 ps revision (OWN CHECKS PASS)::
+
+    TARGETS PASS prach_slice, prach_combiner, prach_top
+    SPARES PASS prach_slice: 32 modules, 672 cells (0 used), a module within 15.52 um of every logic cell
+    SPARES PASS prach_combiner: 37 modules, 777 cells (0 used), a module within 15.42 um of every logic cell
+    SPARES PASS prach_top: 43 modules, 903 cells (0 used), a module within 74.89 um of every logic cell
+    SCAN FLUSH PASS prach_slice: 8 chains, 441 cycles
+    SCAN FLUSH PASS prach_combiner: 8 chains, 878 cycles
+    SCAN FLUSH PASS prach_top: 44 chains, 878 cycles
+    RTL top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    synthesized top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 18 reports)
+    RESET BENCH PASS (RTL), RESET BENCH PASS (the top's netlist with the partitions' netlists)
+    PORT TRACE PASS: 31 runs, 31 match
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +31.2 ps, func FF hold +6.6 ps)
+    LEVELS PASS prach_top prach_slice prach_combiner (IR sums VDD 1.413%, VSS 1.589%)
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner)
+    IDLE POWER PASS: 980 ps: idle 67.70 mW, busy 148.49 mW, stated SRAM 53.60 mW; idle less stated 14.10 mW is 14.9% of busy less stated 94.89 mW (limit 20%)
+
+Own checks of the 940 ps revision, all passed::
+
+    IDLE POWER PASS: 940 ps: idle 68.14 mW, busy 152.56 mW, stated SRAM 53.60 mW; idle less stated 14.54 mW is 14.7% of busy less stated 98.96 mW (limit 20%)
+    PASS slvt: prach_slice 1.6% (427 of 27026 cells), prach_combiner 0.6% (204 of 36769), prach_top 0.0%; limit 28%
+    PASS ir sum VDD: 1.469% = top 1.155% + prach_slice 0.313%, limit 3%
+    PASS ir sum VSS: 1.652% = top 1.331% + prach_slice 0.321%, limit 3%
+    LEVELS PASS prach_top prach_slice prach_combiner
+    mode   corner  setup ns   hold ns  top setup  top hold unannotated
+    func   SS        0.0049    0.0096     0.0484    0.0252        3948
+    func   FF        0.2612    0.0066     0.2812    0.0065        3948
+    FLAT TIMING PASS: 4 modes and corners
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner)
+
+The flat worst setup path at 940 ps is inside each slice (u_window.near_bin[25] to
+g_lane[1].u_lane.qq_low[23], +4.9 ps), and the flat worst hold path is the top's (a spare flop into the
+configuration crossing's shadow set, +6.6 ps at FF).
+
+Timing and margins of both revisions (sign-off, ps):
+
+=========================== ======= ======= ======= =======
+figure                      980 ps  940 ps  2.0 980 2.0 940
+=========================== ======= ======= ======= =======
+slice setup at SS           +38.1   +21.9   +38.2   +3.2
+slice hold at FF            +12.3   +12.3   +2.4    +2.4
+combiner setup at SS        +24.3   +20.5   +23.5   +4.7
+combiner hold at FF         +3.4    +3.5    +8.0    +8.0
+top setup at SS (views)     +72.4   +48.4   +14.5   +17.4
+top hold at FF              +6.5    +6.5    +8.1    +8.1
+flat setup at func SS       +31.2   +4.9    +6.3    +0.4
+flat hold at func FF        +6.6    +6.6    +8.1    +8.1
+top port skew of clk        37.8    37.8    32.8    32.8
+=========================== ======= ======= ======= =======
+
+The thinnest margins are now the combiner's FF hold (+3.4 ps at 980 ps, +3.5 ps at 940 ps) and the 940 ps
+flat setup (+4.9 ps); in 2.0 they were the slice's FF hold (+2.4 ps) and the 940 ps flat setup (+0.4 ps).
+
+The top's global route ended 4 tracks over the adjusted capacity in the main route and after
+repair_design, 18 after repair_timing and 9 after the recovery stage, at the end of global routing, none
+over the physical tracks; detailed routing was clean (drc passed at every level).
+
+``make handoff`` in the run's clone wrote both revisions' views of every level from the run's databases
+(21:49:39 to 21:52:31 UTC, exit 0, 1.5 GB), each level's spare inventory among them (672, 777 and 903
+spares, none used). --record wrote runs/signoff.csv, which the record commit carries with the layout
+pictures in doc/images.
+
 Release 3.0 candidate: run release30d
 -------------------------------------
 

@@ -74,3 +74,9 @@ release20b,prach_top,signoff,14.5,0,8.1,6,0,2415.2,10842,18008,78.71,0,fb8e6c8
 release20b_940,prach_slice,signoff,3.2,0,2.4,0,0,3584.4,21427,24931,49.69,0,fb8e6c8
 release20b_940,prach_combiner,signoff,4.7,0,8.0,0,0,5166.1,27761,33681,51.76,0,fb8e6c8
 release20b_940,prach_top,signoff,17.4,0,8.1,6,0,2415.2,10842,18008,78.71,0,fb8e6c8
+release30e,prach_slice,signoff,38.1,0,12.3,0,0,3553.5,21513,25246,49.48,0,07e8a38
+release30e,prach_combiner,signoff,24.3,0,3.4,0,0,5171.5,27476,34021,51.79,0,07e8a38
+release30e,prach_top,signoff,72.4,0,6.5,4,0,2539.1,10892,19354,78.83,0,07e8a38
+release30e_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,25246,49.48,1.58,07e8a38
+release30e_940,prach_combiner,signoff,20.5,0,3.5,0,0,5171.5,27476,34021,51.79,0.55,07e8a38
+release30e_940,prach_top,signoff,48.4,0,6.5,4,0,2539.1,10892,19354,78.83,0,07e8a38

@@ -2,92 +2,92 @@ name,figure,value
 prach_combiner,bench_occasion_cycles,336958
 prach_combiner,bench_pass_overhead_cycles,8
 prach_combiner,bench_stream_cycles,81320
-prach_combiner,cell_area_um2,5166.15
+prach_combiner,cell_area_um2,5171.47
 prach_combiner,core_area_um2,18276.9
 prach_combiner,die_area_um2,18604.1
 prach_combiner,excepted_endpoints,8
 prach_combiner,exceptions,3
-prach_combiner,hold_slack_ns,0.008031
+prach_combiner,hold_slack_ns,0.00336
 prach_combiner,period_ns,0.98
-prach_combiner,power_mw,22.8907
-prach_combiner,setup_slack_ns,0.023525
-prach_combiner,synth_cells,27761
-prach_combiner,timed_endpoints,27048
-prach_combiner,wire_length_um,212600
+prach_combiner,power_mw,19.1839
+prach_combiner,setup_slack_ns,0.024253
+prach_combiner,synth_cells,27476
+prach_combiner,timed_endpoints,27090
+prach_combiner,wire_length_um,214217
 prach_combiner-940,bench_occasion_cycles,336962
 prach_combiner-940,bench_pass_overhead_cycles,8
 prach_combiner-940,bench_stream_cycles,81320
-prach_combiner-940,cell_area_um2,5166.15
+prach_combiner-940,cell_area_um2,5171.47
 prach_combiner-940,core_area_um2,18276.9
 prach_combiner-940,die_area_um2,18604.1
 prach_combiner-940,excepted_endpoints,8
 prach_combiner-940,exceptions,3
-prach_combiner-940,hold_slack_ns,0.00803
+prach_combiner-940,hold_slack_ns,0.003496
 prach_combiner-940,period_ns,0.94
-prach_combiner-940,power_mw,23.321
-prach_combiner-940,setup_slack_ns,0.004665
-prach_combiner-940,synth_cells,27761
-prach_combiner-940,timed_endpoints,27048
-prach_combiner-940,wire_length_um,212599
+prach_combiner-940,power_mw,19.467
+prach_combiner-940,setup_slack_ns,0.020479
+prach_combiner-940,synth_cells,27476
+prach_combiner-940,timed_endpoints,27090
+prach_combiner-940,wire_length_um,214231
 prach_slice,bench_occasion_cycles,336958
 prach_slice,bench_pass_overhead_cycles,8
 prach_slice,bench_stream_cycles,81320
-prach_slice,cell_area_um2,3584.45
+prach_slice,cell_area_um2,3553.5
 prach_slice,core_area_um2,14423.9
 prach_slice,die_area_um2,14712.2
 prach_slice,excepted_endpoints,8
 prach_slice,exceptions,3
-prach_slice,hold_slack_ns,0.002424
+prach_slice,hold_slack_ns,0.012255
 prach_slice,period_ns,0.98
-prach_slice,power_mw,32.1036
-prach_slice,setup_slack_ns,0.038229
-prach_slice,synth_cells,21427
-prach_slice,timed_endpoints,12976
-prach_slice,wire_length_um,160115
+prach_slice,power_mw,30.4345
+prach_slice,setup_slack_ns,0.038107
+prach_slice,synth_cells,21513
+prach_slice,timed_endpoints,13060
+prach_slice,wire_length_um,162954
 prach_slice-940,bench_occasion_cycles,336962
 prach_slice-940,bench_pass_overhead_cycles,8
 prach_slice-940,bench_stream_cycles,81320
-prach_slice-940,cell_area_um2,3584.45
+prach_slice-940,cell_area_um2,3553.5
 prach_slice-940,core_area_um2,14423.9
 prach_slice-940,die_area_um2,14712.2
 prach_slice-940,excepted_endpoints,8
 prach_slice-940,exceptions,3
-prach_slice-940,hold_slack_ns,0.00242
+prach_slice-940,hold_slack_ns,0.012257
 prach_slice-940,period_ns,0.94
-prach_slice-940,power_mw,32.9911
-prach_slice-940,setup_slack_ns,0.003248
-prach_slice-940,synth_cells,21427
-prach_slice-940,timed_endpoints,12976
-prach_slice-940,wire_length_um,160112
+prach_slice-940,power_mw,31.3041
+prach_slice-940,setup_slack_ns,0.021861
+prach_slice-940,synth_cells,21513
+prach_slice-940,timed_endpoints,13060
+prach_slice-940,wire_length_um,162953
 prach_top,bench_occasion_cycles,336958
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2415.25
+prach_top,cell_area_um2,2539.09
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
-prach_top,excepted_endpoints,3670
+prach_top,excepted_endpoints,3754
 prach_top,exceptions,10
-prach_top,hold_slack_ns,0.008096
+prach_top,hold_slack_ns,0.006504
 prach_top,max_delays_ns,10.98
 prach_top,period_ns,0.98
-prach_top,power_mw,159.956
-prach_top,setup_slack_ns,0.014491
-prach_top,synth_cells,10842
-prach_top,timed_endpoints,13271
-prach_top,wire_length_um,286159
+prach_top,power_mw,148.488
+prach_top,setup_slack_ns,0.072432
+prach_top,synth_cells,10892
+prach_top,timed_endpoints,13339
+prach_top,wire_length_um,287374
 prach_top-940,bench_occasion_cycles,336962
 prach_top-940,bench_pass_overhead_cycles,8
 prach_top-940,bench_stream_cycles,81320
-prach_top-940,cell_area_um2,2415.25
+prach_top-940,cell_area_um2,2539.09
 prach_top-940,core_area_um2,101748
 prach_top-940,die_area_um2,102765
-prach_top-940,excepted_endpoints,3670
+prach_top-940,excepted_endpoints,3754
 prach_top-940,exceptions,10
-prach_top-940,hold_slack_ns,0.008096
+prach_top-940,hold_slack_ns,0.006506
 prach_top-940,max_delays_ns,10.94
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,164.295
-prach_top-940,setup_slack_ns,0.017397
-prach_top-940,synth_cells,10842
-prach_top-940,timed_endpoints,13271
-prach_top-940,wire_length_um,286159
+prach_top-940,power_mw,152.559
+prach_top-940,setup_slack_ns,0.048432
+prach_top-940,synth_cells,10892
+prach_top-940,timed_endpoints,13339
+prach_top-940,wire_length_um,287374
