@@ -219,33 +219,106 @@ Not measured
   can replace this one by a change of bench in the idle design descriptions.
 - Hold, timing and every other check on the idle configurations. Only the power check was run.
 
-Release 3.0 candidate figures
------------------------------
+Release 3.0: breakdown of freeze 3
+==================================
 
-Run release30c (a fresh clone of 4b5566d, runs/release.rst) measured freeze 3 by sign-off's own power
-check, busy under the workload run and idle on the idle bench's window, at FF (mW):
+Run release30e (a fresh clone of 07e8a38, the release run of 3.0, runs/release.rst) measured freeze 3 with
+sign-off's own power check, busy under the workload run and idle on the idle bench's window, at FF.
+``make -j4 power-split POWER_RELEASE=30`` in that run's clone, after the run, split every figure in the same
+way as for 2.0 (above) and wrote runs/power_30.csv and runs/power_30.txt. Every level's split added up to
+sign-off's power_mw within the script's 0.1%.
 
-================ ==== ====== ====== ====== ======
-level            ps   2.0    3.0    2.0    3.0
-                      busy   busy   idle   idle
-================ ==== ====== ====== ====== ======
-slice            980  32.10  30.43  16.27  12.41
-slice            940  32.99  31.25  16.48  12.46
-combiner         980  22.89  19.18  19.34  14.71
-combiner         940  23.32  19.46  19.62  14.79
-top, own cells   980  8.65   7.55   5.32   3.36
-top, own cells   940  9.01   7.88   5.54   3.49
-top, whole       980  159.96 148.48 89.72  67.70
-top, whole       940  164.30 152.34 91.08  68.12
-================ ==== ====== ====== ====== ======
+Results by level
+----------------
 
-The whole-top busy figures are sign-off's. The whole-top idle figures add each level's idle run as for
-release 2.0 (note 1 above). Less the stated SRAM power, idle is 14.9% of busy at 980 ps and 14.7% at
-940 ps, against 34.0% in 2.0 and the target of 20%. The service average over 1 ms at 980 ps, weighted as
-above, is 95.06 mW (113.51 mW in 2.0).
+All figures are in mW at FF.
 
-The busy target of 144.0 mW is missed by 4.5 mW. The largest rows of the 2.0 table were the register
-clock pins and the clock tree, which the gates and the idle hold address, and the slices' logic, which
-stays busy through an occasion. The split of freeze 3 by unit (``make power-split POWER_RELEASE=30``)
-was not run, so the gain of each change by row is not yet recorded, and the top's own 940 ps busy figure
-(7.88 mW) is taken as the whole figure less its partitions' runs.
+================ ==== ===== ======== ======== ======== ======== ======== ======== ========
+level            ps   state clock    reg.     reg. out SRAM     SRAM     leak.    total
+                            tree     clock    + logic  access   stated
+================ ==== ===== ======== ======== ======== ======== ======== ======== ========
+slice            980  busy  1.96     3.40     12.55    1.34     10.40    0.78     30.43
+slice            980  idle  0.57     0.65     0.00     0.00     10.40    0.78     12.41
+slice            940  busy  2.05     3.55     13.14    1.39     10.40    0.78     31.30
+slice            940  idle  0.60     0.68     0.00     0.00     10.40    0.78     12.46
+combiner         980  busy  1.34     2.16     2.83     0.07     12.00    0.78     19.18
+combiner         980  idle  0.80     1.11     0.02     0.00     12.00    0.78     14.71
+combiner         940  busy  1.40     2.25     2.96     0.08     12.00    0.78     19.47
+combiner         940  idle  0.84     1.15     0.02     0.00     12.00    0.78     14.79
+top, own cells   980  busy  2.42     1.71     3.44     0.00     0.00     0.00     7.57
+top, own cells   980  idle  2.00     1.36     0.00     0.00     0.00     0.00     3.37
+top, own cells   940  busy  2.51     1.78     3.59     0.00     0.00     0.00     7.88
+top, own cells   940  idle  2.08     1.41     0.01     0.00     0.00     0.00     3.50
+top, whole       980  busy  11.61    17.48    56.49    5.42     53.60    3.89     148.49
+top, whole       980  idle  5.10     5.07     0.02     0.00     53.60    3.91     67.70
+top, whole       940  busy  12.10    18.22    59.10    5.65     53.60    3.90     152.56
+top, whole       940  idle  5.31     5.28     0.02     0.00     53.60    3.92     68.14
+================ ==== ===== ======== ======== ======== ======== ======== ======== ========
+
+The top's own cells are the whole top less four slices and the combiner. The whole-top busy figures are
+sign-off's; the whole-top idle figures add each level's idle run as for 2.0 (note 1 above), and equal the
+idle check's (IDLE POWER PASS in the run).
+
+Targets
+-------
+
+================ ==== ============== ============== ====================================
+figure           ps   3.0            target         2.0
+================ ==== ============== ============== ====================================
+whole busy       980  148.49         144.0          159.96
+whole busy       940  152.56         147.9          164.30
+slice busy       980  30.43          32.10          32.10
+slice busy       940  31.30          32.99          32.99
+combiner busy    980  19.18          22.89          22.89
+combiner busy    940  19.47          23.32          23.32
+idle share       980  14.9%          20%            34.0%
+idle share       940  14.7%          20%            33.9%
+service average  980  95.06          (none)         113.51
+================ ==== ============== ============== ====================================
+
+The idle share is idle less the stated SRAM power over busy less the stated SRAM power (14.10 of 94.89 mW
+at 980 ps, 14.54 of 98.96 mW at 940 ps). The service average over 1 ms at 980 ps, weighted as for 2.0
+(busy 345,614 cycles, idle 674,794), is 95.06 mW. Every target is met but the whole block's busy power,
+which misses by 4.49 mW at 980 ps and 4.66 mW at 940 ps and stays on signoff/pending.
+
+Gains by row
+------------
+
+The three largest rows of release 2.0's busy table at 980 ps were the register outputs and logic
+(59.14 mW), the stated SRAM power (53.60 mW, a constant that no change reaches) and the register clock pins
+(24.36 mW); the clock tree (13.54 mW) came next. The changes were chosen from those rows, and each row moved
+as follows (whole block, mW):
+
+=========================== ==== ======= ======= ======= ======= ======= =======
+row                         ps   2.0     3.0     gain    2.0     3.0     gain
+                                 busy    busy            idle    idle
+=========================== ==== ======= ======= ======= ======= ======= =======
+register outputs and logic  980  59.14   56.49   2.65    0.02    0.02    0.00
+register clock pins         980  24.36   17.48   6.88    20.83   5.07    15.76
+clock tree                  980  13.54   11.61   1.93    11.34   5.10    6.24
+SRAM accesses               980  5.42    5.42    0.00    0.00    0.00    0.00
+leakage                     980  3.90    3.89    0.01    3.92    3.91    0.01
+register outputs and logic  940  61.65   59.10   2.55    0.02    0.02    0.00
+register clock pins         940  25.39   18.22   7.17    21.72   5.28    16.44
+clock tree                  940  14.11   12.10   2.01    11.82   5.31    6.51
+=========================== ==== ======= ======= ======= ======= ======= =======
+
+- Register clock pins, by the register clock gates on the data groups (the plan, Power, Gated groups): busy
+  6.88 mW at 980 ps, of which the four slices 3.58 mW (4.30 to 3.40 mW each), the combiner 2.58 mW (4.74 to
+  2.16) and the top's own cells 0.71 mW (2.42 to 1.71). In idle the row falls by three quarters, since every
+  data group's gate stays closed.
+- Register outputs and logic, by the gates' held loads and the post-route recovery stage: busy 2.65 mW,
+  almost all in the slices (13.20 to 12.55 mW each). The recovery stage resized 5,777 of the slice's cells
+  on paths above 52 ps at SS (4,767 to a slower threshold, 837 to a smaller size, 173 both) and routed
+  2,266 nets again, with its worst setup unchanged at +38.2 ps; in the combiner it resized 5,657 cells
+  (4,517, 806 and 334). Its share of the 2.65 mW was not measured apart from the gates'.
+- Clock tree, by the gates, below which the tree stands still while they are closed (the idle hold closes
+  nothing on its own, as the plan says): busy 1.93 mW, most of it in the combiner (2.44 to 1.34 mW); in idle 6.24 mW.
+
+The rest of the busy figure is the slices' FFT-side datapath (the unnamed logic, 9.75 mW a slice at
+980 ps), which runs through an occasion, and the stated SRAM power. The top's own clock tree (2.42 mW busy,
+2.00 mW idle) stays on the ungated clock of its port stages, crossing and spares.
+
+The candidate run release30c (4b5566d) gave 148.48 mW at 980 ps, with the top's own cells at 7.55 mW
+before 49260a4's stronger gates; at 940 ps release30e's second partition rounds and wider aims add 0.05 mW
+a slice and 0.01 mW in the combiner against it.

@@ -8,9 +8,19 @@ valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four s
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
 **Status.** Release 3.0, power recovery at both revisions with every output cycle-identical to release
-2.0, is in progress on main and not yet released. Release 2.0 is commit fb8e6c8 and still builds from it:
-its rtl/ holds RTL freeze 1, and its `make signoff` rebuilds its own layouts, the metal-only ECO of the top
-included. What changed from 2.0 so far:
+2.0, is commit 07e8a38 (the design and flow; the record's commits after it change only runs/, doc/,
+signoff/pending and this file). Release 2.0 is commit fb8e6c8 and still builds from it: its rtl/ holds RTL
+freeze 1, and its `make signoff` rebuilds its own layouts, the metal-only ECO of the top included.
+
+One `make signoff` from a fresh clone of 07e8a38, with build/ empty, built both revisions of every level to
+GDS in 1 hour 47 minutes (run release30e, runs/release.rst) and gave SIGNOFF PASS at prach_slice,
+prach_combiner, prach_slice-940 and prach_combiner-940, and SIGNOFF OPEN at prach_top and prach_top-940:
+every check of both tops passed but the goals, where the busy power goal is open (148.49 mW against 144.0,
+152.56 mW against 147.9) and stays on signoff/pending after three attempts. **The tops of release 3.0 are
+therefore not signed off.** Every own check of both revisions passed, and `make handoff` wrote both
+revisions' views.
+
+What changed from 2.0:
 
 - rtl/ moves to RTL freeze 3: freeze 2 (release 1.2's reset-status patch) with register clock gates
   through prach_clock_gate, test enable on scan_en, on the data register groups of every level (35 gates,
@@ -22,33 +32,39 @@ included. What changed from 2.0 so far:
   bench, the reset bench and the new overlap bench (occasions that start while the previous one is
   paired, an idle window, a held stream, a reset in idle) on freeze 3 against freeze 2: 31 of 31 runs
   match. Bench-side checkers (checks/gate_checks.sv) fail a run when a register changes behind a closed
-  gate; a fault at each level (a cut drain or a dropped term) fails the comparison.
+  gate; a fault at each level (a cut drain or a dropped term) fails the comparison. An idle hold probe in
+  the overlap bench holds the idle hold high through its idle window.
 - Every level's base is built from rtl/; the top no longer takes a metal-only ECO, and its 940 ps rounds
   start from its base. A post-route power-recovery stage (flow/power_recovery.tcl) sizes the partitions'
   cells down on paths above 52 ps at SS, keeps the clock tree, the scan enable tree and the ports, reroutes
-  and times hold again. The top's east channel takes three spare modules beside the scan port buffers.
-- Each configuration carries a power goal, and `make idle-power` checks the idle target.
-
-The power record is runs/power.rst, and the release record runs/release.rst. The release-candidate run
-of freeze 3 (run release30c, commit 4b5566d) signed off prach_slice, prach_combiner and prach_combiner-940,
-and failed prach_slice-940 (setup, -1.9 ps), prach_top (clock slew, hold -0.16 ps) and prach_top-940 (the
-same, with port skew and the slice's view). Commits ab93f01 and 49260a4 mend the first three, each passing
-`signoff run --only slack,clocks,electrical` on the development build, and no whole run has judged them
-yet. Three attempts were made on the busy target (gating with the recovery stage, smaller clock buffers,
-a circular lag window), and the best of them misses it (table below).
+  and times hold again. The top's east channel takes three spare modules beside the scan port buffers. The
+  top's gates with long nets take ICGx4, and its hold margin is 15 ps.
+- The 940 ps revision takes two rounds in each partition (RVT to LVT, then LVT to SLVT) and one at the top,
+  and the partitions' rounds aim 22 ps (slice) and 26 ps (combiner) past 940 ps, because on freeze 3 their
+  views' minimum period lies 15 to 18 ps above their own timing.
+- Each configuration carries a power goal, and `make idle-power` checks the idle target. `make
+  power-split POWER_RELEASE=30` splits both releases' power by level, unit and kind (runs/power.rst).
 
 | power at FF, 980 ps (mW) | 2.0 busy | 3.0 busy | 2.0 idle | 3.0 idle |
 |---|---|---|---|---|
 | prach_slice (each) | 32.10 | 30.43 | 16.27 | 12.41 |
 | prach_combiner | 22.89 | 19.18 | 19.34 | 14.71 |
-| prach_top, own cells | 8.65 | 7.55 | 5.32 | 3.36 |
-| whole block | 159.96 | 148.48 (target 144.0) | 89.72 | 67.70 |
-| whole block less the stated 53.6 mW | 106.36 | 94.88 | 36.12 (34.0% of busy) | 14.10 (14.9% of busy) |
+| prach_top, own cells | 8.65 | 7.57 | 5.32 | 3.37 |
+| whole block | 159.96 | 148.49 (target 144.0) | 89.72 | 67.70 |
+| whole block less the stated 53.6 mW | 106.36 | 94.89 | 36.12 (34.0% of busy) | 14.10 (14.9% of busy) |
 | service average over 1 ms | 113.51 | 95.06 | | |
 
-At 940 ps the whole block draws 152.34 mW busy (target 147.9; 2.0: 164.30) and 68.12 mW idle (14.7% of busy
-less the stated power). 3.0 figures: run release30c (4b5566d); the whole-block idle figure adds each
-level's idle run as runs/power.rst describes.
+| power at FF, 940 ps (mW) | 2.0 busy | 3.0 busy | 2.0 idle | 3.0 idle |
+|---|---|---|---|---|
+| prach_slice (each) | 32.99 | 31.30 | 16.48 | 12.46 |
+| prach_combiner | 23.32 | 19.47 | 19.62 | 14.79 |
+| prach_top, own cells | 9.01 | 7.88 | 5.54 | 3.50 |
+| whole block | 164.30 | 152.56 (target 147.9) | 91.08 | 68.14 |
+| whole block less the stated 53.6 mW | 110.70 | 98.96 | 37.48 (33.9% of busy) | 14.54 (14.7% of busy) |
+
+3.0 figures: run release30e (07e8a38); the whole-block idle figures add each level's idle run as
+runs/power.rst describes. The gains by kind at 980 ps, busy: register clock pins 24.36 to 17.48 mW, the
+register outputs and logic 59.14 to 56.49 mW, the clock tree 13.54 to 11.61 mW (runs/power.rst).
 
 ### Release 2.0
 
@@ -100,8 +116,7 @@ What changed from 1.2:
 Release 1.2 (commit d55c6df), release 1.1 (commit dc9e667) and release 1.0 (commit dc67323) still build as
 released: rtl/ holds RTL freeze 1, and each commit's `make signoff` rebuilds its own layouts.
 
-The routed spare base of the top (the release run's picture; the patch and the spares are too small to
-show at this scale):
+The routed top of release 3.0 (run release30e's picture; the spares are too small to show at this scale):
 
 ![routed top](doc/images/prach_top.png)
 
@@ -117,8 +132,8 @@ placement (generated by `make doc/images/prach_top_congestion_spares.png`):
 
 ## Targets and measured results
 
-The table holds release 2.0's figures, which stand until release 3.0 is signed off; the rows at its end
-are release 3.0's own targets, with the figures measured so far. Figures come from the runs named in the
+The table holds release 2.0's figures, which stand while release 3.0's tops are not signed off; the rows
+at its end are release 3.0's, from its release run release30e. Figures come from the runs named in the
 last column; runs/runs.csv holds them all, and runs/*.rst the records. release20b is the release run of 2.0 (a fresh clone of fb8e6c8); release20, the first run (a
 fresh clone of 4829b80), differs from it only in the top's 940 ps round, and gave the same figures elsewhere. Every figure that crosses an SRAM rests on its
 typical-only view and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
@@ -144,11 +159,15 @@ typical-only view and is an estimate, as are power and IR drop, which rest on th
 | bench, mutants, coverage | sign-off bars | bench passes on the patched RTL; mutants 96.7% / 100% / 96.7%; lines and branches 100% | same RTL | release20b |
 | reset pulses (release 1.2, widened in 2.0) | a pulse of rst_n or hresetn of any width is safe (design review R1) | reset bench of 14 runs, skewed alignment windows and the pass-done case included: fails 8 of 14 on RTL freeze 1, passes on the patched RTL and on the patched top's netlist with the partitions' | same RTL | reset_bench, release20b |
 | metal-only ECO of the top (release 2.0) | the fix changes only metal and via layers; each gate on a spare within about 30 um; equivalent to the new RTL | 20 spares within 27.4 um, 77 pins rewired, 20 nets added, 49 routed (51 in sign-off's count); no cell added, moved, resized or removed; GDS changed on M2 to M7 and V1 to V6 only (77.0 um2 of XOR), METAL ONLY PASS; frozen base_layers, ports, pins, pin_order, outline and clock_tree PASS; equiv and rtl PASS; setup +14.7 ps before, +14.5 ps after | the 940 ps top carries the same change list (netlist comparison PASS) | metal_eco, release20b (fb8e6c8) |
-| busy power (release 3.0) | at most 144.0 mW (980) and 147.9 mW (940) at the top; no partition above its 2.0 figure | whole block 148.48 mW, slice 30.43, combiner 19.18: the top's goal missed after three attempts (signoff/pending) | whole block 152.34 mW, slice 31.25, combiner 19.46 | release30c (4b5566d) |
-| idle power (release 3.0) | idle less the stated SRAM power at most 20% of busy on the same basis | 14.9% (whole block 67.70 mW idle, 14.10 less the stated 53.6) | 14.7% (68.12 mW) | release30c (4b5566d) |
-| cycle identity (release 3.0) | every output port in every cycle as freeze 2, on every bench run | PORT TRACE PASS, 31 of 31 runs, 41 ports; fails with one gate's drain cut | same RTL | make port-trace at e3adc4e |
-| mutants and coverage (release 3.0) | at least release 2.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85% (2.0: 96.7 / 90), combiner 100 / 90 with the cases bench (100 / 95), top 93.3 / 95 (96.7 / 95): missed, the nine survivors argued in runs/bench.rst | same RTL | signoff --only mutants at 4b5566d and 3495914 |
-| top global route (release 3.0) | no more overflow than release 2.0 (3 tracks after repair) | missed: 10 tracks in the main route, 9 after repair (release30c); 4 and 4 in the development build of 49260a4, not yet signed off | same layout | release30c (4b5566d) |
+| sign-off (release 3.0) | SIGNOFF PASS at every level | PASS prach_slice, prach_combiner; OPEN prach_top (power goal alone), so the top is not signed off | PASS prach_slice-940, prach_combiner-940; OPEN prach_top-940 (power goal alone) | release30e (07e8a38) |
+| main clock (release 3.0), setup SS / hold FF | met, with the release's margins | setup +38.1 / +24.3 / +72.4 ps (slice / combiner / top on the views), flat +31.2 ps; hold +12.3 / +3.4 / +6.5 ps, flat +6.6 ps | setup +21.9 / +20.5 / +48.4 ps, flat +4.9 ps; hold +12.3 / +3.5 / +6.5 ps, flat +6.6 ps; port skew 37.8 ps (limit 47) | release30e (07e8a38) |
+| ECO rounds (release 3.0) | at most 4 a level, 2% changed, 28% SLVT | | slice 2 (3 to LVT, 627 to SLVT; 1.58% SLVT), combiner 2 (527 to LVT, 320 to SLVT; 0.55% SLVT), top 1 (no change); none added or moved | release30e (07e8a38) |
+| spare cells (release 3.0) | modules as in 2.0, one within reach of the top's east-edge port buffers | slice 32 modules (672 cells), a module within 15.52 um of every logic cell; combiner 37 (777), 15.42 um; top 43 (903), 74.89 um (2.0: 126.23 um) | same layout | release30e (07e8a38) |
+| busy power (release 3.0) | at most 144.0 mW (980) and 147.9 mW (940) at the top; no partition above its 2.0 figure | whole block 148.49 mW, slice 30.43, combiner 19.18, top cells 7.57: the top's goal missed after three attempts (signoff/pending) | whole block 152.56 mW, slice 31.30, combiner 19.47, top cells 7.88; goal missed | release30e (07e8a38) |
+| idle power (release 3.0) | idle less the stated SRAM power at most 20% of busy on the same basis | 14.9% (whole block 67.70 mW idle, 14.10 less the stated 53.6) | 14.7% (68.14 mW) | release30e (07e8a38) |
+| cycle identity (release 3.0) | every output port in every cycle as freeze 2, on every bench run | PORT TRACE PASS, 31 of 31 runs, 41 ports; fails with one gate's drain cut | same RTL | release30e (07e8a38) |
+| mutants and coverage (release 3.0) | at least release 2.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85% (2.0: 96.7 / 90), combiner 100 / 90 with the cases bench (100 / 95), top 93.3 / 95 (96.7 / 95): missed, the nine survivors argued in runs/bench.rst | same at 940 ps | release30e (07e8a38) |
+| top global route (release 3.0) | no more overflow than release 2.0 (3 tracks after repair) | missed: 9 tracks over the adjusted capacity at the end of global routing (4 in the main route and after repair_design, 18 after repair_timing), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release30e (07e8a38) |
 
 ## Hand-off
 
