@@ -139,13 +139,13 @@ changes a register only in cycles in which no output depends on it.
   but the lane datapath is then stopped, or drains products that arrive after the last bin's, and every
   sum restarts at the next pass's first bin.
 
-An idle hold probe (tb/prach_idle_hold_probe.sv, in the top's overlap bench since the commit that added
-it) now holds the second of these to the plan: it is bound into the sequencer and fails idle_after when
+An idle hold probe (tb/prach_idle_hold_probe.sv, in the top's overlap bench since e847e74)
+now holds the second of these to the plan: it is bound into the sequencer and fails idle_after when
 the idle hold is low in any cycle of the run's idle window. With slice 0's response valid held at 1 in a
 copy of the RTL, idle_after failed at the window's first cycle ("idle hold 0 in cycle 57990 of the idle
 window"); on rtl/ it passes, and the top's coverage run compiled it. Sign-off's mutants check still
 counts survivor 22 (``signoff run signoff/prach_top.toml --only design,bench,coverage,mutants``, 93.3% /
-95%), because its mutant runs simulate a flattened netlist of the design, where the bind finds no
+95%, and the release run release30e), because its mutant runs simulate a flattened netlist of the design, where the bind finds no
 sequencer: only the ports count there, and at the ports this mutant changes nothing. The same holds for
 any checker bound inside the design, such as those of checks/gate_checks.sv, so no bound probe was added
 for the slice's and the combiner's survivors.
