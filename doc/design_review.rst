@@ -359,7 +359,9 @@ specification's power section against the RTL of freeze 3 is listed below it.
      - serious
      - Idle needs no slice loading or holding a stream, empty port stages and nothing pending, and the
        input path's data registers open on the beat valid whatever the idle hold says.
-     - test=overlap of the overlap bench (tb/prach_overlap_tb.sv), compared with freeze 2 by port trace
+     - test=overlap of the overlap bench (tb/prach_overlap_tb.sv), compared with freeze 2 by port trace;
+       test=idle_after with the idle hold probe (tb/prach_idle_hold_probe.sv), which fails the run when
+       the idle hold is low in its idle window
    * - P5
      - Sign-off adds each SRAM's stated power as a constant, so an idle window reads at least about 58 mW
        before any clock or register power, and 20% of 144.0 mW cannot be met.
