@@ -54,7 +54,7 @@ $(CHECK_LIBERTY)/%.lib: $(CHECK_LIB_DIR)/%.lib
 # Every check runs even when an earlier one fails; the target fails at the end
 checks:
 	@failed=""; \
-	for target in check-targets spare-check scan-flush xcheck reset-bench reset-bench-netlist port-trace flat-timing check-levels view-check idle-power; do \
+	for target in check-targets spare-check scan-flush xcheck reset-bench reset-bench-netlist gate-check flat-timing check-levels view-check idle-power; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \

@@ -32,12 +32,19 @@ BENCHES = {
         "top": "prach_reset_tb",
         "files": "tb/reset_run.f",
         "runs": ["align_0", "align_1", "align_2", "align_3", "align_4", "skew_0", "skew_1", "skew_2", "skew_3",
-                 "skew_4", "hresetn", "traffic_levels", "traffic_dump", "pass_done"],
+                 "skew_4", "hresetn", "traffic_levels", "traffic_dump", "pass_done", "status_hresetn",
+                 "status_rst_n_0", "status_rst_n_1", "status_rst_pair", "close_phase"],
     },
     "overlap": {
         "top": "prach_overlap_tb",
         "files": "tb/overlap_run.f",
         "runs": ["overlap", "overlap_zones", "idle_after", "hold_loaded", "reset_idle"],
+    },
+    "stream": {
+        "top": "prach_stream_tb",
+        "files": "tb/stream_run.f",
+        "runs": ["all_stream1", "all_stream2", "all_stream3", "port1_stream0", "port1_stream1", "port1_stream2",
+                 "port1_stream3", "port0_stream1"],
     },
 }
 
@@ -483,7 +490,10 @@ def main(arguments=None):
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds a simulation may take")
     parser.add_argument("--keep", action="store_true", help="keep the traces of runs that match")
+    parser.add_argument("--gates-only", action="store_true",
+                        help="run the current tree with the gate checks bound, and compare nothing")
     options = parser.parse_args(arguments)
+    verdict = "GATE CHECK" if options.gates_only else "PORT TRACE"
 
     started = time.monotonic()
     out = pathlib.Path(options.out).resolve()
@@ -497,27 +507,31 @@ def main(arguments=None):
 
     # TREES
     try:
-        reference_rtl = extract_reference(out / "reference")
-        reference_ports = read_ports(reference_rtl / f"{TOP}.sv")
         current_rtl = pathlib.Path(options.rtl).resolve()
         current_ports = read_ports(current_rtl / f"{TOP}.sv")
+        if not options.gates_only:
+            reference_rtl = extract_reference(out / "reference")
+            reference_ports = read_ports(reference_rtl / f"{TOP}.sv")
     except (TraceError, OSError) as error:
-        print(f"PORT TRACE FAIL: {error}")
+        print(f"{verdict} FAIL: {error}")
         return 1
-    if current_ports != reference_ports:
+    if not options.gates_only and current_ports != reference_ports:
         differ = sorted(set(current_ports) ^ set(reference_ports))
         print(f"PORT TRACE FAIL: the ports of {TOP} differ from freeze 2: {differ[:4]}")
         return 1
-    ports = reference_ports
+    ports = current_ports
     probe_files = write_probe(ports, out / "probe")
-    trees = {"freeze2": reference_rtl, "current": current_rtl}
+    trees = {"current": current_rtl} if options.gates_only else {"freeze2": reference_rtl, "current": current_rtl}
     try:
         checks = {"current": gate_checks(current_rtl)}
     except (TraceError, OSError) as error:
-        print(f"PORT TRACE FAIL: {error}")
+        print(f"{verdict} FAIL: {error}")
         return 1
-    print(f"comparing {current_rtl} with freeze 2 ({REFERENCE_COMMIT} and {REFERENCE_PATCH}) "
-          f"on {len(ports)} ports of {TOP}", flush=True)
+    if options.gates_only:
+        print(f"running {current_rtl} with the gate checks bound", flush=True)
+    else:
+        print(f"comparing {current_rtl} with freeze 2 ({REFERENCE_COMMIT} and {REFERENCE_PATCH}) "
+              f"on {len(ports)} ports of {TOP}", flush=True)
 
     # RUN LIST
     runs = [(bench, run) for bench in benches for run in BENCHES[bench]["runs"]
@@ -562,6 +576,10 @@ def main(arguments=None):
                 outcome["result"] = f"FAIL: {tree}: {problem}"
                 return outcome
             traces[tree] = trace
+        if options.gates_only:
+            outcome["result"] = "PASS"
+            traces[tree].unlink(missing_ok=True)
+            return outcome
         comparison = compare_traces(traces["freeze2"], traces["current"], ports)
         outcome["cycles"] = comparison.cycles
         if comparison.error:
@@ -594,20 +612,21 @@ def main(arguments=None):
     order = {key: index for index, key in enumerate(runs)}
     outcomes.sort(key=lambda outcome: order[outcome["bench"], outcome["run"]])
     print()
-    print(f"{'bench':8s} {'run':22s} {'cycles':>9s} {'ports':>5s} {'freeze2 s':>9s} {'current s':>9s}  result")
+    print(f"{'bench':8s} {'run':22s} {'cycles':>9s} {'ports':>5s} "
+          + "".join(f"{tree + ' s':>9s} " for tree in trees) + " result")
     for outcome in outcomes:
         cycles = "-" if outcome["cycles"] is None else str(outcome["cycles"])
         seconds = [f"{outcome['seconds'][tree]:.1f}" if tree in outcome["seconds"] else "-" for tree in trees]
-        print(f"{outcome['bench']:8s} {outcome['run']:22s} {cycles:>9s} {len(ports):5d} {seconds[0]:>9s} "
-              f"{seconds[1]:>9s}  {outcome['result']}")
+        print(f"{outcome['bench']:8s} {outcome['run']:22s} {cycles:>9s} {len(ports):5d} "
+              + "".join(f"{second:>9s} " for second in seconds) + f" {outcome['result']}")
         if outcome["result"] != "PASS":
             failures.append(f"{outcome['run']}: {outcome['result'][6:]}")
-    print(f"{len(outcomes)} runs, {sum(o['result'] == 'PASS' for o in outcomes)} match, "
-          f"{time.monotonic() - started:.0f} s in all")
+    print(f"{len(outcomes)} runs, {sum(o['result'] == 'PASS' for o in outcomes)} "
+          f"{'pass' if options.gates_only else 'match'}, {time.monotonic() - started:.0f} s in all")
     if failures:
-        print(f"PORT TRACE FAIL: {failures[0]}" + (f" ({len(failures) - 1} more)" if len(failures) > 1 else ""))
+        print(f"{verdict} FAIL: {failures[0]}" + (f" ({len(failures) - 1} more)" if len(failures) > 1 else ""))
         return 1
-    print("PORT TRACE PASS")
+    print(f"{verdict} PASS")
     return 0
 
 

@@ -5,11 +5,13 @@
 RESET_DESIGN ?= design.json
 RESET_NETLIST ?= $(call final_def,prach_top)
 RESET_RUNS := align_0 align_1 align_2 align_3 align_4 skew_0 skew_1 skew_2 skew_3 skew_4 hresetn traffic_levels traffic_dump \
-  pass_done
+  pass_done status_hresetn status_rst_n_0 status_rst_n_1 status_rst_pair close_phase
 RESET_NETLIST_RUNS ?= $(RESET_RUNS)
 RESET_PERIOD_NS ?= 0.98
 RESET_DIR ?= $(CHECKS_DIR)/reset_bench
 RESET_BENCH := tb/prach_tb_ahb_master.sv tb/prach_tb_report_sink.sv tb/prach_reset_source.sv tb/prach_reset_tb.sv
+# The status checker binds to the crossing by its internal names, so it runs on the RTL only
+RESET_CHECKS := checks/status_checks.sv
 
 # Runs each name of $(2) from the file list $(1), with logs in $(3). A run passes when the simulator exits
 # cleanly, the bench's last line is BENCH PASS and it printed no ERROR line.
@@ -41,8 +43,8 @@ reset-bench:
 	@python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $(RESET_DESIGN) \
 	  > $(RESET_DIR)/rtl/design.f && test -s $(RESET_DIR)/rtl/design.f \
 	  || { echo "RESET BENCH FAIL: $(RESET_DESIGN) lists no RTL"; exit 1; }
-	@$(call reset_inputs,$$(cat $(RESET_DIR)/rtl/design.f) $(SIMULATION_MODELS) $(RESET_BENCH))
-	@{ cat $(RESET_DIR)/rtl/design.f; printf '%s\n' $(SIMULATION_MODELS) $(RESET_BENCH); } > $(RESET_DIR)/rtl/files.f
+	@$(call reset_inputs,$$(cat $(RESET_DIR)/rtl/design.f) $(SIMULATION_MODELS) $(RESET_BENCH) $(RESET_CHECKS))
+	@{ cat $(RESET_DIR)/rtl/design.f; printf '%s\n' $(SIMULATION_MODELS) $(RESET_BENCH) $(RESET_CHECKS); } > $(RESET_DIR)/rtl/files.f
 	@$(call reset_runs,$(RESET_DIR)/rtl/files.f,$(RESET_RUNS),$(RESET_DIR)/rtl)
 
 # NETLIST

@@ -59,11 +59,19 @@ set_output_delay {*}$core -min 0 $report_out
 # core reset
 # rst_n is asserted asynchronously and released through the reset synchronizer, whose recovery check it
 # meets within one period from the port; hold is not checked against an asynchronous release. Its delay
-# counts from the clock's edge, not from the tree's mean arrival, so that the bound holds from the port:
-# the synchronizer's asynchronous clear passes the assertion on to the port gates and stages of the strip.
+# counts from the clock's edge, not from the tree's mean arrival, so that the bound holds from the port.
+# Each synchronizer's asynchronous clear reaches only its falling-edge stage, within 0.35 of a period, so
+# that a fall at least 0.9 of a period before a rising edge closes the ports at that edge.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
+set fall_stages {}
+foreach cell [all_registers -cells -clock [get_clocks clk]] {
+  if {[string match *u_reset_sync.fall_stage* [get_full_name $cell]]} {
+    lappend fall_stages $cell
+  }
+}
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $fall_stages [expr {0.35 * $clk_period}]
 
 # HCLK PORTS
 set fabric [at_mean_arrival hclk]

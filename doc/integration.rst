@@ -288,11 +288,14 @@ Resets
 ------
 
 rst_n is asserted asynchronously and released through the reset synchronizer in the top, so the chip may
-drive it from any clock. Every fftN_ready and rpt_valid falls at the first clk edge after rst_n falls, so
-a transfer can still complete at that edge but at none after it, and the logic behind the ports is reset
-at later edges. After rst_n rises the ports stay closed until every partition has left reset and the first
+drive it from any clock. Each port has a reset synchronizer of its own, whose fall passes a
+falling-edge stage, so that the port's flops change together at one clk edge. That is the first clk edge
+after rst_n falls when rst_n falls at least 0.9 of a period before it, the second when less than half a
+period before it, and one of the two in between. A transfer can still complete at that edge but at none
+after it, and the logic behind the port is reset at the same edge or later ones. After rst_n rises the ports stay closed until every partition has left reset and the first
 configuration transfer has been taken, and then each spectrum port aligns to a whole occasion. In the SDC,
-rst_n's paths are bounded to one clk period from the port and its hold is not checked.
+rst_n's paths are bounded to one clk period from the port, and to 0.35 of a period up to the
+falling-edge stages, and its hold is not checked.
 
 hresetn is a synchronous reset of the hclk logic and must be released on hclk, as AHB-Lite requires. The
 first access after it rises is taken. While hresetn is low the staging registers and the request clear,

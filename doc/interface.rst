@@ -112,8 +112,28 @@ with gaps. A beat is transferred in a cycle in which fftN_valid and fftN_ready a
 An occasion is four streams on each port with the same occasion number. A stream whose occasion number
 differs from that of the stream before it on the same port starts a new occasion, and its stream index
 is 0. Each later stream with the same number has the next index. A fifth stream with the same number is
-taken as stream 0 of a new occasion, and the slices' mixed-occasion check counts the disorder that
-follows. A stream counts only once it is complete, so a dropped short stream takes no index.
+taken as stream 0 of a new occasion. A stream counts only once it is complete, so a dropped short stream
+takes no index.
+
+The block starts an occasion when every port has a stream loaded and port 0's is a stream 0, and takes
+the occasion's number from port 0. It then takes the next stream on every port for each of the occasion's
+streams 1, 2 and 3. A lost or excess stream shows as a loaded stream of another index or number, and two
+rules bring the ports back in step:
+
+* A port whose loaded stream is stream 0 of another occasion, while streams 1 to 3 of the occasion run,
+  sits out the rest of the occasion and keeps that stream for the next occasion start. A stream cut short,
+  on one port or on all of them, leaves the port with the next occasion's stream 0 in this way.
+* At an occasion start, a stream 0 whose number is one behind that of the stream 0 on two or more other
+  ports is dropped unprocessed, as an excess stream (a fifth stream, say) is.
+
+Any other disorder runs as loaded. The occasion that an error hits runs to its end and reports what its
+passes give from the streams taken, so its detections and its energy field can be wrong, and only
+MIXED_COUNT tells of it. After streams lost on any ports, or an excess stream on one, two or all four
+ports, the first occasion that every port then delivers whole is processed from its own sixteen streams,
+and so is every later one. Excess streams on all four ports first run as an occasion of their own. An
+excess stream on exactly three ports leaves the fourth port looking like one that runs ahead, which runs
+as loaded, so it stays out of step until rst_n. Every occasion that starts closes with exactly one end
+report.
 
 Stream order rule
 ~~~~~~~~~~~~~~~~~
@@ -142,10 +162,12 @@ Stream marker errors
      - the beat and all beats up to the next fftN_first are dropped, once a bank is free to take the next
        stream; LONG_COUNT increments once per stream
    * - mixed occasion
-     - the four slices' loaded streams differ in occasion number or stream index when a stream's first pass
-       starts
-     - the pass runs on the data as loaded, with the configuration of slice 0's occasion; MIXED_COUNT
-       increments
+     - a loaded stream's occasion number or stream index differs from the occasion's when a stream's
+       first pass starts, or a stream 0 is stale at an occasion start
+     - the pass runs on the data as loaded, with the configuration of port 0's occasion, except that a
+       port that holds stream 0 of another occasion sits out the rest of the occasion and a stale stream 0
+       is dropped, as described under Spectrum ports; MIXED_COUNT increments for each such first pass and
+       each drop
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -342,7 +364,7 @@ because the hold set does not change until the next commit. A commit while BUSY 
 ERROR response, so two configurations can never mix.
 
 Software should derive THRESHOLD from the noise, and must keep it above 0, because with THRESHOLD 0 every
-zone of a flat root passes. With noise alone the metric of one delay averages 24/(16 * 839), about 1.8e-3,
+zone of a flat root passes (NCS of 2 or more). With noise alone the metric of one delay averages 24/(16 * 839), about 1.8e-3,
 so a threshold near ten times that is a practical start. FRACTION suppresses sidelobes of a strong
 preamble in the root's other zones. A FRACTION of 3 (an eighth of the root's strongest metric) rejects the
 first sidelobe also when a frequency offset pairs it with an alias sidelobe, which reaches 0.06 to 0.09 of
@@ -363,9 +385,11 @@ Resets
      - core side
    * - rst_n low
      - answers every access; STATUS.CORE_RESET is set; a commit starts a transfer that stays pending (BUSY)
-     - fftN_ready and rpt_valid fall at the first clk edge after rst_n falls, so a transfer can still
-       complete at that edge but at none after it; the logic behind them is reset at a later edge; the
-       shadow set and the counters clear
+     - each port's flops (fftN_ready, or rpt_valid and rpt_data) change together at one clk edge: the
+       first after rst_n falls when rst_n falls at least 0.9 of a clk period before it, the second when
+       less than half a period before it, and one of the two in between; a transfer can still complete at
+       that edge but at none after it; the logic behind a port is reset at the same edge or a later one;
+       the shadow set and the counters clear
    * - rst_n rises
      - after the core has left reset, a transfer of the hold set is sent unless one is pending; with HELD
        clear it sends an empty configuration (zero roots)
@@ -379,9 +403,9 @@ Resets
      - no effect
 
 A pulse of rst_n of any width, down to one that spans no clk edge, resets the core as a long one does. The
-ports close at the first clk edge after rst_n falls, the counters clear, a transfer of the hold set follows,
-and the ports align again as after any reset. CORE_STATUS can read the old counts for at most three hclk
-cycles after rst_n falls. hresetn is sampled at hclk edges, so a pulse of it acts at each edge that it spans
+ports close at the first or second clk edge after rst_n falls, as in the table, the counters clear, a
+transfer of the hold set follows, and the ports align again as after any reset. CORE_STATUS can read the
+old counts for at most three hclk cycles after rst_n falls. hresetn is sampled at hclk edges, so a pulse of it acts at each edge that it spans
 and has no effect when it spans none.
 
 An occasion with zero roots, as after a reset before any commit, closes with its end report and sends no
@@ -418,9 +442,9 @@ Requests that meet
 Scan
 ----
 
-In shift mode (scan_en and test_mode high) every flip-flop but the two reset-synchronizer stages is on a
-chain. scan_in[8s+7:8s] and scan_out[8s+7:8s] serve slice s (s = 0..3), scan_in[39:32] and
+In shift mode (scan_en and test_mode high) every flip-flop but the asynchronous and falling-edge stages of
+the reset synchronizers is on a chain. scan_in[8s+7:8s] and scan_out[8s+7:8s] serve slice s (s = 0..3), scan_in[39:32] and
 scan_out[39:32] the combiner, and scan_in[43:40] and scan_out[43:40] the top's own flops. Chain 43 holds
 the hclk flops, and every other chain holds clk flops. A chain shifts on the rising edge of its clock,
 and the chain's output is inverted with respect to its input for an odd number of inverting scan cells.
-With test_mode high the reset synchronizer follows rst_n. scan_out is 0 in functional mode.
+With test_mode high every reset synchronizer follows rst_n. scan_out is 0 in functional mode.

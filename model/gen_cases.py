@@ -160,8 +160,23 @@ def case_floor():
         "two below the scaled root peak, so only the preamble's zone reports"])
 
 
+# Three noise-free preambles share the power, so each is about 2500 a bin.
+EDGE_TIE_AMPLITUDE = 2500.0 * np.sqrt(1.5)
+
+
+def case_edge_tie():
+    truths = [Truth(0, 0, 12, -0.35), Truth(1, 4, 6, +0.30), Truth(2, 7, 9, -0.30)]
+    return Case("edge_tie", 23, [
+        Occasion([410, 429, 44], ncs=13, zones=10, truths=truths, noise=False, amplitude=EDGE_TIE_AMPLITUDE,
+                 threshold=0x5000, checked=False),
+    ], ["three roots with one noise-free preamble each, NCS 13, THRESHOLD 0x5000",
+        "root 0's preamble sits on the last delay of zone 0, and its paired metrics at delays 12 and 13 are "
+        "equal and the best of zones 0 and 1; the tie goes to delay 13, so only zone 1 reports, one delay "
+        "off the truth, and the case is checked by its own test rather than against the truths"])
+
+
 CASES = [case_workload, case_levels, case_roots_u, case_zero, case_strong, case_dump, case_rootcount,
-         case_order, case_handoff, case_floor]
+         case_order, case_handoff, case_floor, case_edge_tie]
 
 
 # BUILDING

@@ -282,11 +282,13 @@ def pair_root(powers, u, zones, ncs, threshold, fraction):
     for zone in range(zones):
         start = zone * ncs
         best, best_delay, doppler, second = pair_zone(powers, u, start, ncs)
+        # A tie across a zone edge goes to the later zone, so the last delay must beat the delay after the
+        # zone. The first delay need only equal the one before it, or a flat zone would never report.
         edge_peak = True
         if best_delay == start % BINS:
             edge_peak = edge_peak and best >= paired_metric(powers, u, start - 1)
         if best_delay == (start + ncs - 1) % BINS:
-            edge_peak = edge_peak and best >= paired_metric(powers, u, start + ncs)
+            edge_peak = edge_peak and best > paired_metric(powers, u, start + ncs)
         reported = best >= threshold and best >= peak_floor and edge_peak
         results.append(ZoneResult(zone, best, best_delay, doppler, second, reported))
     return results

@@ -1,4 +1,4 @@
-// Configuration and status crossing between hclk and clk with four-phase handshakes.
+// Configuration and status crossing between hclk and clk, with a four-phase and a two-phase handshake.
 module prach_config_cdc (
   // HCLK SIDE
   input  logic         hclk,
@@ -18,6 +18,8 @@ module prach_config_cdc (
   // CLK SIDE
   input  logic         clk,
   input  logic         core_rst_n,           // synchronized core reset
+  input  logic         rst_async_n,          // the block's reset pin
+  input  logic         test_mode,
   input  logic [20:0]  core_status,
   output logic [14:0]  shadow_occasion,
   output logic [19:0]  shadow_detect,
@@ -54,6 +56,9 @@ module prach_config_cdc (
   logic             status_request;
   logic             status_acknowledge_clk;
   logic [20:0]      status_data;
+  logic             port_rst_n;
+  logic             flag_rst_n;
+  logic             status_load;
 
   assign staging_set = {staging_occasion, staging_detect, staging_root_a, staging_root_b};
 
@@ -151,8 +156,11 @@ module prach_config_cdc (
   assign core_reset = ~taken_hclk;
 
   // STATUS RECEIVE
+  // A change of the synchronized request asks for a copy, and the acknowledge echoes the request. The
+  // acknowledge follows it through hresetn as well, since an acknowledge that hresetn moved would ask for a
+  // copy while the clk side reloads. Only with the core also held, as at power-up, does hresetn clear it.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn && !taken_hclk) begin
       status_acknowledge <= 1'b0;
     end else begin
       status_acknowledge <= status_request_hclk;
@@ -162,7 +170,7 @@ module prach_config_cdc (
   always_ff @(posedge hclk) begin
     if (!hresetn || !taken_hclk) begin
       core_status_hclk <= '0;
-    end else if (status_request_hclk && !status_acknowledge) begin
+    end else if (status_request_hclk != status_acknowledge) begin
       core_status_hclk <= status_data;
     end
   end
@@ -183,8 +191,20 @@ module prach_config_cdc (
   // SHADOW SET
   assign shadow_copy = request_clk & ~acknowledge;
 
+  // The flags take a reset synchronizer of their own, which passes a fall of rst_n on a cycle ahead of the
+  // core's, so that the taken flag and STATUS.CORE_RESET follow the ports
+  prach_reset_sync u_reset_sync (
+    .clk             (clk),
+    .rst_n           (rst_async_n),
+    .test_mode       (test_mode),
+    .port_rst_sync_n (port_rst_n),
+    .rst_sync_n      ()
+  );
+
+  assign flag_rst_n = port_rst_n & core_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!flag_rst_n) begin
       acknowledge <= 1'b0;
       config_taken <= 1'b0;
       want <= 1'b0;
@@ -216,18 +236,22 @@ module prach_config_cdc (
   assign {shadow_occasion, shadow_detect, shadow_root_a, shadow_root_b} = shadow_set;
 
   // STATUS SEND
+  // The word reloads, and the request toggles, only once the acknowledge has echoed the request, so never
+  // while a copy is asked for. A core reset never takes a request back: it holds the request at the
+  // opposite of the acknowledge, which leaves a round in flight as it is and starts one on the word as it
+  // stands otherwise.
+  assign status_load = (status_request == status_acknowledge_clk) & config_taken & flag_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      status_request <= 1'b0;
-    end else if (!status_request && !status_acknowledge_clk) begin
-      status_request <= 1'b1;
-    end else if (status_request && status_acknowledge_clk) begin
-      status_request <= 1'b0;
+    if (!flag_rst_n) begin
+      status_request <= ~status_acknowledge_clk;
+    end else if (status_load) begin
+      status_request <= ~status_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!status_request && !status_acknowledge_clk) begin
+    if (status_load) begin
       status_data <= core_status;
     end
   end

@@ -4,6 +4,8 @@ module prach_fft_stage
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,           // the block's reset pin, for fftN_ready
+  input  logic        test_mode,
   input  logic        open,                  // port gate
 
   // FROM THE PORT
@@ -64,17 +66,19 @@ module prach_fft_stage
   prach_skid_stage #(
     .WIDTH (35)
   ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .open      (open),
-    .pause     (pause_next),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   ({in_first, in_occasion, in_data}),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  ({out_first, out_occasion, out_data}),
-    .empty     (stage_empty)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rst_async_n (rst_async_n),
+    .test_mode   (test_mode),
+    .open        (open),
+    .pause       (pause_next),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     ({in_first, in_occasion, in_data}),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    ({out_first, out_occasion, out_data}),
+    .empty       (stage_empty)
   );
 
 endmodule

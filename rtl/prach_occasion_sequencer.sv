@@ -27,6 +27,7 @@ module prach_occasion_sequencer
   output logic [1:0]   issue_stream,
   output logic         issue_last,
   output logic         issue_skip,
+  output logic [3:0]   issue_hold,           // slices that skip the pass and keep their stream
   output logic         prepare,
   output logic [9:0]   prepare_u,
   output logic [9:0]   prepare_c,
@@ -94,7 +95,18 @@ module prach_occasion_sequencer
   logic [9:0]  wait_count;
   logic        wait_over;
   logic        all_ready;
-  logic        mismatch;
+  logic [1:0]  loaded_number [4];
+  logic [3:0]  head;                         // stream 0 loaded
+  logic [2:0]  ahead_count [4];
+  logic [3:0]  stale;
+  logic        start_view_ready;             // all_ready and stale a cycle back
+  logic        start_view_stale;
+  logic [3:0]  apart;                        // stream 0 of another occasion
+  logic        stream_fits;
+  logic        start_ready;
+  logic        drop_start;
+  logic        dropping;
+  logic [3:0]  drop_keep;
   logic        occasion_start;
   logic        issue_now;
   logic        pass_last;
@@ -183,20 +195,49 @@ module prach_occasion_sequencer
   end
 
   // STREAM CHECKS
+  // A stream 0 one occasion behind the stream 0 of two other slices is left over from an occasion that they
+  // have finished, and is dropped before the next start. Within an occasion, a slice that holds stream 0 of
+  // another occasion sits out the stream and keeps it. Every other disorder runs as loaded.
   assign all_ready = (stream_ready == 4'hF);
 
   always_comb begin
-    mismatch = 1'b0;
-    for (int s = 1; s < 4; s++) begin
-      if (stream_occasion[2*s +: 2] != stream_occasion[1:0] || stream_index[2*s +: 2] != stream_index[1:0]) begin
-        mismatch = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      loaded_number[s] = stream_occasion[2*s +: 2];
+      head[s] = (stream_index[2*s +: 2] == 2'd0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      ahead_count[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (head[j] && loaded_number[j] == 2'(loaded_number[i] + 2'd1)) begin
+          ahead_count[i] = ahead_count[i] + 3'd1;
+        end
+      end
+      stale[i] = head[i] && ahead_count[i] >= 3'd2;
+    end
+    stream_fits = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      apart[s] = head[s] && loaded_number[s] != occasion_number && stream != 2'd0;
+      if (loaded_number[s] != occasion_number || stream_index[2*s +: 2] != stream) begin
+        stream_fits = 1'b0;
       end
     end
   end
 
   // PASS SEQUENCE
   assign shadow_roots = (shadow_occasion[3:0] > 4'd8) ? 4'd8 : shadow_occasion[3:0];
-  assign occasion_start = (state == IDLE) & aligned & config_taken & previous_gathered & all_ready;
+  // The start decision reads its view of the slices a cycle late, which keeps the occasion gate's enable
+  // path short. A loaded stream holds until its release, so the view is never older than the status.
+  always_ff @(posedge clk) begin
+    start_view_ready <= all_ready;
+    start_view_stale <= |stale;
+  end
+
+  assign start_ready = (state == IDLE) & aligned & config_taken & all_ready & start_view_ready;
+  assign occasion_start = start_ready & previous_gathered & ~start_view_stale;
+
+  // A drop is a skipped last pass to the stale slices. The status shows the release only when the pass
+  // has retired, so a drop waits for every earlier pass.
+  assign drop_start = start_ready & start_view_stale & (tag_count == '0);
   assign issue_now = (state == WAIT) & prepared_flag & wait_over & (~first_pass | all_ready);
   assign pass_skip = (occasion_roots == '0);
 
@@ -215,6 +256,8 @@ module prach_occasion_sequencer
       root <= '0;
       pass <= '0;
       first_pass <= 1'b0;
+      dropping <= 1'b0;
+      drop_keep <= '0;
       prepare <= 1'b0;
       issue <= 1'b0;
     end else begin
@@ -228,6 +271,13 @@ module prach_occasion_sequencer
             pass <= '0;
             first_pass <= 1'b1;
             state <= PREPARE;
+          end else if (drop_start) begin
+            root <= '0;
+            pass <= '0;
+            first_pass <= 1'b0;
+            dropping <= 1'b1;
+            drop_keep <= ~stale;
+            state <= PREPARE;
           end
         end
         PREPARE: begin
@@ -239,7 +289,10 @@ module prach_occasion_sequencer
             issue <= 1'b1;
             first_pass <= 1'b0;
             state <= PREPARE;
-            if (pass_last) begin
+            if (dropping) begin
+              dropping <= 1'b0;
+              state <= IDLE;
+            end else if (pass_last) begin
               stream <= stream + 2'd1;
               root <= '0;
               pass <= '0;
@@ -275,8 +328,18 @@ module prach_occasion_sequencer
       issue_root <= root;
       issue_index <= pass;
       issue_stream <= stream;
-      issue_last <= pass_last;
-      issue_skip <= pass_skip;
+      issue_last <= pass_last | dropping;
+      issue_skip <= pass_skip | dropping;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_hold <= '0;
+    end else if (issue_now && dropping) begin
+      issue_hold <= drop_keep;
+    end else if (issue_now && first_pass) begin
+      issue_hold <= apart;
     end
   end
 
@@ -306,7 +369,7 @@ module prach_occasion_sequencer
       wait_over <= 1'b1;
     end else begin
       if (issue_now) begin
-        wait_count <= pass_last ? STREAM_WAIT : PASS_WAIT;
+        wait_count <= (pass_last | dropping) ? STREAM_WAIT : PASS_WAIT;
       end else if (wait_count != '0) begin
         wait_count <= wait_count - 10'd1;
       end
@@ -355,7 +418,7 @@ module prach_occasion_sequencer
 
   always_ff @(posedge clk) begin
     if (issue_now) begin
-      tag_final[tag_write] <= pass_final;
+      tag_final[tag_write] <= pass_final & ~dropping;
     end
   end
 
@@ -433,7 +496,8 @@ module prach_occasion_sequencer
   end
 
   // CORE COUNTERS
-  assign mixed_event = (!aligned && align_hold == 4'hF && !align_found) || (issue_now && first_pass && mismatch);
+  assign mixed_event = (!aligned && align_hold == 4'hF && !align_found) || drop_start
+                       || (issue_now && first_pass && !stream_fits);
 
   always_comb begin
     short_events = '0;

@@ -301,11 +301,12 @@ module prach_peak_pair
 
   // ZONE TEST
   // The best must reach THRESHOLD and the scaled root peak, and on a zone edge also the paired metric
-  // just outside it
+  // just outside it. The test at the last delay is strict, so a tie across an edge is reported once, in
+  // the later zone. A flat zone's best sits on its first delay, where a tie still passes.
   assign first_edge = (best_position == 10'd0);
   assign last_edge = (best_position == 10'(config_value.ncs - 10'd1));
   assign detected = (best >= config_value.threshold) && (best >= peak_floor)
-                    && (!first_edge || best >= outside_before) && (!last_edge || best >= outside_after);
+                    && (!first_edge || best >= outside_before) && (!last_edge || best > outside_after);
 
   // REPORTS
   assign preamble = config_value.first + 6'(zone);

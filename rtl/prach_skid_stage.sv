@@ -1,10 +1,13 @@
 // Valid/ready port stage with registered ready, registered outputs and a one-beat skid.
 module prach_skid_stage #(
   parameter int   WIDTH = 1,
-  parameter logic CLEAR_DATA = 1'b0          // reset the output data as well
+  parameter logic CLEAR_DATA = 1'b0,         // reset the output data as well
+  parameter logic PORT_OUT = 1'b0            // the block's port is on the output side, not the input side
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_n,            // core reset, synchronized
+  input  logic             rst_async_n,      // the block's reset pin
+  input  logic             test_mode,
   input  logic             open,             // port gate
   input  logic             pause,            // keep in_ready low from the next cycle on
   input  logic             in_valid,
@@ -17,6 +20,9 @@ module prach_skid_stage #(
 );
 
   logic             skid_valid;
+  logic             port_rst_n;
+  logic             in_rst_n;
+  logic             out_rst_n;
   logic [WIDTH-1:0] skid_data;
   logic             push;
   logic             pop;
@@ -44,15 +50,42 @@ module prach_skid_stage #(
     end
   end
 
+  // PORT RESET
+  // The flops that face the block's port take a reset synchronizer of their own, placed with them, so that
+  // they all see a fall of rst_n at the same rising edge. The rest of the stage takes the core's reset.
+  prach_reset_sync u_reset_sync (
+    .clk             (clk),
+    .rst_n           (rst_async_n),
+    .test_mode       (test_mode),
+    .port_rst_sync_n (port_rst_n),
+    .rst_sync_n      ()
+  );
+
+  // The core's reset holds the port flops too, so that they leave reset no earlier than the port gate
+  assign in_rst_n = PORT_OUT ? rst_n : port_rst_n & rst_n;
+  assign out_rst_n = PORT_OUT ? port_rst_n & rst_n : rst_n;
+
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_rst_n) begin
+      out_valid <= 1'b0;
     end else begin
       out_valid <= out_valid_next;
-      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= open & ~pause & ~skid_valid_next;
     end
   end
@@ -68,7 +101,7 @@ module prach_skid_stage #(
   generate
     if (CLEAR_DATA) begin : g_clear
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!out_rst_n) begin
           out_data <= '0;
         end else if (out_load) begin
           out_data <= skid_valid ? skid_data : in_data;

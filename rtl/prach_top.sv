@@ -96,6 +96,7 @@ module prach_top
   logic [1:0]            issue_stream;
   logic                  issue_last;
   logic                  issue_skip;
+  logic [3:0]            issue_hold;
   logic                  prepare;
   logic [9:0]            prepare_u;
   logic [9:0]            prepare_c;
@@ -108,7 +109,7 @@ module prach_top
   logic                  pass_last;
   logic                  pass_skip;
   logic [TONE_BUS_W-1:0] tone_data;
-  logic [COMMAND_W-1:0]  command;
+  logic [COMMAND_W-1:0]  command [4];
 
   // SLICE SIDE OF THE CHANNEL STAGES
   logic [COMMAND_W-1:0]  slice_command [4];
@@ -176,10 +177,11 @@ module prach_top
 
   // CORE RESET
   prach_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .port_rst_sync_n (),
+    .rst_sync_n      (core_rst_n)
   );
 
   prach_port_gate u_port_gate (
@@ -234,6 +236,8 @@ module prach_top
     .core_status_hclk (core_status_hclk),
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .rst_async_n      (rst_n),
+    .test_mode        (test_mode),
     .core_status      (core_status),
     .shadow_occasion  (shadow_occasion),
     .shadow_detect    (shadow_detect),
@@ -281,6 +285,7 @@ module prach_top
     .issue_stream    (issue_stream),
     .issue_last      (issue_last),
     .issue_skip      (issue_skip),
+    .issue_hold      (issue_hold),
     .prepare         (prepare),
     .prepare_u       (prepare_u),
     .prepare_c       (prepare_c),
@@ -342,8 +347,14 @@ module prach_top
     .tone_bus_enable (tone_bus_enable)
   );
 
-  // The alignment command shares the pass command's channel stage
-  assign command = {align_go, align_target, pass_start, pass_root, pass_index, pass_stream, pass_last, pass_skip, tone_data};
+  // The alignment command shares the pass command's channel stage. A slice on hold takes the pass as a skip
+  // that keeps its stream. The hold stands from one issue to the next, so also when the pass starts.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      command[s] = {align_go, align_target, pass_start, pass_root, pass_index, pass_stream, pass_last & ~issue_hold[s],
+                    pass_skip | issue_hold[s], tone_data};
+    end
+  end
 
   // CHANNEL GATES
   // Each tone bus stage holds the tones while the phases stand still. The gather stages hold the request
@@ -376,6 +387,8 @@ module prach_top
   prach_fft_stage u_fft_stage0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_async_n  (rst_n),
+    .test_mode    (test_mode),
     .open         (port_open),
     .in_valid     (fft0_valid),
     .in_ready     (fft0_ready),
@@ -396,7 +409,7 @@ module prach_top
     .clk      (clk),
     .enable   (command_enable),
     .scan_en  (scan_en),
-    .data_in  (command),
+    .data_in  (command[0]),
     .data_out (slice_command[0])
   );
 
@@ -472,6 +485,8 @@ module prach_top
   prach_fft_stage u_fft_stage1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_async_n  (rst_n),
+    .test_mode    (test_mode),
     .open         (port_open),
     .in_valid     (fft1_valid),
     .in_ready     (fft1_ready),
@@ -492,7 +507,7 @@ module prach_top
     .clk      (clk),
     .enable   (command_enable),
     .scan_en  (scan_en),
-    .data_in  (command),
+    .data_in  (command[1]),
     .data_out (slice_command[1])
   );
 
@@ -568,6 +583,8 @@ module prach_top
   prach_fft_stage u_fft_stage2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_async_n  (rst_n),
+    .test_mode    (test_mode),
     .open         (port_open),
     .in_valid     (fft2_valid),
     .in_ready     (fft2_ready),
@@ -588,7 +605,7 @@ module prach_top
     .clk      (clk),
     .enable   (command_enable),
     .scan_en  (scan_en),
-    .data_in  (command),
+    .data_in  (command[2]),
     .data_out (slice_command[2])
   );
 
@@ -664,6 +681,8 @@ module prach_top
   prach_fft_stage u_fft_stage3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_async_n  (rst_n),
+    .test_mode    (test_mode),
     .open         (port_open),
     .in_valid     (fft3_valid),
     .in_ready     (fft3_ready),
@@ -684,7 +703,7 @@ module prach_top
     .clk      (clk),
     .enable   (command_enable),
     .scan_en  (scan_en),
-    .data_in  (command),
+    .data_in  (command[3]),
     .data_out (slice_command[3])
   );
 
@@ -798,19 +817,22 @@ module prach_top
   // REPORT PORT
   prach_skid_stage #(
     .WIDTH      (64),
-    .CLEAR_DATA (1'b1)
+    .CLEAR_DATA (1'b1),
+    .PORT_OUT   (1'b1)
   ) u_report_stage (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .open      (port_open),
-    .pause     (1'b0),
-    .in_valid  (combiner_rpt_valid),
-    .in_ready  (combiner_rpt_ready),
-    .in_data   (combiner_rpt_data),
-    .out_valid (rpt_valid),
-    .out_ready (rpt_ready),
-    .out_data  (rpt_data),
-    .empty     (report_stage_empty)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .open        (port_open),
+    .pause       (1'b0),
+    .in_valid    (combiner_rpt_valid),
+    .in_ready    (combiner_rpt_ready),
+    .in_data     (combiner_rpt_data),
+    .out_valid   (rpt_valid),
+    .out_ready   (rpt_ready),
+    .out_data    (rpt_data),
+    .empty       (report_stage_empty)
   );
 
   // TOP SCAN CHAINS

@@ -16,7 +16,8 @@ sdc = ["constraints/prach_combiner.sdc"]
 
 # CASES BENCH
 # Cases added after release 2.0, played through the top with every report checked bit-exactly: the root
-# peak floor under FRACTION 4. The rest of the RTL comes first, as in the design's own bench.
+# peak floor under FRACTION 4, and a paired metric that ties across a zone edge. The rest of the RTL comes
+# first, as in the design's own bench.
 [[extra_bench]]
 top = "prach_cases_tb"
 files = ["rtl/prach_sram_128x64.sv", "rtl/prach_slice_input.sv", "rtl/prach_spectrum_bank.sv",
@@ -26,14 +27,14 @@ files = ["rtl/prach_sram_128x64.sv", "rtl/prach_slice_input.sv", "rtl/prach_spec
   "rtl/prach_config_cdc.sv", "rtl/prach_occasion_sequencer.sv", "rtl/prach_tone_generator.sv",
   "rtl/prach_top.sv", "tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv",
   "tb/prach_cases_tb.sv"]
-plusargs = ["+test=floor"]
+plusargs = ["+test=floor", "+test=edge_tie"]
 timescale = "1ns/1ps"
 
-# A rotator lane's gate stops following the lag registers, so the port-trace comparison must fail
+# A rotator lane's gate stops following the lag registers, so the gate checks must fail
 [[fault]]
 name = "rotator_lag_term_dropped"
 build = "python3 tests/faults/drop_lag_moving.py"
-command = "make --no-print-directory port-trace PORT_TRACE_RUNS=workload"
+command = "make --no-print-directory gate-check GATE_CHECK_RUNS=workload"
 says = "rotator lane changes behind a closed gate"
 
 # POWER

@@ -26,9 +26,3 @@ load_ff = 10.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "no reset synchronizer in the partition for test_mode to bypass; the port completes the common scan interface"
-
-# COVERAGE EXCLUSIONS
-[[coverage.exclude]]
-module = "prach_slice_control"
-text = ["end else if (run_pass) begin"]
-reason = "a skipped pass is always the last pass of its stream, because a zero-root occasion issues one skipped pass a stream, so a pass command that neither runs nor releases never comes"

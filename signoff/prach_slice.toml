@@ -36,11 +36,11 @@ command = "make --no-print-directory equiv-prach_slice"
 says = "EQUIVALENCE FAIL prach_slice"
 needs = ["build/flow/prach_slice/prach_slice.place.def"]
 
-# A lag lane's gate loses its drain, so the port-trace comparison with freeze 2 must fail
+# A lag lane's gate loses its drain, so the gate checks must fail
 [[fault]]
 name = "lane_drain_cut"
 build = "python3 tests/faults/cut_lane_drain.py"
-command = "make --no-print-directory port-trace PORT_TRACE_RUNS=workload"
+command = "make --no-print-directory gate-check GATE_CHECK_RUNS=workload"
 says = "lane datapath change behind a closed gate"
 
 # POWER

@@ -46,12 +46,6 @@ output_pct = [0, 40]
 name = "test_mode"
 input_pct = [0, 40]
 
-# COVERAGE EXCLUSIONS
-[[coverage.exclude]]
-module = "prach_slice_control"
-text = ["end else if (run_pass) begin"]
-reason = "a skipped pass is always the last pass of its stream, because a zero-root occasion issues one skipped pass a stream, so a pass command that neither runs nor releases never comes"
-
 [[coverage.exclude]]
 module = "prach_twiddle_rom"
 text = ["default: {tone_re, tone_im}"]
@@ -100,23 +94,17 @@ reason = "the hold set is stable while the request is high; the shadow set's clo
 scheme = "qualified"
 from = ["u_config_cdc.status_data"]
 to = ["u_config_cdc.core_status_hclk"]
-reason = "the status word is stable while the status request is high, and is copied on its synchronized edge"
+reason = "the status word reloads only once the acknowledge has echoed the status request, and is copied on a change of the synchronized request"
 
-# rst_n is released through the reset synchronizer; its assertion reaches the synchronous resets of the top
-# at once through the synchronizer's asynchronous clear, and holds them for at least two clock edges
-# after release, so a register that samples the falling edge settles to its reset value before any use
+# rst_n enters the core's reset synchronizer and the port stages' and the crossing's own, each of which
+# passes it on through a falling-edge stage. No other entry takes rst_n, so a register that it reaches
+# past these stages fails the check.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+to = ["*u_reset_sync.first_stage", "*u_reset_sync.second_stage"]
 modes = ["func"]
-reason = "rst_n into the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion through the synchronizer's clear; release is synchronous, two edges later"
+reason = "rst_n into the two-stage reset synchronizers"
 
 # Functional mode never captures a scan input: scan_en is low, so every scan flop takes its data input
 [[crossing]]

@@ -442,6 +442,17 @@ module prach_cases_tb;
     wait_all_reports();
   endtask
 
+  // Root 0's paired metrics at delays 12 and 13 are equal and the best of zones 0 and 1. The tie goes to
+  // delay 13, so zone 1 reports and zone 0 does not.
+  task automatic test_edge_tie();
+    load_case("edge_tie");
+    cycle_limit = case_estimate() * 3 / 2;
+    quiet_limit = 4 * ROOT_STREAM_CYCLES + 30000;
+    start_case(100);
+    sources_stop_at(-1, 0);
+    wait_all_reports();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -452,6 +463,7 @@ module prach_cases_tb;
     u_sink.run_name = test;
     case (test)
       "floor": test_floor();
+      "edge_tie": test_edge_tie();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

@@ -201,22 +201,39 @@ module prach_reset_tb;
   end
 
   // OUTPUT RULES
-  // A transfer may complete at the first clk edge after rst_n falls and at none after it while the core is
-  // in reset. The ports cannot open within four edges of the rise, because the first configuration transfer
-  // crosses to hclk and back first. rpt_data may take its reset value around a reset.
+  // The ports close at the first rising edge after a fall at least 0.9 of a period before it, at the
+  // second after a fall less than half a period before it, and at either in between. A transfer may
+  // complete at that edge and at none after it while the core is in reset. Up to the closing edge an offered report stays offered, and a port
+  // that is 16 beats or more into a stream still takes the next beat, as it does outside resets (a port
+  // can stall in the first few beats of a stream). The ports cannot open within four edges of the rise,
+  // because the first configuration transfer crosses to hclk and back first. rpt_data may take its reset
+  // value from the first edge after the fall.
+  localparam int STREAM_BEATS_OPEN = 16;
+  localparam real FIRST_EDGE_UNTIL = 0.10;   // fall phases, in periods after the rising edge
+  localparam real SECOND_EDGE_AFTER = 0.50;
   bit clk_armed = 0;
   bit hclk_armed = 0;
   bit rst_fell = 0;
   bit rst_rose = 0;
   int fall_edges = 0;                        // edges since rst_n last fell, 1 at the first
   int rise_edges = 0;                        // edges since it rose again
+  int close_first = 1;                       // edges after the fall at which the ports may close
+  int close_last = 1;
+  real fall_phase = 0.0;                     // of a period after the rising edge before the fall, to 0.001
+  realtime clk_rise_time = 0.0;
   int report_window = 0;
+  int data_window = 0;
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
   logic [63:0] previous_data = '0;
+  logic [3:0] previous_taken = '0;
+  int stream_beats [4] = '{default: 0};      // beats taken since the last bin 0 on each port
 
   always @(negedge rst_n) begin
     rst_fell = 1;
+    fall_phase = real'($rtoi(($realtime - clk_rise_time) / clk_period_ns * 1000.0 + 0.5)) / 1000.0;
+    close_first = (fall_phase > SECOND_EDGE_AFTER) ? 2 : 1;
+    close_last = (fall_phase <= FIRST_EDGE_UNTIL) ? 1 : 2;
   end
 
   always @(posedge rst_n) begin
@@ -224,6 +241,7 @@ module prach_reset_tb;
   end
 
   always @(posedge clk) begin
+    clk_rise_time = $realtime;
     if (rst_fell) begin
       fall_edges = 1;
       rise_edges = 0;
@@ -237,12 +255,24 @@ module prach_reset_tb;
     end else if (rise_edges > 0) begin
       rise_edges++;
     end
-    if (clk_armed && fall_edges >= 2 && (rst_n !== 1'b1 || rise_edges <= 4)) begin
+    if (clk_armed && fall_edges > close_last && (rst_n !== 1'b1 || rise_edges <= 4)) begin
       if (fft_ready !== 4'b0) begin
-        fail($sformatf("fft ready %b at edge %0d after rst_n fell (%0d after it rose)", fft_ready, fall_edges, rise_edges));
+        fail($sformatf("fft ready %b at edge %0d after rst_n fell at %.2f of a period (%0d after it rose)", fft_ready,
+                       fall_edges, fall_phase, rise_edges));
       end
       if (rpt_valid !== 1'b0) begin
-        fail($sformatf("rpt_valid high at edge %0d after rst_n fell (%0d after it rose)", fall_edges, rise_edges));
+        fail($sformatf("rpt_valid high at edge %0d after rst_n fell at %.2f of a period (%0d after it rose)",
+                       fall_edges, fall_phase, rise_edges));
+      end
+    end
+    if (clk_armed && fall_edges > 0 && fall_edges <= close_first) begin
+      for (int p = 0; p < 4; p++) begin
+        if (previous_taken[p] && fft_valid[p] === 1'b1 && fft_first[p] === 1'b0
+            && stream_beats[p] >= STREAM_BEATS_OPEN && stream_beats[p] < BINS && fft_ready[p] !== 1'b1) begin
+          fail($sformatf("port %0d not ready inside a stream at edge %0d after rst_n fell at %.2f of a period, %s%0d%s",
+                         p, fall_edges, fall_phase, "which closes the ports at edge ", close_first,
+                         (close_last > close_first) ? " or 2" : ""));
+        end
       end
     end
     if (clk_armed) begin
@@ -252,19 +282,29 @@ module prach_reset_tb;
       if (scan_out !== 44'b0) begin
         fail($sformatf("scan_out %h in functional mode", scan_out));
       end
-      if (report_window == 0) begin
-        if (previous_valid === 1'b1 && previous_ready !== 1'b1 && (rpt_valid !== 1'b1 || rpt_data !== previous_data)) begin
-          fail($sformatf("report %016x withdrawn or changed before it was taken", previous_data));
-        end
-        if (rpt_valid === 1'b0 && rpt_data !== previous_data) begin
-          fail($sformatf("rpt_data changed from %016x to %016x while rpt_valid is low", previous_data, rpt_data));
-        end
+      if (report_window == 0 && previous_valid === 1'b1 && previous_ready !== 1'b1
+          && (rpt_valid !== 1'b1 || rpt_data !== previous_data)) begin
+        fail($sformatf("report %016x withdrawn or changed before it was taken", previous_data));
+      end
+      if (data_window == 0 && rpt_valid === 1'b0 && rpt_data !== previous_data) begin
+        fail($sformatf("rpt_data changed from %016x to %016x while rpt_valid is low", previous_data, rpt_data));
       end
     end
-    if (rst_n !== 1'b1 || fall_edges == 1 || !clk_armed) begin
+    if (!clk_armed || (fall_edges >= close_first && (rst_n !== 1'b1 || fall_edges <= close_last))) begin
       report_window = 16;
     end else if (report_window > 0) begin
       report_window--;
+    end
+    if (!clk_armed || rst_n !== 1'b1 || fall_edges == 1) begin
+      data_window = 16;
+    end else if (data_window > 0) begin
+      data_window--;
+    end
+    for (int p = 0; p < 4; p++) begin
+      previous_taken[p] = fft_valid[p] === 1'b1 && fft_ready[p] === 1'b1;
+      if (previous_taken[p]) begin
+        stream_beats[p] = (fft_first[p] === 1'b1) ? 1 : stream_beats[p] + 1;
+      end
     end
     previous_valid = rpt_valid;
     previous_ready = rpt_ready;
@@ -399,6 +439,7 @@ module prach_reset_tb;
   int held_config = CONFIG_EMPTY;            // what the hold set carries
   bit held = 0;                              // STATUS.HELD as the bench expects it
   logic [31:0] staged_occasion = '0;         // OCCASION as it reads back
+  realtime transfer_time = 0.0;              // last rise of either reset, or the end of a commit
 
   task automatic write_config(int kind);
     u_ahb.clear();
@@ -425,6 +466,7 @@ module prach_reset_tb;
     wait_status(BUSY, 1'b0, 4000, "before a commit");
     ahb_write(COMMIT, 32'h1);
     wait_status(BUSY, 1'b0, 4000, "commit");
+    transfer_time = $realtime;
     held = 1;
     held_config = kind;
   endtask
@@ -643,10 +685,23 @@ module prach_reset_tb;
   endtask
 
   // RESETS
+  // A transfer still under way when rst_n falls is taken again as soon as the core leaves reset, and
+  // CORE_RESET can then clear within a few hclk cycles
+  localparam real TRANSFER_CLEAR_NS = 200.0;
   int access_number = 0;
+  bit transfer_clear = 0;                    // no transfer was under way when rst_n last fell
 
-  // CORE_STATUS may show the old counts for three hclk cycles after rst_n falls, and the last read of the
-  // list comes more than four cycles after it
+  always @(posedge rst_n or posedge hresetn) begin
+    transfer_time = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    transfer_clear = $realtime - transfer_time > TRANSFER_CLEAR_NS;
+  end
+
+  // CORE_STATUS may show the old counts, and STATUS.CORE_RESET may read 0, for four hclk cycles after rst_n
+  // falls. The last two reads of the list come later than that. After a fall clear of any transfer the last
+  // read must still find CORE_RESET set, because a new transfer takes longer to cross both ways.
   task automatic first_access_after_rst_n();
     logic [31:0] marker;
     access_number++;
@@ -657,6 +712,7 @@ module prach_reset_tb;
     u_ahb.add(0, ID, 32'h0);
     u_ahb.add(0, CORE_STATUS, 32'h0);
     u_ahb.add(0, CORE_STATUS, 32'h0);
+    u_ahb.add(0, STATUS, 32'h0);
     u_ahb.run(1);
     check_responses("accesses in the first hclk cycles after rst_n rises");
     if (u_ahb.slot_rdata[1] !== (marker & DETECT_MASK) || u_ahb.slot_rdata[2] !== ID_VALUE) begin
@@ -665,6 +721,9 @@ module prach_reset_tb;
     end
     if (u_ahb.slot_rdata[4] !== 32'h0) begin
       fail($sformatf("CORE_STATUS %08x four hclk cycles after rst_n fell, expected 0", u_ahb.slot_rdata[4]));
+    end
+    if (transfer_clear && u_ahb.slot_rdata[5][CORE_RESET] !== 1'b1) begin
+      fail($sformatf("STATUS %08x five hclk cycles after rst_n fell, expected CORE_RESET", u_ahb.slot_rdata[5]));
     end
   endtask
 
@@ -675,6 +734,9 @@ module prach_reset_tb;
     rst_pulses++;
     if (edges == 0 && rise_at < fall_at + 0.1) begin
       rise_at = fall_at + 0.25;
+    end
+    if (edges == 0 && rise_at > 0.98) begin
+      rise_at = (1.0 + fall_at) / 2.0;
     end
     #(clk_period_ns * fall_at * 1ns - 0.1ns);
     rst_n = 1'b0;
@@ -1235,6 +1297,133 @@ module prach_reset_tb;
     end
   endtask
 
+  // STATUS HANDSHAKE
+  // The status word crosses to hclk about every 20 ns. One-edge hresetn pulses and rst_n pulses of 0 and 1
+  // edges step through a few hundred nanoseconds from a fixed point, so that they meet every phase of the
+  // handshake. hresetn pulse n comes n hclk edges after the commit that followed pulse n - 1. rst_n pulse n
+  // falls n + 1 clk edges after STATUS shows the core out of reset again, at one of nine points of the
+  // period, while every port takes and drops beats as it aligns. The crossing's status checker fails a run
+  // in which a copy into hclk comes within a clk period of a change of the word.
+  localparam int STATUS_HRESETN_PULSES = 120;
+  localparam int STATUS_RST_PULSES = 200;
+
+  task automatic test_status_hresetn();
+    bit released;
+    bit closed;
+    load_case("strong");
+    cycle_limit = 150000;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    for (int number = 0; number < STATUS_HRESETN_PULSES; number++) begin
+      step = $sformatf("hresetn of 1 edge %0d hclk edges after a commit", number);
+      repeat (number) @(posedge hclk);
+      $display("%s cycle %0d: %s", test_name, cycle, step);
+      pulse_hresetn(1);
+      commit_config(CONFIG_EMPTY);
+    end
+    step = "end of the run";
+    wait_release(released);
+    wait_end(epoch_slot, 4 * BINS + 2000, closed);
+    wait_cycles(STATUS_WAIT);
+    check_core_status(ends_seen, 1, 1, "at the end");
+  endtask
+
+  task automatic test_status_rst_n(int width);
+    bit released;
+    bit closed;
+    load_case("strong");
+    cycle_limit = 150000;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    for (int number = 0; number < STATUS_RST_PULSES; number++) begin
+      real fall_at;
+      fall_at = 0.15 + 0.1 * (number % 9);
+      wait_status(CORE_RESET, 1'b0, 100, "core start after rst_n");
+      wait_cycles(number + 1);
+      step = $sformatf("rst_n of %0d edges at %.2f of a period %0d cycles after the core left reset", width, fall_at,
+                       number + 1);
+      pulse_rst_n(width, fall_at, 0.5 * (1.0 + fall_at));
+    end
+    step = "end of the run";
+    wait_release(released);
+    wait_end(epoch_slot, 4 * BINS + 2000, closed);
+    wait_cycles(STATUS_WAIT);
+    check_core_status(ends_seen, 1, 1, "at the end");
+  endtask
+
+  // Pairs of rst_n pulses: the second of each pair falls 0 to 23 clk edges after the accesses that follow
+  // the first, while the core leaves reset and takes the transfer again
+  localparam int STATUS_PAIRS = 96;
+
+  task automatic test_status_rst_pair();
+    bit released;
+    bit closed;
+    load_case("strong");
+    cycle_limit = 150000;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    for (int number = 0; number < STATUS_PAIRS; number++) begin
+      real fall_at;
+      fall_at = 0.15 + 0.1 * (number % 9);
+      wait_status(CORE_RESET, 1'b0, 100, "core start after rst_n");
+      wait_cycles(1 + number % 5);
+      step = $sformatf("first rst_n of a pair, of 0 edges at %.2f of a period", fall_at);
+      pulse_rst_n(0, fall_at, 0.5 * (1.0 + fall_at));
+      wait_cycles(number % 24);
+      step = $sformatf("rst_n of %0d edges at %.2f of a period %0d cycles after the accesses that follow another",
+                       number % 2, 1.1 - fall_at, number % 24);
+      pulse_rst_n(number % 2, 1.1 - fall_at, 0.5 * (2.1 - fall_at));
+    end
+    step = "end of the run";
+    wait_release(released);
+    wait_end(epoch_slot, 4 * BINS + 2000, closed);
+    wait_cycles(STATUS_WAIT);
+    check_core_status(ends_seen, 1, 1, "at the end");
+  endtask
+
+  // PORT CLOSING
+  // rst_n pulses of no edge and of one edge that fall at 0.15 to 0.95 of a period inside a stream, most of
+  // them while the ports take and drop beats as they align, then pulses at 0.15 to 0.95 while an end report
+  // is offered to a sink that takes one offer in five. Each pulse inside a stream waits until the ports
+  // have moved on from the one before, which left them where it cut the stream.
+  localparam int CLOSE_PHASES = 17;
+  localparam int REPORT_PHASES = 9;
+
+  task automatic test_close_phase();
+    bit released;
+    bit closed;
+    load_case("strong");
+    cycle_limit = 200000;
+    u_sink.ready_percent = 20;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    for (int number = 0; number < 2 * CLOSE_PHASES; number++) begin
+      real fall_at;
+      int edges;
+      fall_at = 0.15 + 0.05 * (number % CLOSE_PHASES);
+      edges = number / CLOSE_PHASES;
+      step = $sformatf("rst_n of %0d edges at %.2f of a period inside a stream on port %0d", edges, fall_at,
+                       number % 4);
+      wait_cycles(STATUS_WAIT / 4);
+      traffic_pulse(MID_STREAM, number % 4, 0, edges, fall_at, 0.5 * (1.0 + fall_at));
+    end
+    for (int number = 0; number < REPORT_PHASES; number++) begin
+      real fall_at;
+      fall_at = 0.15 + 0.1 * number;
+      wait_release(released);
+      step = $sformatf("rst_n of %0d edges at %.2f of a period while an end report is offered", number % 2, fall_at);
+      wait_offer(wanted_next, 2, 2 * 4 * BINS + 4000);
+      pulse_rst_n(number % 2, fall_at, 0.5 * (1.0 + fall_at));
+    end
+    step = "end of the run";
+    wait_release(released);
+    wait_end(epoch_slot, 4 * BINS + 2000, closed);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1259,6 +1448,11 @@ module prach_reset_tb;
       "traffic_levels": test_traffic("levels", 70, 0, 0, 1);
       "traffic_dump": test_traffic("dump", 35, 1, 3, 120);
       "pass_done": test_pass_done();
+      "status_hresetn": test_status_hresetn();
+      "status_rst_n_0": test_status_rst_n(0);
+      "status_rst_n_1": test_status_rst_n(1);
+      "status_rst_pair": test_status_rst_pair();
+      "close_phase": test_close_phase();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

@@ -150,6 +150,40 @@ def test_floor_zones_lie_within_a_factor_of_two_below_the_scaled_peak():
         assert config.threshold <= halved <= zones[number].best < floor
     assert [fields["preamble"] for fields in detections("floor")] == [2]
 
+# PAIRING
+
+def test_tie_across_a_zone_edge_goes_to_the_later_zone():
+    powers = [0] * model.BINS
+    powers[12] = powers[13] = 0x6000
+    zones = model.pair_root(powers, 300, 2, 13, 0x5000, 1)
+    assert [(zone.zone, zone.best_delay) for zone in zones if zone.reported] == [(1, 13)]
+
+
+def test_last_delay_that_beats_the_delay_after_reports():
+    powers = [0] * model.BINS
+    powers[12] = 0x6001
+    powers[13] = 0x6000
+    zones = model.pair_root(powers, 300, 2, 13, 0x5000, 1)
+    assert [(zone.zone, zone.best_delay) for zone in zones if zone.reported] == [(0, 12)]
+
+
+def test_flat_zones_report_at_threshold_zero():
+    zones = model.pair_root([0] * model.BINS, 300, 4, 13, 0, 0)
+    assert all(zone.reported and zone.best_delay == zone.zone * 13 for zone in zones)
+
+
+def test_edge_tie_case_reports_root_0_once():
+    case, _, _ = built("edge_tie")
+    occasion = case.occasions[0]
+    rng = np.random.default_rng(case.seed)
+    occasion_spectra([], rng, amplitude=gen_cases.AMPLITUDE)
+    data = gen_cases.occasion_data(occasion, rng)
+    root = gen_cases.occasion_config(occasion).roots[0]
+    powers = model.metrics(model.transform(model.gathered_sums(data, root.u, root.c)), model.occasion_energy(data))
+    assert model.paired_metric(powers, root.u, 12) == model.paired_metric(powers, root.u, 13)
+    found = [fields for fields in detections("edge_tie") if fields["root"] == 0]
+    assert [(fields["preamble"], fields["timing"]) for fields in found] == [(1, 0)]
+
 # METRIC
 
 def test_metric_zero_energy_and_zero_power():
@@ -256,3 +290,20 @@ def test_committed_cases_are_up_to_date(tmp_path):
 def test_model_reads_case_files(name):
     expected = [int(line, 16) for line in (COMMITTED / name / "expect.hex").read_text().split()]
     assert model.run_case(COMMITTED / name) == expected
+
+
+# STREAM SET
+
+def test_committed_stream_set_is_up_to_date(tmp_path):
+    import shutil
+    import subprocess
+    generator = pathlib.Path(__file__).resolve().parent.parent / "model" / "gen_stream.py"
+    committed = generator.parent.parent / "tests" / "stream"
+    check = subprocess.run([sys.executable, str(generator), "--check"], capture_output=True, text=True)
+    assert check.returncode == 0, check.stdout[-2000:]
+    copy = tmp_path / "stream"
+    shutil.copytree(committed, copy)
+    (copy / "expect_dump.hex").write_text("0\n")
+    stale = subprocess.run([sys.executable, str(generator), "--check", "--output", str(copy)], capture_output=True,
+                           text=True)
+    assert stale.returncode == 1 and "DIFFERS" in stale.stdout
