@@ -278,6 +278,9 @@ or divided clock. The only paths between clk and hclk end at registers of the co
 bounded to one clk period without clock latency and with no hold check, as the Port budgets document
 states under Exceptions. The chip may run clk and hclk from unrelated sources.
 
+hclk may stop while the core runs. The core goes on with its shadow set, CORE_STATUS catches up once hclk
+runs again, and after an rst_n the ports stay closed until then.
+
 The tree of each partition is built inside it, and the top's tree reaches the partitions' clock pins
 about 220 ps before its own registers, by the insertion delay in their views (run top_channels). The top's
 whole sign-off of the base reports a clock latency of 551 ps at SS (run base_signoff, commit 2ff9ac5). The

@@ -183,15 +183,19 @@ Alignment after reset
 
 After rst_n rises, each port takes and drops beats until it sees the start of a whole occasion. That is a
 beat with fftN_first high whose occasion number differs from that of the first stream start (the first
-beat with fftN_first high) seen since the reset. The port then holds that beat (fftN_ready low) and waits for the other ports. When all four
-hold, the latest of their occasion numbers is chosen. It is the number v for which (v - w) mod 4 is 0 or
-1 for every held number w. A port that holds v goes on with the held beat as bin 0 of stream 0. A port
-that holds an earlier number takes and drops beats again until a stream with number v starts, and goes on
-from there. If no such v exists the ports use port 0's number and MIXED_COUNT increments.
+beat with fftN_first high) seen since the reset. The port then holds that beat (fftN_ready low) and waits
+for the other ports. It can still take up to three beats after the held one, which are kept and follow
+it. Stream marker errors in the beats that a port drops while it aligns are not counted.
+
+When all four hold, the latest of their occasion numbers is chosen. It is the number v for which
+(v - w) mod 4 is 0 or 1 for every held number w. If no such v exists, v is port 0's number and
+MIXED_COUNT increments. A port that holds v goes on with the held beat as bin 0 of stream 0. A port that
+holds another number takes and drops beats again until a stream with number v starts, and goes on from
+there.
 
 So the first occasion seen after a reset is always dropped. A source that restarts every port together
 loses exactly one occasion, and a source whose ports are skewed by up to one occasion loses at most two
-on the leading port.
+occasions on every port.
 
 Report link
 -----------
@@ -213,7 +217,7 @@ occasion with no roots.
      - 1
    * - 61:60
      - occasion
-     - occasion number of the spectra
+     - occasion number of port 0's stream
    * - 59:57
      - root
      - root index 0..7
@@ -335,7 +339,7 @@ register returns the written value.
      - CORE_STATUS
      - RO
      - 0
-     - [7:0] OCCASIONS, end reports sent, modulo 256; [11:8] SHORT_COUNT; [15:12] LONG_COUNT;
+     - [7:0] OCCASIONS, end reports transferred, modulo 256; [11:8] SHORT_COUNT; [15:12] LONG_COUNT;
        [19:16] MIXED_COUNT (each saturating at 15); [20] ALIGNED
    * - 0x100 + 8r
      - ROOT_A[r]
@@ -349,9 +353,10 @@ register returns the written value.
      - [6:0] ZONES, 1..64; [13:8] FIRST, the preamble number of zone 0
 
 OCCASION, DETECT, ROOT_A and ROOT_B are staging registers. They read back as written, masked to their
-fields. CORE_STATUS is refreshed from the clk side every few hundred nanoseconds, and its counters clear
-with rst_n. Software must keep U in 1..838, C in 0..838, ZONES in 1..64 and ZONES * NCS at most 839. Other
-values give meaningless detections, but the block keeps running and closes every occasion.
+fields. COMMIT and every bit outside the listed fields read 0. CORE_STATUS shows a change of its fields
+within 100 ns while hclk runs, and its counters clear with rst_n. Software must keep U in 1..838, C in
+0..838, ZONES in 1..64 and ZONES * NCS at most 839. Other values give meaningless detections, but the block
+keeps running and closes every occasion.
 
 Commit and the hold set
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,8 +410,9 @@ Resets
 A pulse of rst_n of any width, down to one that spans no clk edge, resets the core as a long one does. The
 ports close at the first or second clk edge after rst_n falls, as in the table, the counters clear, a
 transfer of the hold set follows, and the ports align again as after any reset. CORE_STATUS can read the
-old counts for at most three hclk cycles after rst_n falls. hresetn is sampled at hclk edges, so a pulse of it acts at each edge that it spans
-and has no effect when it spans none.
+old counts, and STATUS.CORE_RESET can read 0, for at most four hclk cycles after rst_n falls. hresetn is
+sampled at hclk edges, so a pulse of it acts at each edge that it spans and has no effect when it spans
+none.
 
 An occasion with zero roots, as after a reset before any commit, closes with its end report and sends no
 detection.
@@ -425,6 +431,8 @@ Requests that meet
      - ERROR response, no effect
    * - a read in the cycle after a write to the same register
      - returns the written value
+   * - a STATUS read in the cycle after an accepted COMMIT write
+     - BUSY and HELD read 1
    * - a commit during an occasion
      - the occasion finishes with its own configuration; the next occasion start takes the new one
    * - two commits before an occasion start
