@@ -41,6 +41,17 @@ record.
      - +24.1 ps at 940 ps
      - 1219, 378; detailed route clean
 
+The release run (release40c, the release record) built the same top as dev6 and read its global route:
+the overfull edges lie at the north-east corner of the combiner (x 405 to 425 um, y 138 to 156 um), where
+the tone generator, which the flow leaves free and which stood in the north channel over the combiner,
+sends its tones and pass commands down the channel beside the combiner to the command stages of slices 2
+and 3, across the gather buses that those slices send along the north channel into the combiner. A trial on
+an uncommitted change of flow/prach_top/macros.tcl held the tone generator in the south channel under the
+combiner, beside the reset synchronizer and the port gate, on the release run's partitions. Its global
+route failed with 5,203 tracks over, the tightest at the combiner's south-east corner (389.9, 11.4 um),
+where the buses leave the region east along the south channel, against 377 for the free placement, and
+the change was dropped.
+
 Stream cut short
 ----------------
 
@@ -85,7 +96,9 @@ In dev2 the new start terms put the occasion gate's enable 107.6 ps over at 980 
 reads its view of the slices a cycle late, and from dev3 on the path is off the list.
 
 Not covered: LANES = 1 (a package constant), cuts on fft2 and fft3, cuts in an occasion other than the
-second, excess streams. An excess stream on exactly three ports is not recovered, as the interface states.
+second, excess streams. No run therefore delivers a stale stream 0, and the sequencer's drop of one
+(drop_start, dropping) is never run: sign-off's coverage of the top lists those lines and branches as
+uncovered. An excess stream on exactly three ports is not recovered, as the interface states.
 
 Tie across a zone edge
 ----------------------

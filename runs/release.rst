@@ -1,6 +1,112 @@
 Release runs
 ============
 
+Release 4.0 candidate: run release40c
+-------------------------------------
+
+Run release40c is the release run of RTL freeze 4: a fresh clone of 8b8a81a into a new folder, with build/ a
+link to an empty folder and the locked limits beside it, and ``make signoff SIGNOFF_FLAGS=--record``. It
+started at 08:59:36 UTC on 2026-12-23 and ended at 12:28:45 UTC, after 3 hours 29 minutes, while a trial
+layout of the top and a CI dry run shared the machine for its first hour; make exited 2. Verdicts, in the
+order in which the runs took the lock (runs/signoff_release40c_NAME.txt holds each run's figures and
+checks)::
+
+    SIGNOFF PASS prach_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_combiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS prach_slice-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_combiner-940: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL prach_top (not signed off): 26 passed; failed: clocks, electrical, exceptions; open: goals; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF FAIL prach_top-940 (not signed off): 25 passed; failed: clocks, electrical, exceptions; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partitions are signed off at both revisions. Both tops fail three checks, the same at both revisions,
+and the busy power goal stays open:
+
+- clocks: port skew of clk 68.7 ps at SS against 49 (47 at 940 ps), 64 of 404 port registers over. The
+  registers of the east port stages (the skid and output data of u_fft_stage2 and u_fft_stage3, the command
+  and status stages of slices 2 and 3) are clocked up to 69 ps before the mean (u_fft_stage2's
+  skid_data[6] at 491.2 ps against 559.9 ps). The top's port-tree step moves only leaves that are late.
+- electrical: max slew 0.79 ns against 0.32 on 28 pins at SS, the combiner's gather3_rsp_data inputs,
+  slice 2's gather_rsp_data outputs and the hold buffers on those nets, which stand at the north-east
+  corner of the combiner where the global route overflowed.
+- exceptions: the set_max_delay from rst_n to the reset synchronizers' falling-edge stages
+  (constraints/prach_top.sdc, line 74) matches no path in any mode. The falling-edge stage's input is the
+  second stage's output, and the timer does not trace through that stage's asynchronous clear, so the
+  bound was never applied: the recovery check from rst_n (one period, +301.2 ps at SS) and the half-period
+  path from the second stage to the falling-edge stage are checked, the 0.35-period bound on which the
+  interface's closing edge rests is not.
+- goals: busy power 148.85 mW against 144.0 (980 ps) and 152.94 mW against 147.9 (940 ps).
+
+The 940 ps rounds: the slice's first round swapped 3 cells RVT to LVT and its second 627 LVT to SLVT
+(1.58% SLVT); the combiner's first round swapped 423 cells to LVT (424 resized) and its second 398 to SLVT
+(400 resized, 0.66% SLVT); the top's round changed nothing. No cell was added, moved or removed at any
+level, and every round passed its own check (ECO ROUND PASS).
+
+Own checks of the 980 ps revision (OWN CHECKS PASS)::
+
+    TARGETS PASS prach_slice, prach_combiner, prach_top
+    SPARES PASS prach_slice: 32 modules, 672 cells (0 used), a module within 15.52 um of every logic cell
+    SPARES PASS prach_combiner: 37 modules, 777 cells (0 used), a module within 15.46 um of every logic cell
+    SPARES PASS prach_top: 43 modules, 903 cells (0 used), a module within 74.37 um of every logic cell
+    SCAN FLUSH PASS prach_slice: 8 chains, 441 cycles
+    SCAN FLUSH PASS prach_combiner: 8 chains, 878 cycles
+    SCAN FLUSH PASS prach_top: 44 chains, 878 cycles
+    RTL top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 19 reports)
+    synthesized top: XCHECK PASS: no unknown output in 80000 clk and 31368 hclk cycles after reset (26848 beats, 19 reports)
+    RESET BENCH PASS (RTL, 19 runs), RESET BENCH PASS (the top's netlist with the partitions' netlists)
+    GATE CHECK PASS: 44 runs, 44 pass
+    FLAT TIMING PASS: 4 modes and corners (func SS setup +31.4 ps, func FF hold +7.4 ps)
+    PASS ir sum VDD: 1.587% = top 1.286% + prach_slice 0.301%, limit 3%
+    PASS ir sum VSS: 1.403% = top 1.095% + prach_slice 0.307%, limit 3%
+    LEVELS PASS prach_top prach_slice prach_combiner
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner)
+    IDLE POWER PASS: 980 ps: idle 67.90 mW, busy 148.85 mW, stated SRAM 53.60 mW; idle less stated 14.30 mW is 15.0% of busy less stated 95.25 mW (limit 20%)
+
+Own checks of the 940 ps revision, all passed::
+
+    IDLE POWER PASS: 940 ps: idle 68.35 mW, busy 152.94 mW, stated SRAM 53.60 mW; idle less stated 14.75 mW is 14.8% of busy less stated 99.34 mW (limit 20%)
+    PASS ir sum VDD: 1.649% = top 1.335% + prach_slice 0.313%, limit 3%
+    PASS ir sum VSS: 1.461% = top 1.140% + prach_slice 0.321%, limit 3%
+    LEVELS PASS prach_top prach_slice prach_combiner
+    mode   corner  setup ns   hold ns  top setup  top hold unannotated
+    func   SS        0.0049    0.0081     0.0279    0.0238        3927
+    func   FF        0.2366    0.0074     0.2387    0.0130        3927
+    FLAT TIMING PASS: 4 modes and corners
+    VIEW CHECK PASS (prach_slice), VIEW CHECK PASS (prach_combiner)
+
+The own checks do not cover what sign-off failed at the top; they passed beside it.
+
+Timing and margins of both revisions (sign-off, ps):
+
+=========================== ======= ======= ======= =======
+figure                      980 ps  940 ps  3.0 980 3.0 940
+=========================== ======= ======= ======= =======
+slice setup at SS           +38.1   +21.9   +38.1   +21.9
+slice hold at FF            +12.3   +12.3   +12.3   +12.3
+combiner setup at SS        +19.8   +15.6   +24.3   +20.5
+combiner hold at FF         +7.3    +6.8    +3.4    +3.5
+top setup at SS (views)     +47.9   +27.9   +72.4   +48.4
+top hold at FF              +13.0   +13.0   +6.5    +6.5
+flat setup at func SS       +31.4   +4.9    +31.2   +4.9
+flat hold at func FF        +7.4    +7.4    +6.6    +6.6
+top port skew of clk        68.7    68.7    37.8    37.8
+=========================== ======= ======= ======= =======
+
+The slice's RTL did not change, and its layout and figures are release 3.0's. The top's worst setup path
+at SS is the report stage's own falling-edge stage to rpt_data's output register (+47.9 ps at 980 ps).
+
+The top's main global route ended 1,219 tracks over the adjusted capacity and global routing 377 over,
+none over the physical tracks; detailed routing was clean (drc passed at every level). The overfull edges
+lie at the north-east corner of the combiner (runs/freeze4.rst).
+
+Coverage and mutants (sign-off): the top's lines 99.51% and branches 99.80% (the sequencer's drop of a
+stale stream 0, which no bench runs), the slice's branches 99.43% (the held pass that is not last, which
+runs only at the top), the combiner's 100%; mutants slice 96.7% / 85%, combiner 100% / 90%, top 93.3% /
+100%, with survivors 22 (as in 3.0) and 24 (u_config_cdc.u_reset_sync.fall_stage stuck at 1).
+
+``make handoff`` in the run's clone wrote both revisions' views of every level from the run's databases
+(4 minutes 51 seconds, exit 0, 1.6 GB). --record wrote runs/signoff.csv, which the record commit carries
+with the layout pictures in doc/images.
+
 Release 3.0: run release30e
 ---------------------------
 

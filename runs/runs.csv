@@ -80,3 +80,9 @@ release30e,prach_top,signoff,72.4,0,6.5,4,0,2539.1,10892,19354,78.83,0,07e8a38
 release30e_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,25246,49.48,1.58,07e8a38
 release30e_940,prach_combiner,signoff,20.5,0,3.5,0,0,5171.5,27476,34021,51.79,0.55,07e8a38
 release30e_940,prach_top,signoff,48.4,0,6.5,4,0,2539.1,10892,19354,78.83,0,07e8a38
+release40c,prach_slice,signoff,38.1,0,12.3,0,0,3553.5,21513,25246,49.48,0,8b8a81a
+release40c,prach_combiner,signoff,19.8,0,7.3,0,0,5183.5,27817,34220,51.85,0,8b8a81a
+release40c,prach_top,signoff,47.9,0,13.0,1219,0,2753.7,11148,21902,79.04,0,8b8a81a
+release40c_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,25246,49.48,1.58,8b8a81a
+release40c_940,prach_combiner,signoff,15.6,0,6.8,0,0,5183.5,27817,34220,51.85,0.66,8b8a81a
+release40c_940,prach_top,signoff,27.9,0,13.0,1219,0,2753.7,11148,21902,79.04,0,8b8a81a

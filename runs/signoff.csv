@@ -1,35 +1,35 @@
 name,figure,value
-prach_combiner,bench_occasion_cycles,336958
+prach_combiner,bench_occasion_cycles,336959
 prach_combiner,bench_pass_overhead_cycles,8
 prach_combiner,bench_stream_cycles,81320
-prach_combiner,cell_area_um2,5171.47
+prach_combiner,cell_area_um2,5183.54
 prach_combiner,core_area_um2,18276.9
 prach_combiner,die_area_um2,18604.1
 prach_combiner,excepted_endpoints,8
 prach_combiner,exceptions,3
-prach_combiner,hold_slack_ns,0.00336
+prach_combiner,hold_slack_ns,0.00726
 prach_combiner,period_ns,0.98
-prach_combiner,power_mw,19.1839
-prach_combiner,setup_slack_ns,0.024253
-prach_combiner,synth_cells,27476
+prach_combiner,power_mw,19.1988
+prach_combiner,setup_slack_ns,0.019771
+prach_combiner,synth_cells,27817
 prach_combiner,timed_endpoints,27090
-prach_combiner,wire_length_um,214217
-prach_combiner-940,bench_occasion_cycles,336962
+prach_combiner,wire_length_um,214247
+prach_combiner-940,bench_occasion_cycles,336963
 prach_combiner-940,bench_pass_overhead_cycles,8
 prach_combiner-940,bench_stream_cycles,81320
-prach_combiner-940,cell_area_um2,5171.47
+prach_combiner-940,cell_area_um2,5183.54
 prach_combiner-940,core_area_um2,18276.9
 prach_combiner-940,die_area_um2,18604.1
 prach_combiner-940,excepted_endpoints,8
 prach_combiner-940,exceptions,3
-prach_combiner-940,hold_slack_ns,0.003496
+prach_combiner-940,hold_slack_ns,0.006821
 prach_combiner-940,period_ns,0.94
-prach_combiner-940,power_mw,19.467
-prach_combiner-940,setup_slack_ns,0.020479
-prach_combiner-940,synth_cells,27476
+prach_combiner-940,power_mw,19.4833
+prach_combiner-940,setup_slack_ns,0.01559
+prach_combiner-940,synth_cells,27817
 prach_combiner-940,timed_endpoints,27090
-prach_combiner-940,wire_length_um,214231
-prach_slice,bench_occasion_cycles,336958
+prach_combiner-940,wire_length_um,214271
+prach_slice,bench_occasion_cycles,336959
 prach_slice,bench_pass_overhead_cycles,8
 prach_slice,bench_stream_cycles,81320
 prach_slice,cell_area_um2,3553.5
@@ -44,7 +44,7 @@ prach_slice,setup_slack_ns,0.038107
 prach_slice,synth_cells,21513
 prach_slice,timed_endpoints,13060
 prach_slice,wire_length_um,162954
-prach_slice-940,bench_occasion_cycles,336962
+prach_slice-940,bench_occasion_cycles,336963
 prach_slice-940,bench_pass_overhead_cycles,8
 prach_slice-940,bench_stream_cycles,81320
 prach_slice-940,cell_area_um2,3553.5
@@ -54,40 +54,40 @@ prach_slice-940,excepted_endpoints,8
 prach_slice-940,exceptions,3
 prach_slice-940,hold_slack_ns,0.012257
 prach_slice-940,period_ns,0.94
-prach_slice-940,power_mw,31.3041
+prach_slice-940,power_mw,31.3042
 prach_slice-940,setup_slack_ns,0.021861
 prach_slice-940,synth_cells,21513
 prach_slice-940,timed_endpoints,13060
 prach_slice-940,wire_length_um,162953
-prach_top,bench_occasion_cycles,336958
+prach_top,bench_occasion_cycles,336959
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2539.09
+prach_top,cell_area_um2,2753.72
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
-prach_top,excepted_endpoints,3754
-prach_top,exceptions,10
-prach_top,hold_slack_ns,0.006504
-prach_top,max_delays_ns,10.98
+prach_top,excepted_endpoints,2684
+prach_top,exceptions,11
+prach_top,hold_slack_ns,0.012968
+prach_top,max_delays_ns,14.823
 prach_top,period_ns,0.98
-prach_top,power_mw,148.488
-prach_top,setup_slack_ns,0.072432
-prach_top,synth_cells,10892
-prach_top,timed_endpoints,13339
-prach_top,wire_length_um,287374
-prach_top-940,bench_occasion_cycles,336962
+prach_top,power_mw,148.85
+prach_top,setup_slack_ns,0.047936
+prach_top,synth_cells,11148
+prach_top,timed_endpoints,13437
+prach_top,wire_length_um,333244
+prach_top-940,bench_occasion_cycles,336963
 prach_top-940,bench_pass_overhead_cycles,8
 prach_top-940,bench_stream_cycles,81320
-prach_top-940,cell_area_um2,2539.09
+prach_top-940,cell_area_um2,2753.72
 prach_top-940,core_area_um2,101748
 prach_top-940,die_area_um2,102765
-prach_top-940,excepted_endpoints,3754
-prach_top-940,exceptions,10
-prach_top-940,hold_slack_ns,0.006506
-prach_top-940,max_delays_ns,10.94
+prach_top-940,excepted_endpoints,2684
+prach_top-940,exceptions,11
+prach_top-940,hold_slack_ns,0.012968
+prach_top-940,max_delays_ns,14.769
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,152.559
-prach_top-940,setup_slack_ns,0.048432
-prach_top-940,synth_cells,10892
-prach_top-940,timed_endpoints,13339
-prach_top-940,wire_length_um,287374
+prach_top-940,power_mw,152.942
+prach_top-940,setup_slack_ns,0.027936
+prach_top-940,synth_cells,11148
+prach_top-940,timed_endpoints,13437
+prach_top-940,wire_length_um,333244

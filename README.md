@@ -7,12 +7,81 @@ pairs peaks across the main and two alias windows. It reports preamble, timing a
 valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four slice partitions, a combiner
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
-**Status.** Release 3.0, power recovery at both revisions with every output cycle-identical to release
-2.0, is commit 07e8a38 (the design and flow; the record's commits after it change only runs/, doc/,
-signoff/pending and this file). Release 2.0 is commit fb8e6c8 and still builds from it: its rtl/ holds RTL
-freeze 1, and its `make signoff` rebuilds its own layouts, the metal-only ECO of the top included.
+**Status.** The release 4.0 candidate is commit 8b8a81a (the design and flow; the record's commits after it
+change only runs/, doc/images, signoff/pending and this file). Its rtl/ holds RTL freeze 4, which mends four
+faults of freeze 3 at the ports and crossings. Release 3.0 is commit 07e8a38 and release 2.0 commit fb8e6c8, and each
+still builds from its own commit.
 
-One `make signoff` from a fresh clone of 07e8a38, with build/ empty, built both revisions of every level to
+One `make signoff` from a fresh clone of 8b8a81a, with build/ empty, built both revisions of every level to
+GDS in 3 hours 29 minutes on a shared machine (run release40c, runs/release.rst) and gave SIGNOFF PASS at
+prach_slice, prach_combiner, prach_slice-940 and prach_combiner-940, and **SIGNOFF FAIL at prach_top and
+prach_top-940**, on three checks at both revisions, besides the busy power goal that stays open:
+
+- clocks: port skew of clk 68.7 ps against 49 (47 at 940 ps); the east port stages' registers are clocked
+  up to 69 ps early, and the top's port-tree step corrects only late ones;
+- electrical: max slew 0.79 ns against 0.32 on 28 pins of the gather 3 and slice 2 response nets at the
+  north-east corner of the combiner, where the top's main global route now overflows by 1,219 tracks
+  (release 3.0: 4);
+- exceptions: the constraint that bounds rst_n to the reset synchronizers' falling-edge stages at 0.35 of
+  a period matches no path, since the timer does not trace through an asynchronous clear, so that bound,
+  on which the interface's closing edge for a fall at least 0.9 of a period before it rests, is not
+  checked.
+
+**Neither revision's top is signed off, so release 4.0 is not released**; signoff/pending lists each item
+with its cause. Every own check of both revisions passed, and `make handoff` wrote both revisions' views.
+One trial layout of the top (the tone generator held under the combiner) was worse and was dropped
+(runs/freeze4.rst).
+
+What changed from 3.0 (runs/freeze4.rst holds each fault's case, mend, test and layouts):
+
+- The sequencer compares the slices' loaded streams with what the occasion needs: at the first pass of
+  streams 1 to 3 a slice that holds stream 0 of another number sits out the stream, and at an occasion
+  start a stream 0 one number behind the stream 0 of two or more other slices is dropped. A stream cut
+  short or lost on any port then puts the block back in step by the first whole occasion after the error
+  (the interface, Spectrum ports).
+- The paired-peak test at a zone's last delay is strict, so a tie across a zone edge gives one report, in
+  the later zone (the plan, Zones, pairing and reports; the model follows).
+- Each port stage and the configuration crossing's clk-side flags take a reset synchronizer of their own,
+  two asynchronously cleared stages and a falling-edge stage, so that a fall of rst_n from any clock
+  reaches every flop of a port at one clk edge, the first or second after the fall; the rest of the core
+  resets a cycle later and holds the port flops too. The test bypass of each synchronizer is a kept gate.
+- The status loop is two-phase, so the status word is copied only while it is stable, whatever either
+  reset does.
+- Each fault has a test of the project's own that fails on freeze 3 and passes on freeze 4: the stream
+  bench (tb/prach_stream_tb.sv, eight runs of streams cut short, an extra bench of the top's sign-off and
+  a part of `make gate-check`), case edge_tie of
+  the cases bench, sign-off's crossing check without the entry that took every path from rst_n on its
+  reason (589 crossings listed on freeze 3, none on freeze 4), and the reset bench's runs close_phase,
+  status_hresetn, status_rst_n_0, status_rst_n_1 and status_rst_pair with the status checker
+  (checks/status_checks.sv).
+- `make checks` runs `make gate-check`, the gate checkers of checks/gate_checks.sv on every run of the
+  released, reset and overlap benches on rtl/ alone, in place of `make port-trace`, since freeze 4 changes
+  the ports' behaviour on purpose. `make port-trace`, release 3.0's comparison of freeze 3 with freeze 2,
+  stays in the tree outside the checks and CI, and runs as released at commit 07e8a38.
+- Every level's base is built again from freeze 4 with release 3.0's flow, floorplans and 940 ps rounds.
+
+Known gaps of freeze 4, listed and not closed: no bench delivers a stale stream 0, so the sequencer's drop
+of one never runs (coverage lists it); an excess stream on exactly three ports is not recovered, and the
+occasion that an error hits reports from the streams that it holds, which only MIXED_COUNT shows (both as
+the interface states); LANES = 1, cuts on fft2 and fft3 and both resets pulsed in the same cycles at every
+phase are not benched; mutant 24 (the crossing's flag synchronizer's falling-edge stage stuck at 1)
+survives, since no run observes its flags resetting one clk edge late; and the closing-edge bound after a
+fall of rst_n is not checked by timing (above).
+
+| power at FF (mW), release 4.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
+|---|---|---|---|---|
+| prach_slice (each) | 30.43 | 31.30 | | |
+| prach_combiner | 19.20 | 19.48 | | |
+| whole block | 148.85 (target 144.0) | 152.94 (target 147.9) | 67.90 | 68.35 |
+| whole block less the stated 53.6 mW | 95.25 | 99.34 | 14.30 (15.0% of busy) | 14.75 (14.8% of busy) |
+
+Release 4.0 candidate figures: run release40c (8b8a81a), from sign-off's power check and `make idle-power`;
+the split by unit and kind (`make power-split`) was not run for it.
+
+### Release 3.0
+
+Release 3.0, power recovery at both revisions with every output cycle-identical to release 2.0, is commit
+07e8a38. One `make signoff` from a fresh clone of 07e8a38, with build/ empty, built both revisions of every level to
 GDS in 1 hour 47 minutes (run release30e, runs/release.rst) and gave SIGNOFF PASS at prach_slice,
 prach_combiner, prach_slice-940 and prach_combiner-940, and SIGNOFF OPEN at prach_top and prach_top-940:
 every check of both tops passed but the goals, where the busy power goal is open (148.49 mW against 144.0,
@@ -116,7 +185,8 @@ What changed from 1.2:
 Release 1.2 (commit d55c6df), release 1.1 (commit dc9e667) and release 1.0 (commit dc67323) still build as
 released: rtl/ holds RTL freeze 1, and each commit's `make signoff` rebuilds its own layouts.
 
-The routed top of release 3.0 (run release30e's picture; the spares are too small to show at this scale):
+The routed top of the release 4.0 candidate (run release40c's picture; the spares are too small to show at
+this scale):
 
 ![routed top](doc/images/prach_top.png)
 
@@ -132,8 +202,9 @@ placement (generated by `make doc/images/prach_top_congestion_spares.png`):
 
 ## Targets and measured results
 
-The table holds release 2.0's figures, which stand while release 3.0's tops are not signed off; the rows
-at its end are release 3.0's, from its release run release30e. Figures come from the runs named in the
+The table holds release 2.0's figures, which stand while the tops of release 3.0 and of the 4.0
+candidate are not signed off; the rows at its end are release 3.0's, from its release run release30e, and
+the 4.0 candidate's, from run release40c. Figures come from the runs named in the
 last column; runs/runs.csv holds them all, and runs/*.rst the records. release20b is the release run of 2.0 (a fresh clone of fb8e6c8); release20, the first run (a
 fresh clone of 4829b80), differs from it only in the top's 940 ps round, and gave the same figures elsewhere. Every figure that crosses an SRAM rests on its
 typical-only view and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
@@ -168,6 +239,16 @@ typical-only view and is an estimate, as are power and IR drop, which rest on th
 | cycle identity (release 3.0) | every output port in every cycle as freeze 2, on every bench run | PORT TRACE PASS, 31 of 31 runs, 41 ports; fails with one gate's drain cut | same RTL | release30e (07e8a38) |
 | mutants and coverage (release 3.0) | at least release 2.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85% (2.0: 96.7 / 90), combiner 100 / 90 with the cases bench (100 / 95), top 93.3 / 95 (96.7 / 95): missed, the nine survivors argued in runs/bench.rst | same at 940 ps | release30e (07e8a38) |
 | top global route (release 3.0) | no more overflow than release 2.0 (3 tracks after repair) | missed: 9 tracks over the adjusted capacity at the end of global routing (4 in the main route and after repair_design, 18 after repair_timing), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release30e (07e8a38) |
+| sign-off (4.0 candidate) | SIGNOFF PASS at every level | PASS prach_slice, prach_combiner; FAIL prach_top (clocks, electrical, exceptions; power goal open): not signed off, on signoff/pending | PASS prach_slice-940, prach_combiner-940; FAIL prach_top-940 (the same) | release40c (8b8a81a) |
+| main clock (4.0 candidate), setup SS / hold FF | met, with the release's margins | setup +38.1 / +19.8 / +47.9 ps (slice / combiner / top on the views), flat +31.4 ps; hold +12.3 / +7.3 / +13.0 ps, flat +7.4 ps | setup +21.9 / +15.6 / +27.9 ps, flat +4.9 ps; hold +12.3 / +6.8 / +13.0 ps, flat +7.4 ps | release40c (8b8a81a) |
+| clock port skew of clk (4.0 candidate) | 49 ps (47 ps at 940) | missed: 68.7 ps, the east port stages' registers early | 68.7 ps, missed | release40c (8b8a81a) |
+| max slew (4.0 candidate) | the library's limits | missed: 0.79 ns against 0.32 on 28 pins of the gather 3 and slice 2 response nets | same | release40c (8b8a81a) |
+| closing edge of the ports after rst_n falls (4.0 candidate) | the interface's figures (first edge for a fall at least 0.9 of a period before it) | not checked: the constraint that bounds the fall matches no path (sign-off's exceptions check fails); the reset bench's close_phase run passes at RTL, without delays | same | release40c (8b8a81a) |
+| ECO rounds (4.0 candidate) | at most 4 a level, 2% changed, 28% SLVT | | slice 2 (3 to LVT, 627 to SLVT; 1.58% SLVT), combiner 2 (423 to LVT, 398 to SLVT; 0.66% SLVT), top 1 (no change); none added or moved | release40c (8b8a81a) |
+| busy and idle power (4.0 candidate) | busy at most 144.0 mW (980) and 147.9 mW (940); idle less the stated SRAM power at most 20% of busy | busy 148.85 mW, missed (signoff/pending); idle 15.0% | busy 152.94 mW, missed; idle 14.8% | release40c (8b8a81a) |
+| mutants and coverage (4.0 candidate) | at least release 2.0's and 3.0's figures | missed: lines and branches 100% / 100% combiner, 100% / 99.43% slice, 99.51% / 99.80% top (the sequencer's drop of a stale stream 0 never runs); mutants slice 96.7% / 85%, combiner 100 / 90, top 93.3 / 100 with survivors 22 and 24 | same | release40c (8b8a81a) |
+| fault tests of freeze 4 | each fails on freeze 3 and passes on freeze 4 | stream bench 8 of 8 FAIL / PASS; edge_tie FAIL / PASS; crossings 589 unlisted / PASS; reset bench 17 of 19 FAIL / PASS (RTL and netlists); gate check 44 of 44 runs PASS | same RTL | runs/freeze4.rst, release40c (8b8a81a) |
+| top global route (4.0 candidate) | no overflow | missed: 1,219 tracks over the adjusted capacity in the main route, 377 at the end of global routing, none over the physical tracks; detailed route clean; on signoff/pending | same layout | release40c (8b8a81a) |
 
 ## Hand-off
 
@@ -185,7 +266,7 @@ fix is made: the script, the distance rule, the check of the base layers and wha
 | doc/ | the design plan (specification), the interface, port budgets, the model note and the design review |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact Python model and the generator of the bench's cases |
-| tb/ | the self-checking top-level testbench, the reset bench and SRAM models |
+| tb/ | the self-checking top-level testbench, the reset, overlap and stream benches and SRAM models |
 | tests/ | model tests and the generated cases (tests/cases/) |
 | constraints/ | SDC per level, both modes; the ECO's period through CLK_PERIOD_PS |
 | flow/ | floorplan, pins, power grid, spare modules, scan and placement scripts and settings per level |
@@ -221,10 +302,11 @@ time under a lock, a partition's before its top. `SIGNOFF_FLAGS=--release` appli
 Sign-off counts the reset bench and the overlap bench ([[extra_bench]] of the top) in coverage and
 mutants, whose runs must all pass with no mutant on, so CI runs them at RTL; sign-off's gate runs take the
 released bench alone. The own checks run the reset bench on the RTL (`make reset-bench`) and on the top's
-netlist with the partitions' netlists (`make reset-bench-netlist`), and `make port-trace` runs every run of
-the released, reset and overlap benches on rtl/ and on RTL freeze 2 (rebuilt from fb8e6c8 and
-eco/reset_status.patch, so it needs the repository's history) and compares every port of the top at every
-value change, with the gate checkers of checks/gate_checks.sv bound into the current tree. `make
+netlist with the partitions' netlists (`make reset-bench-netlist`), and `make gate-check` runs every run of
+the released, reset, overlap and stream benches on rtl/ with the gate checkers of checks/gate_checks.sv
+bound in. `make port-trace` (release 3.0's comparison of every port of the top at every value change with
+RTL freeze 2, rebuilt from fb8e6c8 and eco/reset_status.patch) is outside the own checks and CI, and runs
+as released at commit 07e8a38. `make
 idle-power` and `make idle-power-940` run sign-off's power check on the idle bench's window at every level
 and hold the idle power less the stated SRAM power to 20% of the busy power on the same basis, and `make
 power-split` splits both by level and unit (flow/power.mk). `make spare-check` lists every level's spares
