@@ -49,13 +49,12 @@ What changed from 3.0 (runs/freeze4.rst holds each fault's case, mend, test and 
   reset does.
 - Each fault has a test of the project's own that fails on freeze 3 and passes on freeze 4: the stream
   bench (tb/prach_stream_tb.sv, eight runs of streams cut short, an extra bench of the top's sign-off and
-  a part of `make gate-check`), case edge_tie of
-  the cases bench, sign-off's crossing check without the entry that took every path from rst_n on its
+  a part of `make gate-check`), case edge_tie of the cases bench, sign-off's crossing check without the entry that took every path from rst_n on its
   reason (589 crossings listed on freeze 3, none on freeze 4), and the reset bench's runs close_phase,
   status_hresetn, status_rst_n_0, status_rst_n_1 and status_rst_pair with the status checker
   (checks/status_checks.sv).
 - `make checks` runs `make gate-check`, the gate checkers of checks/gate_checks.sv on every run of the
-  released, reset and overlap benches on rtl/ alone, in place of `make port-trace`, since freeze 4 changes
+  released, reset, overlap and stream benches on rtl/ alone, in place of `make port-trace`, since freeze 4 changes
   the ports' behaviour on purpose. `make port-trace`, release 3.0's comparison of freeze 3 with freeze 2,
   stays in the tree outside the checks and CI, and runs as released at commit 07e8a38.
 - Every level's base is built again from freeze 4 with release 3.0's flow, floorplans and 940 ps rounds.
