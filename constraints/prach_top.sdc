@@ -61,7 +61,10 @@ set_output_delay {*}$core -min 0 $report_out
 # meets within one period from the port; hold is not checked against an asynchronous release. Its delay
 # counts from the clock's edge, not from the tree's mean arrival, so that the bound holds from the port.
 # Each synchronizer's asynchronous clear reaches only its falling-edge stage, within 0.35 of a period, so
-# that a fall at least 0.9 of a period before a rising edge closes the ports at that edge.
+# that a fall at least 0.9 of a period before a rising edge closes the ports at that edge. That path runs
+# through the clear arc of the synchronizer's second stage, which the timer traces only when told to; the
+# setting adds paths and removes none.
+set ::sta_preset_clear_arcs_enabled 1
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]

@@ -298,7 +298,7 @@ period before it, and one of the two in between. A transfer can still complete a
 after it, and the logic behind the port is reset at the same edge or later ones. After rst_n rises the ports stay closed until every partition has left reset and the first
 configuration transfer has been taken, and then each spectrum port aligns to a whole occasion. In the SDC,
 rst_n's paths are bounded to one clk period from the port, and to 0.35 of a period up to the
-falling-edge stages, and its hold is not checked.
+falling-edge stages through the synchronizers' asynchronous clear, and its hold is not checked.
 
 hresetn is a synchronous reset of the hclk logic and must be released on hclk, as AHB-Lite requires. The
 first access after it rises is taken. While hresetn is low the staging registers and the request clear,

@@ -32,6 +32,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW)/prach_top/pdn.tcl
 
+# RESET TIMING
+# The stages that repair timing from the flow's written constraints time rst_n through the synchronizers'
+# clear arcs as the top's constraints do
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/prach_top/place_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/prach_top/timer.tcl
+
 # CLOCK TREE
 # The top's registers stand along 660 um of channels; a tighter bound keeps the stages that face the
 # partitions and the ports within the port-skew limit of the mean arrival

@@ -94,3 +94,58 @@ foreach index {0 1 2 3} slice [lreplace $order 2 2] {
   channel_region command$index [expr {$x0 + 0.49 * $width}] 0 [expr {$x0 + 0.89 * $width}] $channel \
     [list u_command_stage$index u_status_stage$index]
 }
+
+# TONE GENERATOR
+# Left free, the tone generator's 4,400 cells gathered at the combiner's north-east corner, where the
+# gather buses of slices 2 and 3 run west along the north channel into the combiner, and its tone and pass
+# buses turned down the channel beside the combiner to the command stages of slices 2 and 3. Global routing
+# there overflowed by 1,219 tracks, and detours gave the gather nets 0.79 ns of slew. Under the combiner,
+# beside the reset synchronizer and the port gate, it overflowed by 5,203 tracks where its buses left the
+# region. It is held in the channel between the combiner and slice 2, clear of both channel mouths: its
+# buses leave at the channel's south end, between the command stages of slices 1 and 2, and the north
+# corner keeps to the gather buses. Its gates carry no unit path in the flat netlist, so the gates whose
+# every load lies in the unit join it (the registers' fan-in cones that no other unit shares).
+proc add_fanin_cones {region prefix} {
+  set members {}
+  foreach inst [$region getRegionInsts] {
+    dict set members [$inst getName] 1
+  }
+  set queue [$region getRegionInsts]
+  set added 0
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver_term [$net getITerms] {
+        if {![$driver_term isOutputSignal]} continue
+        set driver [$driver_term getInst]
+        set name [$driver getName]
+        if {[dict exists $members $name] || [string match *.* $name] || [$driver getRegion] ne "NULL" ||
+            [[$driver getMaster] isBlock] || [[$driver getMaster] getType] ne "CORE"} continue
+        set owned 1
+        foreach out [$driver getITerms] {
+          set out_net [$out getNet]
+          if {![$out isOutputSignal] || $out_net eq "NULL"} continue
+          if {[llength [$out_net getBTerms]]} { set owned 0; break }
+          foreach load [$out_net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} { set owned 0; break }
+          }
+          if {!$owned} break
+        }
+        if {!$owned} continue
+        $region addInst $driver
+        dict set members $name 1
+        lappend queue $driver
+        incr added
+      }
+    }
+  }
+  utl::info FLW 908 "Region [$region getName]: $added gates of ${prefix}'s own fan-in cones"
+}
+
+set slice2_x [dict get $places [lindex $order 3]]
+channel_region tone [expr {$combiner_end + 1.08}] [expr {$channel + 6.0}] [expr {$slice2_x - 1.08}] \
+  [expr {$north_y - 6.0}] u_tone_generator
+add_fanin_cones [$block findRegion tone] u_tone_generator
