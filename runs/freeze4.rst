@@ -40,6 +40,11 @@ record.
      - the test bypass as a kept gate (c2cf710's RTL)
      - +24.1 ps at 940 ps
      - 1219, 378; detailed route clean
+   * - dev7
+     - the top's tone generator region, early port stages delayed, rst_n timed through the clear arcs
+       (a6ac8fc, on release40c's partitions)
+     - +31.3 ps at 980 ps (sign-off), the report stage's half-cycle reset path
+     - 283, 19; detailed route clean
 
 The release run (release40c, the release record) built the same top as dev6 and read its global route:
 the overfull edges lie at the north-east corner of the combiner (x 405 to 425 um, y 138 to 156 um), where
@@ -51,6 +56,65 @@ combiner, beside the reset synchronizer and the port gate, on the release run's 
 route failed with 5,203 tracks over, the tightest at the combiner's south-east corner (389.9, 11.4 um),
 where the buses leave the region east along the south channel, against 377 for the free placement, and
 the change was dropped.
+
+Top sign-off at freeze 4
+------------------------
+
+release40c's top failed sign-off on three checks at both revisions. Each had a cause of its own.
+
+- Congestion and slew. The tone generator's 4,433 cells sat at the combiner's north-east corner in
+  global placement (median x 405 um), and after global routing 1,259 of the 1,528 cells between x 398 and
+  430 um and y 136 and 156 um fed its registers. The gather nets of slices 2 and 3 detoured round them,
+  and their hold buffers drove up to 0.79 ns of slew.
+  The top's floorplan now holds the unit in the channel between the combiner and slice 2, 6 um clear of
+  the north and south channels, together with the gates whose every load lies in the unit (3,856 of
+  them), since the flat netlist gives gates no unit path. Its buses leave the channel at its south end.
+- Port skew. The port-tree step lifted late leaves only, while the port stages east of the combiner
+  came 69 ps early. It now takes each register's arrival midway between early and late, against the
+  constraints' own mean, as sign-off does, and gives the early port registers of one net a buffer of
+  their own ahead of their clock pins, one more in each pass while they stay over 20 ps early. dev7
+  took six such buffers and lifted two leaves.
+- The bound from rst_n to the falling-edge stages matched no path, because the timer does not trace the
+  asynchronous clear arcs by default. The constraints now enable those arcs. On release40c's routed top,
+  with sign-off's SS extraction, the bound then read -506 ps (a chain of nine slew buffers on rst_n to
+  fft0's synchronizer, 135 ps in the clear arc itself), so the bound was real and unmet. The placement and global-route stages read the
+  flow's written constraints, which drop the setting, so the top's hooks set it again, and timing repair
+  now builds rst_n for it. dev7's flow read +68.6 ps on the worst of these paths after routing.
+
+The global route's overfull edges (flow/congestion_map.py on the clock-tree database and the final
+congestion report, placed cells in green, overfull edges in yellow to red), release40c first, then dev7:
+
+.. image:: ../doc/images/prach_top_congestion_release40c.png
+
+.. image:: ../doc/images/prach_top_congestion_dev7.png
+
+dev7 was signed off with `--only parasitics,slack,clocks,electrical,sdc,constrained,exceptions,routing`
+at 980 ps, every check passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release40c
+     - dev7
+   * - port skew of clk at SS
+     - 68.7 ps
+     - 23.5 ps
+   * - worst slew
+     - 0.79 ns
+     - 0.265 ns
+   * - setup at SS
+     - +47.9 ps
+     - +31.3 ps
+   * - hold
+     - +13.0 ps
+     - +11.9 ps
+   * - rst_n to the falling-edge stages
+     - no path
+     - timed; not the worst path at any corner
+   * - global route overflow (main route, end)
+     - 1219, 377
+     - 283, 19
 
 Stream cut short
 ----------------
