@@ -221,6 +221,9 @@ module prach_reset_tb;
   int close_last = 1;
   real fall_phase = 0.0;                     // of a period after the rising edge before the fall, to 0.001
   realtime clk_rise_time = 0.0;
+  realtime fall_time = 0.0;
+  realtime fall_edge_time = 0.0;             // the rising edge before the fall
+  realtime rise_time = 0.0;
   int report_window = 0;
   int data_window = 0;
   logic previous_valid = 1'b0;
@@ -231,6 +234,8 @@ module prach_reset_tb;
 
   always @(negedge rst_n) begin
     rst_fell = 1;
+    fall_time = $realtime;
+    fall_edge_time = clk_rise_time;
     fall_phase = real'($rtoi(($realtime - clk_rise_time) / clk_period_ns * 1000.0 + 0.5)) / 1000.0;
     close_first = (fall_phase > SECOND_EDGE_AFTER) ? 2 : 1;
     close_last = (fall_phase <= FIRST_EDGE_UNTIL) ? 1 : 2;
@@ -238,6 +243,7 @@ module prach_reset_tb;
 
   always @(posedge rst_n) begin
     rst_rose = 1;
+    rise_time = $realtime;
   end
 
   always @(posedge clk) begin
@@ -1424,6 +1430,164 @@ module prach_reset_tb;
     wait_end(epoch_slot, 4 * BINS + 2000, closed);
   endtask
 
+  // STATUS AT THE CLOSING EDGE
+  // The crossing's flags change at the same edge as the ports, and STATUS reads the taken flag through a
+  // two-flop synchronizer. A STATUS read whose address phase ends at the third hclk edge after the closing
+  // edge, or later, must therefore find CORE_RESET set. That is tighter than the four hclk cycles that
+  // software may count on, and it shows a flag reset that comes one clk edge late whenever the closing
+  // edge falls less than a clk period before an hclk edge. Where the fall phase lets the ports close at
+  // either edge, the later one counts. CORE_STATUS must read 0 from the fifth hclk edge after the fall.
+  // Each rst_n pulse of 0 to 2 edges falls inside a series of back-to-back reads of one register, more
+  // than 200 ns after the last transfer, with the core running; before a CORE_STATUS series the core has
+  // aligned, so that the word it clears is not 0.
+  localparam int CLOSE_READS = 12;
+  localparam int STATUS_CLOSE_PULSES = 20;
+  realtime hclk_edges [$];
+  bit hclk_recording = 0;
+
+  always @(posedge hclk) begin
+    if (hclk_recording) begin
+      hclk_edges.push_back($realtime);
+    end
+  end
+
+  task automatic wait_aligned();
+    logic [31:0] value;
+    longint begin_cycle;
+    begin_cycle = cycle;
+    value = '0;
+    while (value[20] !== 1'b1 && cycle - begin_cycle < longint'(HOLD_LIMIT)) begin
+      ahb_read(CORE_STATUS, value);
+      wait_cycles(100);
+    end
+    if (value[20] !== 1'b1) begin
+      fail($sformatf("CORE_STATUS %08x, not aligned %0d cycles after the core left reset", value, HOLD_LIMIT));
+    end
+  endtask
+
+  task automatic test_status_close();
+    bit released;
+    bit closed;
+    int telling;
+    load_case("strong");
+    cycle_limit = 250000;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    telling = 0;
+    for (int number = 0; number < STATUS_CLOSE_PULSES; number++) begin
+      bit status_series;
+      logic [11:0] address;
+      string register_name;
+      real fall_at;
+      int edges;
+      realtime close_time;
+      int first_after_close;
+      int first_after_fall;
+
+      // CORE RUNNING, NO TRANSFER
+      status_series = (number % 2 == 0);
+      address = CORE_STATUS;
+      register_name = "CORE_STATUS";
+      if (status_series) begin
+        address = STATUS;
+        register_name = "STATUS";
+      end
+      fall_at = 0.05 + 0.1 * ((number / 2) % 10);
+      edges = (number / 2) % 3;
+      wait_status(CORE_RESET, 1'b0, 100, "core start after rst_n");
+      wait_status(BUSY, 1'b0, 100, "transfer after rst_n");
+      if (!status_series) begin
+        wait_aligned();
+      end
+      wait_cycles(260 + number % 5);
+
+      // PULSE IN A READ SERIES
+      step = $sformatf("rst_n of %0d edges at %.2f of a period inside back-to-back reads of %s", edges, fall_at,
+                       register_name);
+      @(posedge hclk);
+      #0.05ns;
+      hclk_edges.delete();
+      hclk_recording = 1;
+      u_ahb.clear();
+      for (int i = 0; i < CLOSE_READS; i++) begin
+        u_ahb.add(0, address, 32'h0);
+      end
+      // A pulse of no edge rises halfway to the next edge, a longer one half a period after its last edge
+      fork
+        u_ahb.run(1);
+        begin
+          longint fall_cycle;
+          repeat (3) @(posedge clk);
+          #(clk_period_ns * fall_at * 1ns);
+          rst_pulses++;
+          rst_n = 1'b0;
+          fall_cycle = cycle;
+          fork
+            begin
+              if (edges == 0) begin
+                #(clk_period_ns * 0.5 * (1.0 - fall_at) * 1ns);
+              end else begin
+                repeat (edges) @(posedge clk);
+                #(clk_period_ns * 0.5ns);
+              end
+              rst_n = 1'b1;
+            end
+            begin
+              wait_edge(fall_cycle + 1);
+              begin_epoch();
+            end
+          join
+        end
+      join
+      hclk_recording = 0;
+      check_responses("reads around the fall of rst_n");
+
+      // READS AGAINST THE EDGES
+      close_time = fall_edge_time + clk_period_ns * ((fall_phase <= FIRST_EDGE_UNTIL) ? 1.0 : 2.0);
+      first_after_close = -1;
+      first_after_fall = -1;
+      for (int i = 0; i < CLOSE_READS && i < hclk_edges.size(); i++) begin
+        if (first_after_close < 0 && hclk_edges[i] > close_time) begin
+          first_after_close = i;
+        end
+        if (first_after_fall < 0 && hclk_edges[i] > fall_time) begin
+          first_after_fall = i;
+        end
+      end
+      if (first_after_close < 0 || first_after_fall < 0 || first_after_close + 3 >= CLOSE_READS ||
+          first_after_fall + 5 >= CLOSE_READS) begin
+        fail($sformatf("the reads do not span the fall (%0d hclk edges recorded)", hclk_edges.size()));
+        continue;
+      end
+      if (status_series && (fall_phase <= FIRST_EDGE_UNTIL || fall_phase > SECOND_EDGE_AFTER) &&
+          hclk_edges[first_after_close] - close_time < clk_period_ns) begin
+        telling++;
+      end
+      for (int i = 0; i < CLOSE_READS; i++) begin
+        if (status_series && i >= first_after_close + 2 && (i <= first_after_close + 3 || hclk_edges[i] < rise_time)
+            && u_ahb.slot_rdata[i][CORE_RESET] !== 1'b1) begin
+          fail({$sformatf("STATUS %08x at the hclk edge %0.3f ns after the ports close", u_ahb.slot_rdata[i],
+                          hclk_edges[i] - close_time),
+                $sformatf(" (rst_n fell at %0.3f ns, the closing edge at %0.3f ns)", fall_time, close_time)});
+        end
+        if (!status_series && i >= first_after_fall + 4 && u_ahb.slot_rdata[i] !== 32'h0) begin
+          fail($sformatf("CORE_STATUS %08x at hclk edge %0d after rst_n fell", u_ahb.slot_rdata[i], i - first_after_fall + 1));
+        end
+      end
+      $display("%s cycle %0d: %s; first hclk edge %0.3f ns after the closing edge", test_name, cycle, step,
+               hclk_edges[first_after_close] - close_time);
+    end
+    if (telling == 0) begin
+      fail("no STATUS series closed the ports at a known edge less than a clk period before an hclk edge");
+    end
+    $display("%s: %0d of %0d STATUS series closed the ports at a known edge less than a clk period before an hclk edge",
+             test_name, telling, STATUS_CLOSE_PULSES / 2);
+    step = "end of the run";
+    wait_release(released);
+    wait_end(epoch_slot, 4 * BINS + 2000, closed);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1453,6 +1617,7 @@ module prach_reset_tb;
       "status_rst_n_1": test_status_rst_n(1);
       "status_rst_pair": test_status_rst_pair();
       "close_phase": test_close_phase();
+      "status_close": test_status_close();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

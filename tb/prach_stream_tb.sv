@@ -14,7 +14,7 @@ module prach_stream_tb;
   localparam int SET_OCCASIONS = 7;      // the leading occasion that alignment drops, then six
   localparam int SET_BEATS = SET_OCCASIONS * 4 * BINS;
   localparam int OCCASIONS = SET_OCCASIONS - 1;
-  localparam int HIT = 1;                // the occasion whose streams are cut, counted after the leading one
+  localparam int HIT = 1;                // the occasion whose streams are cut or doubled, after the leading one
   localparam string SET_PATH = "tests/stream/";
 
   // CYCLE BUDGET
@@ -354,25 +354,32 @@ module prach_stream_tb;
     return 1;
   endfunction
 
-  // CUT STREAMS
+  // CUT AND EXCESS STREAMS
   // Every port sends the set in order, except that the cut ports send only the first cut_length beats of
   // stream cut_stream of the hit occasion. After the cut a port goes on with the next stream, or with
-  // stream 0 of the next occasion when skip_rest is set.
-  function automatic void compose(bit [3:0] cut_ports, int cut_stream, int cut_length, bit skip_rest);
+  // stream 0 of the next occasion when skip_rest is set. With excess set the ports send that stream whole
+  // and then once more, and go on with the next stream.
+  function automatic void compose(bit [3:0] cut_ports, int cut_stream, int cut_length, bit skip_rest,
+                                  bit excess = 0);
     for (int p = 0; p < 4; p++) begin
       u_source.clear(p);
       for (int f = 0; f < SET_OCCASIONS; f++) begin
         for (int s = 0; s < 4; s++) begin
           int start;
           int length;
+          int copies;
           start = (4 * f + s) * BINS;
           length = BINS;
+          copies = 1;
           if (cut_ports[p] && f == HIT + 1 && s == cut_stream) begin
-            length = cut_length;
+            length = excess ? BINS : cut_length;
+            copies = excess ? 2 : 1;
           end
-          for (int k = 0; k < length; k++) begin
-            u_source.append(p, set_beats[p][start + k][34], set_beats[p][start + k][33:32],
-                            set_beats[p][start + k][31:0]);
+          for (int c = 0; c < copies; c++) begin
+            for (int k = 0; k < length; k++) begin
+              u_source.append(p, set_beats[p][start + k][34], set_beats[p][start + k][33:32],
+                              set_beats[p][start + k][31:0]);
+            end
           end
           if (cut_ports[p] && f == HIT + 1 && s == cut_stream && skip_rest) begin
             break;
@@ -462,7 +469,7 @@ module prach_stream_tb;
     word = u_sink.received[group_first[f] + group_count[f] - 1];
     wanted = model_words[model_first[f] + model_count[f] - 1];
     if (word[63:62] != 2'd2 || word[61:60] != set_number[f] || word[59:56] != wanted[59:56]) begin
-      fail({$sformatf("occasion %0d (number %0d), whose streams were cut: end report at cycle %0d is %016x (%s), ", f,
+      fail({$sformatf("occasion %0d (number %0d), which the error hit: end report at cycle %0d is %016x (%s), ", f,
                       set_number[f], u_sink.received_cycle[group_first[f] + group_count[f] - 1], word,
                       u_sink.describe(word)),
             $sformatf("not occasion %0d roots %0d", set_number[f], wanted[59:56])});
@@ -470,7 +477,7 @@ module prach_stream_tb;
   endfunction
 
   // FINAL CHECKS
-  // Occasion 0 comes before the cut, and the hit occasion runs on what it took. Every later occasion is
+  // Occasion 0 comes before the error, and the hit occasion runs on what it took. Every later occasion is
   // whole on every port, and the block must be back in step at the first of them.
   task automatic check_run(int short_count, int mixed_count);
     logic [31:0] value;
@@ -491,9 +498,9 @@ module prach_stream_tb;
       fail($sformatf("%0d end reports, not %0d", group_first.size(), OCCASIONS));
     end
     if (recovered == HIT + 1) begin
-      $display("%s: in step again from occasion %0d, the first whole occasion after the cut", test_name, recovered);
+      $display("%s: in step again from occasion %0d, the first whole occasion after the error", test_name, recovered);
     end else begin
-      fail($sformatf("occasion %0d, the first whole occasion after the cut, not processed from its own streams", HIT + 1));
+      fail($sformatf("occasion %0d, the first whole occasion after the error, not processed from its own streams", HIT + 1));
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -518,15 +525,11 @@ module prach_stream_tb;
   // its reports take.
   task automatic run_cut(string config_name, bit [3:0] cut_ports, int cut_stream, int cut_length, bit skip_rest,
                          int short_count, int mixed_count);
-    longint quiet_limit;
-    longint cycle_limit;
     string after_cut;
     if (!load_set(config_name)) begin
       finish_run();
     end
     compose(cut_ports, cut_stream, cut_length, skip_rest);
-    u_sink.compare = 0;
-    u_sink.ready_percent = 100;
     after_cut = "the next stream";
     if (skip_rest) begin
       after_cut = "stream 0 of the next occasion";
@@ -534,7 +537,24 @@ module prach_stream_tb;
     $display("%s: ports %b cut stream %0d of occasion %0d (number %0d) after %s and go on with %s, DUMP %0d",
              test_name, cut_ports, cut_stream, HIT, set_number[HIT], count_of(cut_length, "beat"), after_cut,
              config_name == "dump");
+    run_set(config_name, short_count, mixed_count);
+  endtask
 
+  task automatic run_excess(string config_name, bit [3:0] excess_ports, int excess_stream, int mixed_count);
+    if (!load_set(config_name)) begin
+      finish_run();
+    end
+    compose(excess_ports, excess_stream, BINS, 0, 1);
+    $display("%s: ports %b send stream %0d of occasion %0d (number %0d) twice, DUMP %0d", test_name, excess_ports,
+             excess_stream, HIT, set_number[HIT], config_name == "dump");
+    run_set(config_name, 0, mixed_count);
+  endtask
+
+  task automatic run_set(string config_name, int short_count, int mixed_count);
+    longint quiet_limit;
+    longint cycle_limit;
+    u_sink.compare = 0;
+    u_sink.ready_percent = 100;
     power_on_reset();
     wait_status(CORE_RESET, 1'b0, 4000, "core start");
     wait_status(BUSY, 1'b0, 4000, "first transfer");
@@ -569,6 +589,9 @@ module prach_stream_tb;
   // next occasion and sits out, so each first pass from there to stream 3 counts as mixed. A cut on one port
   // drops one short stream, and that port's later streams take indices one lower, which shows only at
   // stream 3, where the port holds stream 0 of the next occasion, so the mixed-occasion count is 1.
+  // An excess stream on one port takes the next index, so that port's stream 3 of the hit occasion is a
+  // fifth stream of its number, which makes it stream 0 of a new occasion. The next occasion start finds
+  // it one number behind the stream 0 of the other three ports and drops it, which is the one mixed count.
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -585,6 +608,7 @@ module prach_stream_tb;
       "port1_stream2": run_cut("detect", 4'b0010, 2, 838, 0, 1, 1);
       "port1_stream3": run_cut("detect", 4'b0010, 3, 555, 0, 1, 1);
       "port0_stream1": run_cut("dump", 4'b0001, 1, 838, 0, 1, 1);
+      "port2_excess1": run_excess("dump", 4'b0100, 1, 1);
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
