@@ -159,3 +159,76 @@ The release 3.0 targets therefore stay missed for the slice's control logic (85%
 combiner's control logic (90% against 95%) and the top over all modules (93.3% against 96.7%), and
 each missing kill is one of the survivors above. Sign-off counts the cases bench for the check, but a
 release counts the design's own bench alone, which already has its twelve runs.
+
+Release 4.0 candidate
+---------------------
+
+The release run (release40c) left two gaps at the top: no bench delivered a stale stream 0, so the
+sequencer's drop of one never ran (lines 99.51%, branches 99.80%), and mutant 24, the falling-edge stage
+of the configuration crossing's own reset synchronizer stuck at 1, survived beside mutant 22. Two runs were
+added, with no change to rtl/, and ``signoff run signoff/prach_top.toml --only
+lock,design,bench,coverage,mutants`` was run again on the tree with them (folder build/so_tb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release40c
+     - with the two runs
+   * - lines, branches
+     - 99.51% / 99.80%
+     - 100% / 100%
+   * - mutants, over all modules / control logic
+     - 93.3% / 100%
+     - 96.7% / 100%
+   * - survivors
+     - 22, 24
+     - 22
+   * - bench, coverage, mutants (seconds, on a shared machine)
+     - 478, 487, 1800
+     - 320, 424, 1908
+
+In sign-off's own simulation the new runs take about 5 s (port2_excess1) and 1 s (status_close) each time
+they run. Outside the mutants each runs three times, once in coverage and twice with no mutant on, and
+the survivor runs both once more, so they add well under a minute to CI. ``make reset-bench`` (20 runs,
+RESET BENCH PASS) and ``make gate-check`` on the two runs (GATE CHECK PASS) pass as well.
+
+Stale stream 0
+~~~~~~~~~~~~~~
+
+Run port2_excess1 of the stream bench sends stream 1 of the set's second occasion twice on fft2 and every
+other stream once. By the interface (Spectrum ports) the copy takes index 2, so fft2's stream 3 of that
+occasion is a fifth stream of its number and counts as stream 0 of a new occasion. The occasion that the
+error hit runs on fft2's shifted streams and must close with one end report of its own number and root
+count. At the next start that stale stream 0 is one number behind the stream 0 of the other three ports and
+must be dropped, so the next occasion is processed from its own sixteen streams, as is every later one.
+The run checks every report of the other five occasions bit-exactly against the model, one end report for
+each of the six occasions and none more, every beat taken, and CORE_STATUS 0x00110006 (6 occasions, MIXED_COUNT 1
+for the drop, no short or long stream, aligned). The RTL agreed with the documents.
+
+Shown once on a bad input: with the run's MIXED_COUNT set to 0 the run failed (``CORE_STATUS 00110006
+(occasions 6 short 0 long 0 mixed 1 aligned 1), expected 00100006``), and on a copy of rtl/ whose sequencer
+marks no stream stale it failed with 6 errors, occasions 2 to 5 differing in 280 of 281 reports and
+MIXED_COUNT 15 (``occasion 2 (number 2): 280 of 281 reports differ from the model's``).
+
+Mutant 24
+~~~~~~~~~
+
+The mutant takes the crossing's flags (the taken flag, the acknowledge and the status request) into reset
+on the core's reset, one clk edge after the ports. Read against the interface (Resets) alone it changes
+nothing that software may count on: CORE_RESET and CORE_STATUS still change within the four hclk cycles
+that it allows, and a short pulse still resets the flags. The plan (Clocks and resets) is tighter: the
+flags change at the same edge as the ports. Through the two-flop synchronizer a STATUS read whose address
+phase ends at the third hclk edge after that edge must then find CORE_RESET set. Run status_close of the
+reset bench checks exactly that. It falls rst_n, for 0 to 2 edges at ten phases of the clk period, inside
+back-to-back reads of STATUS or CORE_STATUS, each more than 200 ns after the last transfer, and also holds
+CORE_STATUS to 0 from the fifth hclk edge after the fall (the interface's bound). Where the interface lets
+the ports close at either edge, the later edge counts, so only the falls at 0.05 and 0.55 to 0.95 of a
+period can show the mutant. In 5 of the 10 STATUS series the closing edge came less than a clk period
+before an hclk edge. A checker bound into the crossing would not do, because sign-off's mutant runs
+simulate a flattened design where a bind finds nothing.
+
+Shown once on a bad input: with fall_stage of u_config_cdc.u_reset_sync forced to 1 in a copy of the bench,
+the run failed in both simulators with the same 5 errors, for example ``STATUS 00000004 at the hclk edge
+5.310 ns after the ports close (rst_n fell at 17549.889 ns, the closing edge at 17551.310 ns)``. Sign-off
+then caught mutant 24 with this run (``caught prach_reset_tb.test=status_close``).

@@ -59,13 +59,15 @@ What changed from 3.0 (runs/freeze4.rst holds each fault's case, mend, test and 
   stays in the tree outside the checks and CI, and runs as released at commit 07e8a38.
 - Every level's base is built again from freeze 4 with release 3.0's flow, floorplans and 940 ps rounds.
 
-Known gaps of freeze 4, listed and not closed: no bench delivers a stale stream 0, so the sequencer's drop
-of one never runs (coverage lists it); an excess stream on exactly three ports is not recovered, and the
-occasion that an error hits reports from the streams that it holds, which only MIXED_COUNT shows (both as
-the interface states); LANES = 1, cuts on fft2 and fft3 and both resets pulsed in the same cycles at every
-phase are not benched; mutant 24 (the crossing's flag synchronizer's falling-edge stage stuck at 1)
-survives, since no run observes its flags resetting one clk edge late; and the closing-edge bound after a
-fall of rst_n is not checked by timing (above).
+Known gaps of freeze 4, listed and not closed: an excess stream on exactly three ports is not recovered, and
+the occasion that an error hits reports from the streams that it holds, which only MIXED_COUNT shows (both
+as the interface states); LANES = 1, cuts on fft2 and fft3 and both resets pulsed in the same cycles at
+every phase are not benched; and the closing-edge bound after a fall of rst_n is not checked by timing
+(above). Two bench runs added after the release run close the other two gaps of the release record
+(runs/bench.rst, Release 4.0 candidate): the stream bench's port2_excess1 sends one stream twice on fft2,
+so that the next occasion start drops a stale stream 0, and the reset bench's status_close pulses rst_n
+inside back-to-back STATUS and CORE_STATUS reads and kills mutant 24 (the crossing's flag synchronizer's
+falling-edge stage stuck at 1).
 
 | power at FF (mW), release 4.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
 |---|---|---|---|---|
