@@ -86,3 +86,9 @@ release40c,prach_top,signoff,47.9,0,13.0,1219,0,2753.7,11148,21902,79.04,0,8b8a8
 release40c_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,25246,49.48,1.58,8b8a81a
 release40c_940,prach_combiner,signoff,15.6,0,6.8,0,0,5183.5,27817,34220,51.85,0.66,8b8a81a
 release40c_940,prach_top,signoff,27.9,0,13.0,1219,0,2753.7,11148,21902,79.04,0,8b8a81a
+release40d,prach_slice,signoff,38.1,0,12.3,0,0,3553.5,21513,25246,49.48,0,a6ac8fc
+release40d,prach_combiner,signoff,19.8,0,7.3,0,0,5183.5,27817,34220,51.85,0,a6ac8fc
+release40d,prach_top,signoff,31.3,0,11.9,283,0,2558.2,11135,19246,78.85,0,a6ac8fc
+release40d_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,25246,49.48,1.58,a6ac8fc
+release40d_940,prach_combiner,signoff,15.6,0,6.8,0,0,5183.5,27817,34220,51.85,0.66,a6ac8fc
+release40d_940,prach_top,signoff,18.1,0,11.9,283,0,2558.2,11135,19246,78.85,0,a6ac8fc

@@ -62,32 +62,32 @@ prach_slice-940,wire_length_um,162953
 prach_top,bench_occasion_cycles,336959
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2753.72
+prach_top,cell_area_um2,2558.22
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
-prach_top,excepted_endpoints,2684
+prach_top,excepted_endpoints,2754
 prach_top,exceptions,11
-prach_top,hold_slack_ns,0.012968
+prach_top,hold_slack_ns,0.011945
 prach_top,max_delays_ns,14.823
 prach_top,period_ns,0.98
-prach_top,power_mw,148.85
-prach_top,setup_slack_ns,0.047936
-prach_top,synth_cells,11148
+prach_top,power_mw,148.815
+prach_top,setup_slack_ns,0.031251
+prach_top,synth_cells,11135
 prach_top,timed_endpoints,13437
-prach_top,wire_length_um,333244
+prach_top,wire_length_um,300178
 prach_top-940,bench_occasion_cycles,336963
 prach_top-940,bench_pass_overhead_cycles,8
 prach_top-940,bench_stream_cycles,81320
-prach_top-940,cell_area_um2,2753.72
+prach_top-940,cell_area_um2,2558.22
 prach_top-940,core_area_um2,101748
 prach_top-940,die_area_um2,102765
-prach_top-940,excepted_endpoints,2684
+prach_top-940,excepted_endpoints,2754
 prach_top-940,exceptions,11
-prach_top-940,hold_slack_ns,0.012968
+prach_top-940,hold_slack_ns,0.011945
 prach_top-940,max_delays_ns,14.769
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,152.942
-prach_top-940,setup_slack_ns,0.027936
-prach_top-940,synth_cells,11148
+prach_top-940,power_mw,152.905
+prach_top-940,setup_slack_ns,0.01809
+prach_top-940,synth_cells,11135
 prach_top-940,timed_endpoints,13437
-prach_top-940,wire_length_um,333244
+prach_top-940,wire_length_um,300178

@@ -7,30 +7,30 @@ pairs peaks across the main and two alias windows. It reports preamble, timing a
 valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four slice partitions, a combiner
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
-**Status.** The release 4.0 candidate is commit 8b8a81a (the design and flow; the record's commits after it
-change only runs/, doc/images, signoff/pending and this file). Its rtl/ holds RTL freeze 4, which mends four
-faults of freeze 3 at the ports and crossings. Release 3.0 is commit 07e8a38 and release 2.0 commit fb8e6c8, and each
-still builds from its own commit.
+**Status.** The release 4.0 candidate is commit a6ac8fc (the design and flow; the commits after it change
+only benches, runs/, doc/, signoff/pending and this file). Its rtl/ holds RTL freeze 4, which mends four
+faults of freeze 3 at the ports and crossings. Release 3.0 is commit 07e8a38 and release 2.0 commit fb8e6c8,
+and each still builds from its own commit.
 
-One `make signoff` from a fresh clone of 8b8a81a, with build/ empty, built both revisions of every level to
-GDS in 3 hours 29 minutes on a shared machine (run release40c, runs/release.rst) and gave SIGNOFF PASS at
-prach_slice, prach_combiner, prach_slice-940 and prach_combiner-940, and **SIGNOFF FAIL at prach_top and
-prach_top-940**, on three checks at both revisions, besides the busy power goal that stays open:
+One `make signoff` from a fresh clone of a6ac8fc, with build/ empty, built both revisions of every level to
+GDS in 3 hours 40 minutes on a shared machine (run release40d, runs/release.rst). It gave SIGNOFF PASS at
+prach_slice, prach_combiner, prach_slice-940 and prach_combiner-940, and SIGNOFF OPEN at prach_top and
+prach_top-940: every check passes there, and only the busy power goal stays open (148.81 mW against 144.0
+at 980 ps, 152.91 mW against 147.9 at 940 ps), as in release 3.0. **Neither top is signed off while that
+goal is open**; signoff/pending holds the row with its three attempts. Every own check of both revisions
+passed, and `make handoff` wrote both revisions' views.
 
-- clocks: port skew of clk 68.7 ps against 49 (47 at 940 ps); the east port stages' registers are clocked
-  up to 69 ps early, and the top's port-tree step corrects only late ones;
-- electrical: max slew 0.79 ns against 0.32 on 28 pins of the gather 3 and slice 2 response nets at the
-  north-east corner of the combiner, where the top's main global route now overflows by 1,219 tracks
-  (release 3.0: 4);
-- exceptions: the constraint that bounds rst_n to the reset synchronizers' falling-edge stages at 0.35 of
-  a period matches no path, since the timer does not trace through an asynchronous clear, so that bound,
-  on which the interface's closing edge for a fall at least 0.9 of a period before it rests, is not
-  checked.
+The first release run of freeze 4 (release40c, 8b8a81a) failed both tops on clocks, electrical and
+exceptions. a6ac8fc mends each cause in the top's flow and constraints (runs/freeze4.rst, Top sign-off at
+freeze 4):
 
-**Neither revision's top is signed off, so release 4.0 is not released**; signoff/pending lists each item
-with its cause. Every own check of both revisions passed, and `make handoff` wrote both revisions' views.
-One trial layout of the top (the tone generator held under the combiner) was worse and was dropped
-(runs/freeze4.rst).
+- the tone generator, which the flow left free at the combiner's north-east corner across the gather
+  buses of slices 2 and 3, is held in the channel between the combiner and slice 2 (slew 0.79 ns to
+  0.265 ns; main global route 1,219 tracks over to 283);
+- the port-tree step also delays port registers that are clocked early (port skew 68.7 ps to 23.5 ps);
+- the constraints time rst_n through the synchronizers' asynchronous clear arcs, so that the bound to the
+  falling-edge stages, on which the interface's closing edge rests, matches paths and is met (it read
+  -506 ps on release40c's layout).
 
 What changed from 3.0 (runs/freeze4.rst holds each fault's case, mend, test and layouts):
 
@@ -62,21 +62,24 @@ What changed from 3.0 (runs/freeze4.rst holds each fault's case, mend, test and 
 Known gaps of freeze 4, listed and not closed: an excess stream on exactly three ports is not recovered, and
 the occasion that an error hits reports from the streams that it holds, which only MIXED_COUNT shows (both
 as the interface states); LANES = 1, cuts on fft2 and fft3 and both resets pulsed in the same cycles at
-every phase are not benched; and the closing-edge bound after a fall of rst_n is not checked by timing
-(above). Two bench runs added after the release run close the other two gaps of the release record
-(runs/bench.rst, Release 4.0 candidate): the stream bench's port2_excess1 sends one stream twice on fft2,
-so that the next occasion start drops a stale stream 0, and the reset bench's status_close pulses rst_n
-inside back-to-back STATUS and CORE_STATUS reads and kills mutant 24 (the crossing's flag synchronizer's
-falling-edge stage stuck at 1).
+every phase are not benched; the slice's branch for a held pass that is not last runs only at the top
+(slice branches 99.43%). Two bench runs added after the release run (47c723e; runs/bench.rst, Release
+4.0 candidate) close the top's other two gaps of the release runs: the stream bench's port2_excess1 sends
+one stream twice on fft2, so that the next occasion start drops a stale stream 0, and the reset bench's
+status_close pulses rst_n inside back-to-back STATUS and CORE_STATUS reads and kills mutant 24 (the
+crossing's flag synchronizer's falling-edge stage stuck at 1). status_close holds CORE_RESET to the
+plan's edge (Clocks and resets), which is tighter than the interface's four hclk cycles. These two runs
+passed sign-off's bench, coverage and mutants checks and `make reset-bench` on the RTL; they have not run
+in a whole sign-off run or on the netlists.
 
 | power at FF (mW), release 4.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
 |---|---|---|---|---|
 | prach_slice (each) | 30.43 | 31.30 | | |
 | prach_combiner | 19.20 | 19.48 | | |
-| whole block | 148.85 (target 144.0) | 152.94 (target 147.9) | 67.90 | 68.35 |
-| whole block less the stated 53.6 mW | 95.25 | 99.34 | 14.30 (15.0% of busy) | 14.75 (14.8% of busy) |
+| whole block | 148.81 (target 144.0) | 152.91 (target 147.9) | 68.08 | 68.54 |
+| whole block less the stated 53.6 mW | 95.21 | 99.31 | 14.48 (15.2% of busy) | 14.94 (15.0% of busy) |
 
-Release 4.0 candidate figures: run release40c (8b8a81a), from sign-off's power check and `make idle-power`;
+Release 4.0 candidate figures: run release40d (a6ac8fc), from sign-off's power check and `make idle-power`;
 the split by unit and kind (`make power-split`) was not run for it.
 
 ### Release 3.0
@@ -186,7 +189,7 @@ What changed from 1.2:
 Release 1.2 (commit d55c6df), release 1.1 (commit dc9e667) and release 1.0 (commit dc67323) still build as
 released: rtl/ holds RTL freeze 1, and each commit's `make signoff` rebuilds its own layouts.
 
-The routed top of the release 4.0 candidate (run release40c's picture; the spares are too small to show at
+The routed top of the release 4.0 candidate (run release40d's picture, the tone generator in the channel east of the combiner; the spares are too small to show at
 this scale):
 
 ![routed top](doc/images/prach_top.png)
@@ -205,7 +208,7 @@ placement (generated by `make doc/images/prach_top_congestion_spares.png`):
 
 The table holds release 2.0's figures, which stand while the tops of release 3.0 and of the 4.0
 candidate are not signed off; the rows at its end are release 3.0's, from its release run release30e, and
-the 4.0 candidate's, from run release40c. Figures come from the runs named in the
+the 4.0 candidate's, from run release40d (release40c where named). Figures come from the runs named in the
 last column; runs/runs.csv holds them all, and runs/*.rst the records. release20b is the release run of 2.0 (a fresh clone of fb8e6c8); release20, the first run (a
 fresh clone of 4829b80), differs from it only in the top's 940 ps round, and gave the same figures elsewhere. Every figure that crosses an SRAM rests on its
 typical-only view and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
@@ -240,16 +243,16 @@ typical-only view and is an estimate, as are power and IR drop, which rest on th
 | cycle identity (release 3.0) | every output port in every cycle as freeze 2, on every bench run | PORT TRACE PASS, 31 of 31 runs, 41 ports; fails with one gate's drain cut | same RTL | release30e (07e8a38) |
 | mutants and coverage (release 3.0) | at least release 2.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85% (2.0: 96.7 / 90), combiner 100 / 90 with the cases bench (100 / 95), top 93.3 / 95 (96.7 / 95): missed, the nine survivors argued in runs/bench.rst | same at 940 ps | release30e (07e8a38) |
 | top global route (release 3.0) | no more overflow than release 2.0 (3 tracks after repair) | missed: 9 tracks over the adjusted capacity at the end of global routing (4 in the main route and after repair_design, 18 after repair_timing), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release30e (07e8a38) |
-| sign-off (4.0 candidate) | SIGNOFF PASS at every level | PASS prach_slice, prach_combiner; FAIL prach_top (clocks, electrical, exceptions; power goal open): not signed off, on signoff/pending | PASS prach_slice-940, prach_combiner-940; FAIL prach_top-940 (the same) | release40c (8b8a81a) |
-| main clock (4.0 candidate), setup SS / hold FF | met, with the release's margins | setup +38.1 / +19.8 / +47.9 ps (slice / combiner / top on the views), flat +31.4 ps; hold +12.3 / +7.3 / +13.0 ps, flat +7.4 ps | setup +21.9 / +15.6 / +27.9 ps, flat +4.9 ps; hold +12.3 / +6.8 / +13.0 ps, flat +7.4 ps | release40c (8b8a81a) |
-| clock port skew of clk (4.0 candidate) | 49 ps (47 ps at 940) | missed: 68.7 ps, the east port stages' registers early | 68.7 ps, missed | release40c (8b8a81a) |
-| max slew (4.0 candidate) | the library's limits | missed: 0.79 ns against 0.32 on 28 pins of the gather 3 and slice 2 response nets | same | release40c (8b8a81a) |
-| closing edge of the ports after rst_n falls (4.0 candidate) | the interface's figures (first edge for a fall at least 0.9 of a period before it) | not checked: the constraint that bounds the fall matches no path (sign-off's exceptions check fails); the reset bench's close_phase run passes at RTL, without delays | same | release40c (8b8a81a) |
-| ECO rounds (4.0 candidate) | at most 4 a level, 2% changed, 28% SLVT | | slice 2 (3 to LVT, 627 to SLVT; 1.58% SLVT), combiner 2 (423 to LVT, 398 to SLVT; 0.66% SLVT), top 1 (no change); none added or moved | release40c (8b8a81a) |
-| busy and idle power (4.0 candidate) | busy at most 144.0 mW (980) and 147.9 mW (940); idle less the stated SRAM power at most 20% of busy | busy 148.85 mW, missed (signoff/pending); idle 15.0% | busy 152.94 mW, missed; idle 14.8% | release40c (8b8a81a) |
-| mutants and coverage (4.0 candidate) | at least release 2.0's and 3.0's figures | missed: lines and branches 100% / 100% combiner, 100% / 99.43% slice, 99.51% / 99.80% top (the sequencer's drop of a stale stream 0 never runs); mutants slice 96.7% / 85%, combiner 100 / 90, top 93.3 / 100 with survivors 22 and 24 | same | release40c (8b8a81a) |
+| sign-off (4.0 candidate) | SIGNOFF PASS at every level | PASS prach_slice, prach_combiner; OPEN prach_top (power goal alone, every check passes), so the top is not signed off (release40c at 8b8a81a: FAIL on clocks, electrical, exceptions) | PASS prach_slice-940, prach_combiner-940; OPEN prach_top-940 (power goal alone) | release40d (a6ac8fc) |
+| main clock (4.0 candidate), setup SS / hold FF | met, with the release's margins | setup +38.1 / +19.8 / +31.3 ps (slice / combiner / top on the views), flat +30.0 ps; hold +12.3 / +7.3 / +11.9 ps, flat +7.4 ps | setup +21.9 / +15.6 / +18.1 ps, flat +4.9 ps; hold +12.3 / +6.8 / +11.9 ps, flat +7.4 ps | release40d (a6ac8fc) |
+| clock port skew of clk (4.0 candidate) | 49 ps (47 ps at 940) | 23.5 ps (release40c: 68.7 ps, missed) | 23.5 ps | release40d (a6ac8fc) |
+| max slew (4.0 candidate) | the library's limits | 0.265 ns against 0.32, no pin over (release40c: 0.79 ns on 28 pins, missed) | same | release40d (a6ac8fc) |
+| closing edge of the ports after rst_n falls (4.0 candidate) | the interface's figures (first edge for a fall at least 0.9 of a period before it) | the bound from rst_n to the falling-edge stages (0.35 of a period) is timed through the clear arcs and met at every corner, not the worst path at any; the reset bench's close_phase run passes at RTL and on the netlists, without delays | same | release40d (a6ac8fc) |
+| ECO rounds (4.0 candidate) | at most 4 a level, 2% changed, 28% SLVT | | slice 2 (3 to LVT, 627 to SLVT; 1.58% SLVT), combiner 2 (423 to LVT, 398 to SLVT; 0.66% SLVT), top 1 (2 Vt swaps); none added or moved | release40d (a6ac8fc) |
+| busy and idle power (4.0 candidate) | busy at most 144.0 mW (980) and 147.9 mW (940); idle less the stated SRAM power at most 20% of busy | busy 148.81 mW, missed (signoff/pending); idle 15.2% | busy 152.91 mW, missed; idle 15.0% | release40d (a6ac8fc) |
+| mutants and coverage (4.0 candidate) | at least release 2.0's and 3.0's figures | in the release run, missed: lines and branches 100% / 100% combiner, 100% / 99.43% slice, 99.51% / 99.80% top; mutants slice 96.7% / 85%, combiner 100 / 90, top 93.3 / 100 with survivors 22 and 24. With 47c723e's two bench runs (bench, coverage and mutants checks alone): top 100% / 100%, mutants 96.7 / 100 with survivor 22; the slice's 99.43% stays missed | same | release40d (a6ac8fc); so_tb (47c723e) |
 | fault tests of freeze 4 | each fails on freeze 3 and passes on freeze 4 | stream bench 8 of 8 FAIL / PASS; edge_tie FAIL / PASS; crossings 589 unlisted / PASS; reset bench 17 of 19 FAIL / PASS (RTL and netlists); gate check 44 of 44 runs PASS | same RTL | runs/freeze4.rst, release40c (8b8a81a) |
-| top global route (4.0 candidate) | no overflow | missed: 1,219 tracks over the adjusted capacity in the main route, 377 at the end of global routing, none over the physical tracks; detailed route clean; on signoff/pending | same layout | release40c (8b8a81a) |
+| top global route (4.0 candidate) | no overflow | missed: 283 tracks over the adjusted capacity in the main route, 19 at the end of global routing (release40c: 1,219 and 377), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release40d (a6ac8fc) |
 
 ## Hand-off
 
