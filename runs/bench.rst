@@ -191,7 +191,9 @@ lock,design,bench,coverage,mutants`` was run again on the tree with them (folder
 In sign-off's own simulation the new runs take about 5 s (port2_excess1) and 1 s (status_close) each time
 they run. Outside the mutants each runs three times, once in coverage and twice with no mutant on, and
 the survivor runs both once more, so they add well under a minute to CI. ``make reset-bench`` (20 runs,
-RESET BENCH PASS) and ``make gate-check`` on the two runs (GATE CHECK PASS) pass as well.
+RESET BENCH PASS) and ``make gate-check`` on the two runs (GATE CHECK PASS) pass as well. On the layouts of
+release run release40d (a6ac8fc), ``make reset-bench-netlist RESET_NETLIST_RUNS=status_close`` passed on
+the top's netlist with the partitions' (25 s).
 
 Stale stream 0
 ~~~~~~~~~~~~~~

@@ -69,8 +69,9 @@ one stream twice on fft2, so that the next occasion start drops a stale stream 0
 status_close pulses rst_n inside back-to-back STATUS and CORE_STATUS reads and kills mutant 24 (the
 crossing's flag synchronizer's falling-edge stage stuck at 1). status_close holds CORE_RESET to the
 plan's edge (Clocks and resets), which is tighter than the interface's four hclk cycles. These two runs
-passed sign-off's bench, coverage and mutants checks and `make reset-bench` on the RTL; they have not run
-in a whole sign-off run or on the netlists.
+passed sign-off's bench, coverage and mutants checks and `make reset-bench` on the RTL, and status_close
+passed `make reset-bench-netlist` on release40d's netlists (25 s); they have not run in a whole sign-off
+run, and port2_excess1 has not run on a netlist.
 
 | power at FF (mW), release 4.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
 |---|---|---|---|---|
