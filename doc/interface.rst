@@ -115,25 +115,24 @@ is 0. Each later stream with the same number has the next index. A fifth stream 
 taken as stream 0 of a new occasion. A stream counts only once it is complete, so a dropped short stream
 takes no index.
 
-The block starts an occasion when every port has a stream loaded and port 0's is a stream 0, and takes
-the occasion's number from port 0. It then takes the next stream on every port for each of the occasion's
-streams 1, 2 and 3. A lost or excess stream shows as a loaded stream of another index or number, and two
-rules bring the ports back in step:
+The block expects the aligned number after reset, and after each occasion start the number after the
+started one. Before an occasion starts, the target is the expected number when a port has a stream 0 of it
+loaded, else the number after it when a port has a stream 0 of that, else the expected number. Every port
+whose loaded stream is not a stream 0, or is a stream 0 two or three numbers after the target (one or two
+behind it, modulo 4), drops it unprocessed, one stream at a time, while the other ports keep theirs. The
+block starts an occasion when every port has a stream loaded and each is a stream 0 of the target or of the
+number after it, and the occasion takes the target's number. It then takes the next stream on every port
+for each of the occasion's streams 1, 2 and 3. A port whose loaded stream is stream 0 of another occasion
+when one of the occasion's streams starts, stream 0 included, sits out that stream and keeps its own stream
+for the next start. Any other disorder runs as loaded.
 
-* A port whose loaded stream is stream 0 of another occasion, while streams 1 to 3 of the occasion run,
-  sits out the rest of the occasion and keeps that stream for the next occasion start. A stream cut short,
-  on one port or on all of them, leaves the port with the next occasion's stream 0 in this way.
-* At an occasion start, a stream 0 whose number is one behind that of the stream 0 on two or more other
-  ports is dropped unprocessed, as an excess stream (a fifth stream, say) is.
-
-Any other disorder runs as loaded. The occasion that an error hits runs to its end and reports what its
-passes give from the streams taken, so its detections and its energy field can be wrong, and only
-MIXED_COUNT tells of it. After streams lost on any ports, or an excess stream on one, two or all four
-ports, the first occasion that every port then delivers whole is processed from its own sixteen streams,
-and so is every later one. Excess streams on all four ports first run as an occasion of their own. An
-excess stream on exactly three ports leaves the fourth port looking like one that runs ahead, which runs
-as loaded, so it stays out of step until rst_n. Every occasion that starts closes with exactly one end
-report.
+The occasion that an error hits runs to its end and reports what its passes give from the streams taken,
+so its detections and its energy field can be wrong, and only MIXED_COUNT tells of it. Once every port
+delivers whole occasions in order again, the block is back in step at the latest at the second of them,
+which is processed from its own sixteen streams, and so is every later one. Every occasion that starts
+closes with exactly one end report. The bound holds for errors that leave no port more than one whole
+occasion ahead of another: a port two or more occasions ahead cannot be told from one that is behind by
+the two-bit number, and can stay out of step until rst_n.
 
 Stream order rule
 ~~~~~~~~~~~~~~~~~
@@ -163,11 +162,10 @@ Stream marker errors
        stream; LONG_COUNT increments once per stream
    * - mixed occasion
      - a loaded stream's occasion number or stream index differs from the occasion's when a stream's
-       first pass starts, or a stream 0 is stale at an occasion start
-     - the pass runs on the data as loaded, with the configuration of port 0's occasion, except that a
-       port that holds stream 0 of another occasion sits out the rest of the occasion and a stale stream 0
-       is dropped, as described under Spectrum ports; MIXED_COUNT increments for each such first pass and
-       each drop
+       first pass starts, or a stream is stale before an occasion start
+     - the pass runs on the data as loaded, with the configuration of the occasion, except that a port
+       that holds stream 0 of another occasion sits out the stream and a stale stream is dropped, as
+       described under Spectrum ports; MIXED_COUNT increments for each such first pass and each drop
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -217,7 +215,7 @@ occasion with no roots.
      - 1
    * - 61:60
      - occasion
-     - occasion number of port 0's stream
+     - the occasion's number (the target number at its start, Spectrum ports)
    * - 59:57
      - root
      - root index 0..7

@@ -171,6 +171,10 @@ The table gives each true preamble as root/preamble/timing/doppler and the detec
      - no noise
      - 0/0/12/0, 1/12/6/1, 2/23/9/0
      - 0/1/0/0, 1/12/6/1, 2/23/9/0 (a tie of delays 12 and 13 across the edge goes to the later zone)
+   * - last_zone_tie 0
+     - no noise
+     - 0/11/12/any, 1/16/5/1, 2/21/5/0
+     - 0/11/12/0, 1/16/5/1, 2/21/5/0 (a tie of delays 155 and 156, and 156 lies in no zone)
 
 The dump case has a low-level preamble (0/2/10/1) and no detection reports by design. A timing one delay
 off is noise and interference between roots, since the mainlobe is about 70 delays wide.

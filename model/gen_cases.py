@@ -175,8 +175,19 @@ def case_edge_tie():
         "off the truth, and the case is checked by its own test rather than against the truths"])
 
 
+def case_last_zone_tie():
+    truths = [Truth(0, 11, 12), Truth(1, 8, 5, +0.30), Truth(2, 5, 5, -0.30)]
+    return Case("last_zone_tie", 9, [
+        Occasion([79, 760, 117], ncs=13, zones=12, truths=truths, noise=False, amplitude=EDGE_TIE_AMPLITUDE,
+                 threshold=0x5000),
+    ], ["three roots of 12 zones with one noise-free preamble each, NCS 13, THRESHOLD 0x5000",
+        "root 0's preamble sits on delay 155, the last delay of the last zone, with no frequency offset; its "
+        "paired metrics at delays 155 and 156 are equal, and delay 156 lies in no zone, so zone 11 reports "
+        "at timing 12"])
+
+
 CASES = [case_workload, case_levels, case_roots_u, case_zero, case_strong, case_dump, case_rootcount,
-         case_order, case_handoff, case_floor, case_edge_tie]
+         case_order, case_handoff, case_floor, case_edge_tie, case_last_zone_tie]
 
 
 # BUILDING

@@ -282,13 +282,16 @@ def pair_root(powers, u, zones, ncs, threshold, fraction):
     for zone in range(zones):
         start = zone * ncs
         best, best_delay, doppler, second = pair_zone(powers, u, start, ncs)
-        # A tie across a zone edge goes to the later zone, so the last delay must beat the delay after the
-        # zone. The first delay need only equal the one before it, or a flat zone would never report.
+        # A tie between two zones goes to the later one, so the last delay must beat the delay after the
+        # zone when that delay lies in a zone (every zone but the last, and the last with ZONES * NCS = 839).
+        # Otherwise, and at the first delay, it need only equal it, or a flat zone would never report.
         edge_peak = True
         if best_delay == start % BINS:
             edge_peak = edge_peak and best >= paired_metric(powers, u, start - 1)
         if best_delay == (start + ncs - 1) % BINS:
-            edge_peak = edge_peak and best > paired_metric(powers, u, start + ncs)
+            after = paired_metric(powers, u, start + ncs)
+            after_in_zone = zone + 1 < zones or zones * ncs == BINS
+            edge_peak = edge_peak and (best > after if after_in_zone else best >= after)
         reported = best >= threshold and best >= peak_floor and edge_peak
         results.append(ZoneResult(zone, best, best_delay, doppler, second, reported))
     return results

@@ -167,8 +167,10 @@ module prach_config_cdc (
     end
   end
 
+  // hresetn leaves the copy alone, so CORE_STATUS reads the core's word in the first access after it; the
+  // core's own reset clears the copy through the taken flag
   always_ff @(posedge hclk) begin
-    if (!hresetn || !taken_hclk) begin
+    if (!taken_hclk) begin
       core_status_hclk <= '0;
     end else if (status_request_hclk != status_acknowledge) begin
       core_status_hclk <= status_data;

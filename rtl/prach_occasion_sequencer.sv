@@ -97,10 +97,15 @@ module prach_occasion_sequencer
   logic        all_ready;
   logic [1:0]  loaded_number [4];
   logic [3:0]  head;                         // stream 0 loaded
-  logic [2:0]  ahead_count [4];
+  logic [1:0]  expected;                     // number of the next occasion
+  logic [1:0]  target;                       // number of the occasion that starts next
+  logic [1:0]  relative [4];                 // loaded number less target, modulo 4
+  logic        any_expected;
+  logic        any_after;
   logic [3:0]  stale;
-  logic        start_view_ready;             // all_ready and stale a cycle back
+  logic        start_view_ready;             // all_ready, stale and target a cycle back
   logic        start_view_stale;
+  logic [1:0]  start_view_target;
   logic [3:0]  apart;                        // stream 0 of another occasion
   logic        stream_fits;
   logic        start_ready;
@@ -195,28 +200,36 @@ module prach_occasion_sequencer
   end
 
   // STREAM CHECKS
-  // A stream 0 one occasion behind the stream 0 of two other slices is left over from an occasion that they
-  // have finished, and is dropped before the next start. Within an occasion, a slice that holds stream 0 of
-  // another occasion sits out the stream and keeps it. Every other disorder runs as loaded.
+  // Between occasions the next occasion's number is expected: the aligned number after reset, and the
+  // started number plus one after each start. The target is the expected number when a slice holds a
+  // stream 0 of it, else the number after it when a slice holds a stream 0 of that. A slice whose loaded
+  // stream is not a stream 0, or is a stream 0 two or three numbers after the target (so one or two
+  // behind it), is stale and drops the stream. An occasion starts once no slice is stale, so every slice
+  // holds a stream 0 of the target or of the number after it. Within an occasion, from its stream 0 on,
+  // a slice that holds stream 0 of another occasion sits out the stream and keeps it.
   assign all_ready = (stream_ready == 4'hF);
 
   always_comb begin
+    any_expected = 1'b0;
+    any_after = 1'b0;
     for (int s = 0; s < 4; s++) begin
       loaded_number[s] = stream_occasion[2*s +: 2];
       head[s] = (stream_index[2*s +: 2] == 2'd0);
-    end
-    for (int i = 0; i < 4; i++) begin
-      ahead_count[i] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (head[j] && loaded_number[j] == 2'(loaded_number[i] + 2'd1)) begin
-          ahead_count[i] = ahead_count[i] + 3'd1;
-        end
+      if (head[s] && loaded_number[s] == expected) begin
+        any_expected = 1'b1;
       end
-      stale[i] = head[i] && ahead_count[i] >= 3'd2;
+      if (head[s] && loaded_number[s] == 2'(expected + 2'd1)) begin
+        any_after = 1'b1;
+      end
+    end
+    target = (!any_expected && any_after) ? 2'(expected + 2'd1) : expected;
+    for (int s = 0; s < 4; s++) begin
+      relative[s] = 2'(loaded_number[s] - target);
+      stale[s] = !head[s] || relative[s][1];
     end
     stream_fits = 1'b1;
     for (int s = 0; s < 4; s++) begin
-      apart[s] = head[s] && loaded_number[s] != occasion_number && stream != 2'd0;
+      apart[s] = head[s] && loaded_number[s] != occasion_number;
       if (loaded_number[s] != occasion_number || stream_index[2*s +: 2] != stream) begin
         stream_fits = 1'b0;
       end
@@ -230,14 +243,25 @@ module prach_occasion_sequencer
   always_ff @(posedge clk) begin
     start_view_ready <= all_ready;
     start_view_stale <= |stale;
+    start_view_target <= target;
   end
 
   assign start_ready = (state == IDLE) & aligned & config_taken & all_ready & start_view_ready;
   assign occasion_start = start_ready & previous_gathered & ~start_view_stale;
 
   // A drop is a skipped last pass to the stale slices. The status shows the release only when the pass
-  // has retired, so a drop waits for every earlier pass.
-  assign drop_start = start_ready & start_view_stale & (tag_count == '0);
+  // has retired, so a drop waits for every earlier pass, and it needs the view and the status to agree.
+  assign drop_start = start_ready & start_view_stale & (|stale) & (tag_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected <= '0;
+    end else if (align_go) begin
+      expected <= align_target;
+    end else if (occasion_start) begin
+      expected <= 2'(start_view_target + 2'd1);
+    end
+  end
   assign issue_now = (state == WAIT) & prepared_flag & wait_over & (~first_pass | all_ready);
   assign pass_skip = (occasion_roots == '0);
 
@@ -386,7 +410,7 @@ module prach_occasion_sequencer
   );
 
   always_ff @(posedge occasion_clk) begin
-    occasion_number <= stream_occasion[1:0];
+    occasion_number <= start_view_target;
     occasion_roots <= shadow_roots;
     cfg_ncs <= shadow_occasion[14:5];
     cfg_dump <= shadow_occasion[4];

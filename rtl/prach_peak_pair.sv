@@ -108,6 +108,7 @@ module prach_peak_pair
 
   logic         first_edge;
   logic         last_edge;
+  logic         after_in_zone;               // the delay after the zone lies in a zone
   logic         detected;
   logic         queue_space;
   logic         end_report;
@@ -301,12 +302,16 @@ module prach_peak_pair
 
   // ZONE TEST
   // The best must reach THRESHOLD and the scaled root peak, and on a zone edge also the paired metric
-  // just outside it. The test at the last delay is strict, so a tie across an edge is reported once, in
-  // the later zone. A flat zone's best sits on its first delay, where a tie still passes.
+  // just outside it. The test at the last delay is strict where the delay after it lies in another zone,
+  // so a tie between two zones is reported once, in the later one. After the last zone that delay lies in
+  // a zone only with ZONES * NCS = 839, which the legal range allows only as one zone of 839 delays.
+  // A flat zone's best sits on its first delay, where a tie still passes.
   assign first_edge = (best_position == 10'd0);
   assign last_edge = (best_position == 10'(config_value.ncs - 10'd1));
+  assign after_in_zone = (zone != config_value.zones - 7'd1) || (config_value.ncs == 10'd839);
   assign detected = (best >= config_value.threshold) && (best >= peak_floor)
-                    && (!first_edge || best >= outside_before) && (!last_edge || best > outside_after);
+                    && (!first_edge || best >= outside_before)
+                    && (!last_edge || best > outside_after || (!after_in_zone && best == outside_after));
 
   // REPORTS
   assign preamble = config_value.first + 6'(zone);

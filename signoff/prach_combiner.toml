@@ -16,8 +16,8 @@ sdc = ["constraints/prach_combiner.sdc"]
 
 # CASES BENCH
 # Cases added after release 2.0, played through the top with every report checked bit-exactly: the root
-# peak floor under FRACTION 4, and a paired metric that ties across a zone edge. The rest of the RTL comes
-# first, as in the design's own bench.
+# peak floor under FRACTION 4, a paired metric that ties across a zone edge, and one that ties with the
+# delay after the last zone. The rest of the RTL comes first, as in the design's own bench.
 [[extra_bench]]
 top = "prach_cases_tb"
 files = ["rtl/prach_sram_128x64.sv", "rtl/prach_slice_input.sv", "rtl/prach_spectrum_bank.sv",
@@ -27,7 +27,7 @@ files = ["rtl/prach_sram_128x64.sv", "rtl/prach_slice_input.sv", "rtl/prach_spec
   "rtl/prach_config_cdc.sv", "rtl/prach_occasion_sequencer.sv", "rtl/prach_tone_generator.sv",
   "rtl/prach_top.sv", "tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv",
   "tb/prach_cases_tb.sv"]
-plusargs = ["+test=floor", "+test=edge_tie"]
+plusargs = ["+test=floor", "+test=edge_tie", "+test=last_zone_tie"]
 timescale = "1ns/1ps"
 
 # A rotator lane's gate stops following the lag registers, so the gate checks must fail

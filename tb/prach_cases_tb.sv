@@ -453,6 +453,18 @@ module prach_cases_tb;
     wait_all_reports();
   endtask
 
+  // Root 0's preamble sits on delay 155, the last delay of zone 11, the last zone. Its paired metrics at
+  // delays 155 and 156 are equal, and delay 156 lies in no zone, so the tie passes and zone 11 reports at
+  // timing 12.
+  task automatic test_last_zone_tie();
+    load_case("last_zone_tie");
+    cycle_limit = case_estimate() * 3 / 2;
+    quiet_limit = 4 * ROOT_STREAM_CYCLES + 30000;
+    start_case(100);
+    sources_stop_at(-1, 0);
+    wait_all_reports();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -464,6 +476,7 @@ module prach_cases_tb;
     case (test)
       "floor": test_floor();
       "edge_tie": test_edge_tie();
+      "last_zone_tie": test_last_zone_tie();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

@@ -167,6 +167,20 @@ def test_last_delay_that_beats_the_delay_after_reports():
     assert [(zone.zone, zone.best_delay) for zone in zones if zone.reported] == [(0, 12)]
 
 
+def test_tie_with_the_delay_after_the_last_zone_reports():
+    powers = [0] * model.BINS
+    powers[25] = powers[26] = 0x6000
+    zones = model.pair_root(powers, 300, 2, 13, 0x5000, 1)
+    assert [(zone.zone, zone.best_delay) for zone in zones if zone.reported] == [(1, 25)]
+
+
+def test_one_zone_of_839_delays_reports_a_tie_at_its_wrap_once():
+    powers = [0] * model.BINS
+    powers[838] = powers[0] = 0x6000
+    zones = model.pair_root(powers, 300, 1, 839, 0x5000, 1)
+    assert [(zone.zone, zone.best_delay) for zone in zones if zone.reported] == [(0, 0)]
+
+
 def test_flat_zones_report_at_threshold_zero():
     zones = model.pair_root([0] * model.BINS, 300, 4, 13, 0, 0)
     assert all(zone.reported and zone.best_delay == zone.zone * 13 for zone in zones)
@@ -183,6 +197,19 @@ def test_edge_tie_case_reports_root_0_once():
     assert model.paired_metric(powers, root.u, 12) == model.paired_metric(powers, root.u, 13)
     found = [fields for fields in detections("edge_tie") if fields["root"] == 0]
     assert [(fields["preamble"], fields["timing"]) for fields in found] == [(1, 0)]
+
+def test_last_zone_tie_case_reports_root_0_on_the_last_delay():
+    case, _, _ = built("last_zone_tie")
+    occasion = case.occasions[0]
+    rng = np.random.default_rng(case.seed)
+    occasion_spectra([], rng, amplitude=gen_cases.AMPLITUDE)
+    data = gen_cases.occasion_data(occasion, rng)
+    root = gen_cases.occasion_config(occasion).roots[0]
+    assert occasion.zones * occasion.ncs == 156
+    powers = model.metrics(model.transform(model.gathered_sums(data, root.u, root.c)), model.occasion_energy(data))
+    assert model.paired_metric(powers, root.u, 155) == model.paired_metric(powers, root.u, 156)
+    found = [fields for fields in detections("last_zone_tie") if fields["root"] == 0]
+    assert [(fields["preamble"], fields["timing"]) for fields in found] == [(11, 12)]
 
 # METRIC
 
