@@ -48,6 +48,15 @@ BENCHES = {
     },
 }
 
+# LISTED MISSES
+# Runs that fail on purpose-built RTL and stay listed (signoff/pending). The released bench's ahb run ends
+# with fft1 two streams short and its sources stopped, so freeze 5's recovery rule leaves the block waiting
+# for streams, and the bench's watchdog ends the run. Such a run still counts for the gate checks: it
+# passes here only when every error line it prints is the listed one, and fails once it passes.
+LISTED_MISSES = {
+    ("bench", "ahb"): "watchdog: no beat or report taken",
+}
+
 # A bench's test flow compiles into one function of about 100,000 lines. At -Os it takes minutes to compile
 # and at -O0 half a minute; it only sequences the run, so the simulation hardly slows.
 LARGE_SOURCE_BYTES = 2_000_000
@@ -475,6 +484,20 @@ def simulate(binary, run, folder, timeout):
     return trace, seconds, None
 
 
+def listed_miss(pattern, problem, log):
+    if problem is None:
+        return "FAIL: a listed miss passes, so take it off the list"
+    text = log.read_text(errors="replace") if log.is_file() else ""
+    failed = [line for line in text.splitlines()
+              if line.startswith("ERROR") or line.startswith("%Error") or "Assertion failed" in line]
+    others = [line for line in failed if pattern not in line]
+    if not failed:
+        return f"FAIL: listed miss ends without its error line: {problem}"
+    if others:
+        return f"FAIL: listed miss also fails otherwise: {others[0][:200]}"
+    return f"MISS (listed): {failed[0][:160]}"
+
+
 def bench_cycles(log):
     match = re.search(r"^\S+: (\d+) cycles,", pathlib.Path(log).read_text(errors="replace"), re.M)
     return int(match.group(1)) if match else None
@@ -572,6 +595,11 @@ def main(arguments=None):
             trace, seconds, problem = simulate(binaries[bench, tree], run, out / tree / bench / "runs",
                                                options.timeout)
             outcome["seconds"][tree] = seconds
+            if options.gates_only and (bench, run) in LISTED_MISSES:
+                outcome["result"] = listed_miss(LISTED_MISSES[bench, run], problem,
+                                                out / tree / bench / "runs" / f"{run}.log")
+                trace.unlink(missing_ok=True)
+                return outcome
             if problem:
                 outcome["result"] = f"FAIL: {tree}: {problem}"
                 return outcome
@@ -619,10 +647,12 @@ def main(arguments=None):
         seconds = [f"{outcome['seconds'][tree]:.1f}" if tree in outcome["seconds"] else "-" for tree in trees]
         print(f"{outcome['bench']:8s} {outcome['run']:22s} {cycles:>9s} {len(ports):5d} "
               + "".join(f"{second:>9s} " for second in seconds) + f" {outcome['result']}")
-        if outcome["result"] != "PASS":
+        if outcome["result"] != "PASS" and not outcome["result"].startswith("MISS"):
             failures.append(f"{outcome['run']}: {outcome['result'][6:]}")
+    misses = sum(o["result"].startswith("MISS") for o in outcomes)
     print(f"{len(outcomes)} runs, {sum(o['result'] == 'PASS' for o in outcomes)} "
-          f"{'pass' if options.gates_only else 'match'}, {time.monotonic() - started:.0f} s in all")
+          f"{'pass' if options.gates_only else 'match'}, {misses} listed misses, "
+          f"{time.monotonic() - started:.0f} s in all")
     if failures:
         print(f"{verdict} FAIL: {failures[0]}" + (f" ({len(failures) - 1} more)" if len(failures) > 1 else ""))
         return 1
