@@ -33,7 +33,8 @@ BENCHES = {
         "files": "tb/reset_run.f",
         "runs": ["align_0", "align_1", "align_2", "align_3", "align_4", "skew_0", "skew_1", "skew_2", "skew_3",
                  "skew_4", "hresetn", "traffic_levels", "traffic_dump", "pass_done", "status_hresetn",
-                 "status_rst_n_0", "status_rst_n_1", "status_rst_pair", "close_phase", "status_close"],
+                 "status_rst_n_0", "status_rst_n_1", "status_rst_pair", "close_phase", "status_close",
+                 "status_after_hresetn"],
     },
     "overlap": {
         "top": "prach_overlap_tb",
@@ -44,7 +45,8 @@ BENCHES = {
         "top": "prach_stream_tb",
         "files": "tb/stream_run.f",
         "runs": ["all_stream1", "all_stream2", "all_stream3", "port1_stream0", "port1_stream1", "port1_stream2",
-                 "port1_stream3", "port0_stream1", "port2_excess1"],
+                 "port1_stream3", "port0_stream1", "port2_excess1", "port1_lost", "ports23_lost", "ports03_lost",
+                 "ports013_excess3", "port1_ahead2", "port0_ahead0", "port3_behind2"],
     },
 }
 

@@ -5,7 +5,7 @@
 RESET_DESIGN ?= design.json
 RESET_NETLIST ?= $(call final_def,prach_top)
 RESET_RUNS := align_0 align_1 align_2 align_3 align_4 skew_0 skew_1 skew_2 skew_3 skew_4 hresetn traffic_levels traffic_dump \
-  pass_done status_hresetn status_rst_n_0 status_rst_n_1 status_rst_pair close_phase status_close
+  pass_done status_hresetn status_rst_n_0 status_rst_n_1 status_rst_pair close_phase status_close status_after_hresetn
 RESET_NETLIST_RUNS ?= $(RESET_RUNS)
 RESET_PERIOD_NS ?= 0.98
 RESET_DIR ?= $(CHECKS_DIR)/reset_bench

@@ -13,7 +13,9 @@ gds = "$layout/6_final.gds"
 # Short rst_n and hresetn pulses through the alignment window and in traffic (release 1.2's fault R1 of the
 # design review), at every phase of the status loop with the status checker bound to the crossing, rst_n
 # falling at every phase of the clock, and rst_n inside back-to-back STATUS and CORE_STATUS reads, which must
-# show the reset within a set number of hclk edges, on the RTL and, in the gate runs, on its netlists
+# show the reset within a set number of hclk edges. CORE_STATUS reads from the first hclk cycle after an
+# hresetn pulse must show the core's word unchanged. All runs go on the RTL and, in the gate runs, on its
+# netlists.
 [[extra_bench]]
 top = "prach_reset_tb"
 files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_reset_source.sv", "tb/prach_reset_tb.sv",
@@ -21,7 +23,7 @@ files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_report_sink.sv", "tb/prach_re
 plusargs = ["+test=align_0", "+test=align_1", "+test=align_2", "+test=align_3", "+test=align_4", "+test=skew_0",
   "+test=skew_1", "+test=skew_2", "+test=skew_3", "+test=skew_4", "+test=hresetn", "+test=traffic_levels",
   "+test=traffic_dump", "+test=pass_done", "+test=status_hresetn", "+test=status_rst_n_0", "+test=status_rst_n_1",
-  "+test=status_rst_pair", "+test=close_phase", "+test=status_close"]
+  "+test=status_rst_pair", "+test=close_phase", "+test=status_close", "+test=status_after_hresetn"]
 timescale = "1ns/1ps"
 
 # OVERLAP BENCH
@@ -36,13 +38,16 @@ plusargs = ["+test=overlap", "+test=overlap_zones", "+test=idle_after", "+test=h
 timescale = "1ns/1ps"
 
 # STREAM BENCH
-# Streams cut short on every port and on one port, an excess stream whose stale stream 0 is dropped, and
-# the block back in step at the next whole occasion
+# Streams cut short on every port and on one port, whole occasions lost on one or two ports, excess
+# streams on one or three ports and streams of another occasion number, with the block back in step by
+# the first or second whole occasion after the error as the interface's recovery rule gives
 [[extra_bench]]
 top = "prach_stream_tb"
 files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv", "tb/prach_stream_tb.sv"]
 plusargs = ["+test=all_stream1", "+test=all_stream2", "+test=all_stream3", "+test=port1_stream0", "+test=port1_stream1",
-  "+test=port1_stream2", "+test=port1_stream3", "+test=port0_stream1", "+test=port2_excess1"]
+  "+test=port1_stream2", "+test=port1_stream3", "+test=port0_stream1", "+test=port2_excess1", "+test=port1_lost",
+  "+test=ports23_lost", "+test=ports03_lost", "+test=ports013_excess3", "+test=port1_ahead2", "+test=port0_ahead0",
+  "+test=port3_behind2"]
 timescale = "1ns/1ps"
 
 [[mode]]

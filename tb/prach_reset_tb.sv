@@ -1588,6 +1588,132 @@ module prach_reset_tb;
     wait_end(epoch_slot, 4 * BINS + 2000, closed);
   endtask
 
+  // CORE_STATUS THROUGH HRESETN
+  // hresetn pulses of 1 to 3 hclk edges, each followed from the first hclk cycle after the rise by
+  // back-to-back CORE_STATUS reads. hresetn leaves the core and its counters alone, so every read must
+  // return the word that the core showed before the pulse. A group of pulses starts STATUS_WAIT cycles
+  // after an end report and ends well before the next one, so that the word cannot change during it. The
+  // delays between pulses walk the rise of hresetn through the clk period.
+  localparam int AFTER_READS = 12;
+  localparam int AFTER_GROUPS = 4;
+  localparam int AFTER_PULSES = 12;          // in a group, four of each width
+  localparam int PHASE_BINS = 10;
+
+  task automatic test_status_after_hresetn();
+    bit released;
+    bit closed;
+    int phase_hits [3][PHASE_BINS];
+    int wrong_pulses;
+    int latest_wrong;
+    load_case("strong");
+    cycle_limit = 150000;
+    power_on_reset();
+    commit_config(CONFIG_EMPTY);
+    sources_start();
+    wait_release(released);
+    if (!released) begin
+      finish_run();
+    end
+    foreach (phase_hits[width, bin]) begin
+      phase_hits[width][bin] = 0;
+    end
+    wrong_pulses = 0;
+    latest_wrong = 0;
+    for (int group = 0; group < AFTER_GROUPS; group++) begin
+      int occasions;
+      logic [31:0] expected;
+
+      // TWO OR MORE OCCASIONS CLOSED, NONE CLOSING
+      for (int slot = (group == 0) ? epoch_slot : epoch_slot + group + 1; slot <= epoch_slot + group + 1; slot++) begin
+        step = $sformatf("waiting for the end report of slot %0d", slot);
+        wait_end(slot, 4 * BINS + 2000, closed);
+        if (!closed) begin
+          finish_run();
+        end
+      end
+      wait_cycles(STATUS_WAIT);
+      occasions = ends_seen;
+      expected = {11'b0, 1'b1, 4'd0, 4'd0, 4'd0, 8'(occasions)};
+      step = $sformatf("before the pulses after %0d occasions", occasions);
+      check_core_status(occasions, 1, 1, "before the pulses");
+
+      for (int number = 0; number < AFTER_PULSES; number++) begin
+        int edges;
+        int bin;
+        bit wrong;
+        real rise_phase;
+        edges = 1 + number % 3;
+        wait_cycles(10 + 5 * number + 3 * group);
+
+        // PULSE
+        @(posedge hclk);
+        #0.05ns;
+        hresetn_pulses++;
+        hresetn = 1'b0;
+        repeat (edges) @(posedge hclk);
+        #0.05ns;
+        hresetn = 1'b1;
+        rise_phase = ($realtime - clk_rise_time) / clk_period_ns;
+        step = $sformatf("hresetn of %0d edges rising at %.2f of a clk period after %0d occasions", edges, rise_phase,
+                         occasions);
+
+        // READS FROM THE FIRST CYCLE AFTER THE RISE
+        u_ahb.clear();
+        for (int i = 0; i < AFTER_READS; i++) begin
+          u_ahb.add(0, CORE_STATUS, 32'h0);
+        end
+        u_ahb.run(1);
+        check_responses("CORE_STATUS reads after hresetn rises");
+        wrong = 0;
+        for (int i = 0; i < AFTER_READS; i++) begin
+          logic [31:0] value;
+          value = u_ahb.slot_rdata[i];
+          if (value !== expected) begin
+            wrong = 1;
+            latest_wrong = (i + 1 > latest_wrong) ? i + 1 : latest_wrong;
+            fail($sformatf("read %0d, address phase in hclk cycle %0d after the rise: CORE_STATUS %08x (occasions %0d short %0d long %0d mixed %0d aligned %0d), expected %08x",
+                           i + 1, i + 1, value, value[7:0], value[11:8], value[15:12], value[19:16], value[20],
+                           expected));
+          end
+        end
+        wrong_pulses += wrong;
+        if (ends_seen != occasions) begin
+          fail($sformatf("end report %0d came during the pulses, so the expected word is unknown", ends_seen));
+        end
+        bin = $rtoi(rise_phase * PHASE_BINS);
+        bin = (bin < 0) ? 0 : (bin >= PHASE_BINS) ? PHASE_BINS - 1 : bin;
+        phase_hits[edges - 1][bin]++;
+      end
+      $display("%s cycle %0d: %0d hresetn pulses after %0d occasions", test_name, cycle, AFTER_PULSES, occasions);
+    end
+
+    // SUMMARY
+    $display("%s: %0d of %0d pulses read a wrong CORE_STATUS word, the latest in hclk cycle %0d after the rise", test_name,
+             wrong_pulses, AFTER_GROUPS * AFTER_PULSES, latest_wrong);
+
+    // PHASES MET
+    step = "phase spread";
+    for (int width = 0; width < 3; width++) begin
+      int bins_hit;
+      string hits;
+      bins_hit = 0;
+      hits = "";
+      for (int bin = 0; bin < PHASE_BINS; bin++) begin
+        bins_hit += (phase_hits[width][bin] > 0) ? 1 : 0;
+        hits = {hits, $sformatf(" %0d", phase_hits[width][bin])};
+      end
+      $display("%s: pulses of %0d edges by tenth of the clk period at the rise:%s", test_name, width + 1, hits);
+      if (bins_hit < PHASE_BINS / 2) begin
+        fail($sformatf("pulses of %0d edges rose in only %0d tenths of the clk period", width + 1, bins_hit));
+      end
+    end
+
+    step = "end of the run";
+    wait_end(epoch_slot + AFTER_GROUPS + 1, 4 * BINS + 2000, closed);
+    wait_cycles(STATUS_WAIT);
+    check_core_status(ends_seen, 1, 1, "at the end");
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1618,6 +1744,7 @@ module prach_reset_tb;
       "status_rst_pair": test_status_rst_pair();
       "close_phase": test_close_phase();
       "status_close": test_status_close();
+      "status_after_hresetn": test_status_after_hresetn();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

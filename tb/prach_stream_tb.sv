@@ -390,6 +390,83 @@ module prach_stream_tb;
     end
   endfunction
 
+  // HIT OCCASION PLAN
+  // For each port, the beats and occasion number of each stream of the hit occasion, and whether a copy of
+  // its stream 3 follows as a fifth stream. A stream cut short is ended by the next stream's first beat.
+  int plan_length [4][4];
+  logic [1:0] plan_number [4][4];
+  bit [3:0] plan_excess;
+
+  function automatic void plan_whole();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        plan_length[p][s] = BINS;
+        plan_number[p][s] = set_number[HIT];
+      end
+    end
+    plan_excess = '0;
+  endfunction
+
+  function automatic void plan_lost(int port, int length0, int length1, int length2, int length3);
+    plan_length[port][0] = length0;
+    plan_length[port][1] = length1;
+    plan_length[port][2] = length2;
+    plan_length[port][3] = length3;
+  endfunction
+
+  function automatic void compose_plan();
+    for (int p = 0; p < 4; p++) begin
+      u_source.clear(p);
+      for (int f = 0; f < SET_OCCASIONS; f++) begin
+        for (int s = 0; s < 4; s++) begin
+          int start;
+          int length;
+          int copies;
+          logic [1:0] number;
+          start = (4 * f + s) * BINS;
+          length = BINS;
+          copies = 1;
+          number = set_beats[p][start][33:32];
+          if (f == HIT + 1) begin
+            length = plan_length[p][s];
+            number = plan_number[p][s];
+            if (s == 3 && plan_excess[p]) begin
+              copies = 2;
+            end
+          end
+          for (int c = 0; c < copies; c++) begin
+            for (int k = 0; k < length; k++) begin
+              u_source.append(p, set_beats[p][start + k][34], number, set_beats[p][start + k][31:0]);
+            end
+          end
+        end
+      end
+      u_source.index_streams(p);
+    end
+  endfunction
+
+  function automatic string describe_plan();
+    string text;
+    text = "";
+    for (int p = 0; p < 4; p++) begin
+      string port_text;
+      port_text = "";
+      for (int s = 0; s < 4; s++) begin
+        if (plan_length[p][s] != BINS || plan_number[p][s] != set_number[HIT]) begin
+          port_text = {port_text, $sformatf(" stream %0d %s number %0d", s, count_of(plan_length[p][s], "beat"),
+                                            plan_number[p][s])};
+        end
+      end
+      if (plan_excess[p]) begin
+        port_text = {port_text, " a fifth stream"};
+      end
+      if (port_text != "") begin
+        text = {text, $sformatf(" fft%0d:%s", p, port_text)};
+      end
+    end
+    return text;
+  endfunction
+
   // RECEIVED OCCASIONS
   // The reports are split at each end report, one group for each occasion after the leading one
   int group_first [$];
@@ -462,24 +539,37 @@ module prach_stream_tb;
   endfunction
 
   // The hit occasion runs to its end on the streams taken, so its reports and its energy are not checked.
-  // It still closes with one end report of its own number and roots.
-  function automatic void check_hit(int f);
+  // It still closes with one end report of its own number and roots, and so does every occasion after it
+  // that comes before the block is back in step.
+  function automatic void check_end(int f, string role);
     logic [63:0] word;
     logic [63:0] wanted;
     word = u_sink.received[group_first[f] + group_count[f] - 1];
     wanted = model_words[model_first[f] + model_count[f] - 1];
     if (word[63:62] != 2'd2 || word[61:60] != set_number[f] || word[59:56] != wanted[59:56]) begin
-      fail({$sformatf("occasion %0d (number %0d), which the error hit: end report at cycle %0d is %016x (%s), ", f,
-                      set_number[f], u_sink.received_cycle[group_first[f] + group_count[f] - 1], word,
-                      u_sink.describe(word)),
+      fail({$sformatf("occasion %0d (number %0d), %s: end report at cycle %0d is %016x (%s), ", f, set_number[f],
+                      role, u_sink.received_cycle[group_first[f] + group_count[f] - 1], word, u_sink.describe(word)),
             $sformatf("not occasion %0d roots %0d", set_number[f], wanted[59:56])});
     end
   endfunction
 
+  function automatic bit matches_model(int f);
+    if (group_count[f] != model_count[f]) begin
+      return 0;
+    end
+    for (int i = 0; i < group_count[f]; i++) begin
+      if (u_sink.received[group_first[f] + i] !== model_words[model_first[f] + i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // FINAL CHECKS
   // Occasion 0 comes before the error, and the hit occasion runs on what it took. Every later occasion is
-  // whole on every port, and the block must be back in step at the first of them.
-  task automatic check_run(int short_count, int mixed_count);
+  // whole on every port. The block must be back in step at occasion in_step and stay so, and an occasion
+  // between the hit one and in_step is still out of step but closes with its own end report.
+  task automatic check_run(int short_count, int mixed_count, int in_step = HIT + 1);
     logic [31:0] value;
     logic [31:0] expected;
     int recovered;
@@ -489,7 +579,13 @@ module prach_stream_tb;
       if (f >= group_first.size()) begin
         fail($sformatf("occasion %0d (number %0d): no end report", f, set_number[f]));
       end else if (f == HIT) begin
-        check_hit(f);
+        check_end(f, "which the error hit");
+      end else if (f > HIT && f < in_step) begin
+        check_end(f, "before the block is back in step");
+        if (matches_model(f)) begin
+          fail($sformatf("occasion %0d (number %0d) is processed from its own streams, before occasion %0d", f,
+                         set_number[f], in_step));
+        end
       end else if (check_whole(f) && f > HIT && recovered < 0) begin
         recovered = f;
       end
@@ -497,10 +593,12 @@ module prach_stream_tb;
     if (group_first.size() > OCCASIONS) begin
       fail($sformatf("%0d end reports, not %0d", group_first.size(), OCCASIONS));
     end
-    if (recovered == HIT + 1) begin
-      $display("%s: in step again from occasion %0d, the first whole occasion after the error", test_name, recovered);
+    if (recovered == in_step) begin
+      $display("%s: in step again from occasion %0d, whole occasion %0d after the error", test_name, recovered,
+               recovered - HIT);
     end else begin
-      fail($sformatf("occasion %0d, the first whole occasion after the error, not processed from its own streams", HIT + 1));
+      fail($sformatf("occasion %0d, whole occasion %0d after the error, not processed from its own streams", in_step,
+                     in_step - HIT));
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -550,7 +648,15 @@ module prach_stream_tb;
     run_set(config_name, 0, mixed_count);
   endtask
 
-  task automatic run_set(string config_name, int short_count, int mixed_count);
+  // The plan is set up after load_set, which gives the set's numbers
+  task automatic run_plan(string config_name, int in_step, int short_count, int mixed_count);
+    compose_plan();
+    $display("%s: occasion %0d (number %0d) sent as%s, DUMP %0d, in step from occasion %0d", test_name, HIT,
+             set_number[HIT], describe_plan(), config_name == "dump", in_step);
+    run_set(config_name, short_count, mixed_count, in_step);
+  endtask
+
+  task automatic run_set(string config_name, int short_count, int mixed_count, int in_step = HIT + 1);
     longint quiet_limit;
     longint cycle_limit;
     u_sink.compare = 0;
@@ -581,7 +687,49 @@ module prach_stream_tb;
       end
     end
     repeat (SETTLE_CYCLES) @(posedge clk);
-    check_run(short_count, mixed_count);
+    check_run(short_count, mixed_count, in_step);
+  endtask
+
+  task automatic run_planned(string test);
+    string config_name;
+    config_name = (test == "ports03_lost") ? "detect" : "dump";
+    if (!load_set(config_name)) begin
+      finish_run();
+    end
+    plan_whole();
+    case (test)
+      "port1_lost": begin
+        plan_lost(1, 463, 822, 820, 724);
+        run_plan(config_name, HIT + 1, 4, 4);
+      end
+      "ports23_lost": begin
+        plan_lost(2, 463, 822, 820, 724);
+        plan_lost(3, 300, 1, 838, 555);
+        run_plan(config_name, HIT + 1, 8, 4);
+      end
+      "ports03_lost": begin
+        plan_lost(0, 463, 822, 820, 724);
+        plan_lost(3, 300, 1, 838, 555);
+        run_plan(config_name, HIT + 1, 8, 4);
+      end
+      "ports013_excess3": begin
+        plan_excess = 4'b1011;
+        run_plan(config_name, HIT + 1, 0, 1);
+      end
+      "port1_ahead2": begin
+        plan_number[1][2] = set_number[HIT] + 2'd1;
+        run_plan(config_name, HIT + 2, 0, 10);
+      end
+      "port0_ahead0": begin
+        plan_number[0][0] = set_number[HIT] + 2'd1;
+        run_plan(config_name, HIT + 2, 0, 14);
+      end
+      "port3_behind2": begin
+        plan_number[3][2] = set_number[HIT] + 2'd3;
+        run_plan(config_name, HIT + 1, 0, 4);
+      end
+      default: fail($sformatf("no plan for '%s'", test));
+    endcase
   endtask
 
   // MAIN
@@ -591,7 +739,19 @@ module prach_stream_tb;
   // stream 3, where the port holds stream 0 of the next occasion, so the mixed-occasion count is 1.
   // An excess stream on one port takes the next index, so that port's stream 3 of the hit occasion is a
   // fifth stream of its number, which makes it stream 0 of a new occasion. The next occasion start finds
-  // it one number behind the stream 0 of the other three ports and drops it, which is the one mixed count.
+  // it one number behind the target and drops it, which is the one mixed count.
+  //
+  // The runs on a plan follow the expected number. A port that loses the whole hit occasion (four short
+  // streams) holds stream 0 of the next one, the number after the target, and sits out all four streams
+  // of the hit occasion, so one port or two give 4 mixed passes and the next occasion is whole. Three
+  // ports with a fifth stream hold a stream 0 one behind the target that the fourth port sets, and one
+  // drop takes all three, 1 mixed. A stream 2 numbered k+3 is stream 0 of an occasion one behind: the port sits out
+  // streams 2 and 3 and then drops it and its stream 3, 4 mixed. A stream numbered k+1 is stream 0 of the
+  // expected next occasion. The port sits out the rest of the hit occasion, supplies that stream as stream
+  // 0 of the next one and sits out that occasion's streams 1 to 3 on the stream 0 of number k that follows.
+  // Before occasion 3 it drops what is left of the hit occasion and the next occasion's four streams, so
+  // the block is back in step at the second whole occasion. Stream 2 of fft1 gives 2 + 3 + 5 mixed, and
+  // stream 0 of fft0 gives 4 + 3 + 7.
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -609,6 +769,8 @@ module prach_stream_tb;
       "port1_stream3": run_cut("detect", 4'b0010, 3, 555, 0, 1, 1);
       "port0_stream1": run_cut("dump", 4'b0001, 1, 838, 0, 1, 1);
       "port2_excess1": run_excess("dump", 4'b0100, 1, 1);
+      "port1_lost", "ports23_lost", "ports03_lost", "ports013_excess3", "port1_ahead2", "port0_ahead0",
+      "port3_behind2": run_planned(test);
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
