@@ -26,11 +26,24 @@ proc driver_of {net} {
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set port_registers {}
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-  set name [get_full_name $cell]
-  if {$name eq ""} continue
-  set inst [$block findInst $name]
+# The database escapes the brackets of bus register names and the timer does not, so registers are matched
+# through the timer's own mapping, not by name
+# Scan, test and reset inputs reach every register through its scan enable or reset and are no port paths
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_name $port]] && [get_name $port] ni {test_mode rst_n hresetn}} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to $data_outputs -startpoints_only -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst ne "NULL" && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
     lappend port_registers $inst
   }
@@ -50,7 +63,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
   }
   set arrivals {}
   dict for {pin time} [dict get $sinks $port_tree_corner] {
-    dict set arrivals [get_full_name [$pin instance]] $time
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $time
   }
   set mean [::clock_arrival::mean [dict get $sinks $port_tree_corner]]
 
@@ -89,7 +102,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
         lassign [$inst getLocation] inst_x inst_y
         incr x $inst_x
         incr y $inst_y
-        lappend pins [get_pins [$inst getName]/CLK]
+        lappend pins [sta::db_to_sta_pin [$inst findITerm CLK]]
       }
       set location [list [expr {double($x) / [llength $group] / $micron}] \
         [expr {double($y) / [llength $group] / $micron}]]

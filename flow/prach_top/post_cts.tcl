@@ -3,8 +3,6 @@ foreach gate $::held_clock_gates {
   $gate setPlacementStatus PLACED
 }
 
-source $::env(PROJECT_FLOW)/prach_top/port_tree.tcl
-
 # GATE DRIVE
 # The tree builder left the fourth response stage's gate driving four leaf buffers over a long net, and its
 # ICGx1 gave them 0.39 ns of slew at SS against the 0.32 ns limit. A gate that drives more than one load or
@@ -54,3 +52,14 @@ while {$found} {
 utl::info FLW 931 "Unloaded clock buffers removed: $removed"
 
 source $::env(PROJECT_FLOW)/post_cts.tcl
+
+# PORT STAGE CLOCKS
+# Balanced last, on the stage's final cells. Balanced before the gate resize and the repair, the port
+# registers left this stage up to 60 ps from the mean (release run release50b)
+source $::env(PROJECT_FLOW)/prach_top/port_tree.tcl
+detailed_placement
+check_placement
+
+# The port budgets count from the register nearest the mean arrival, which the balance moved, and the later
+# stages read the constraints as this stage writes them
+read_sdc $::env(PROJECT_SDC)
