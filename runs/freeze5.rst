@@ -140,3 +140,70 @@ an end report arrive inside the reads) each failed the run.
    ERROR status_after_hresetn cycle 11446: hresetn of 1 edges rising at 0.92 of a clk period after
    2 occasions: read 1, address phase in hclk cycle 1 after the rise: CORE_STATUS 00000000 (occasions 0
    short 0 long 0 mixed 0 aligned 0), expected 00100002
+
+Top sign-off at freeze 5
+------------------------
+
+The first release run of freeze 5 (release50b, dd12824, the release record) failed both tops on clocks
+alone: port skew of clk 64.3 ps at SS against 49 (80 of 404 port registers over), with the fft2 port stage
+64 ps early and the fft1 stage up to 46 ps late. Every partition and every other check of the tops behaved
+as the listed items say. The flow's balance had ended its passes 19.4 ps off the mean, so the question was
+why sign-off saw 64 ps.
+
+A timer session on the written clock-tree database, with the flow's RC settings and its constraints, found
+the fft2 stage 60 ps early there already, so routing did not cause it. Two faults in the balance did:
+
+- It found the port registers by the timer's names and looked each up in the database, which escapes
+  the brackets of bus names (``skid_data\[0\]``). Every bus register was dropped without a word, and only
+  the scalar-named ones were balanced. Matched through the timer's own mapping, the port search also
+  reached every register through scan_en, test_mode and rst_n (2,231 registers). Without those inputs it
+  finds exactly sign-off's 404 port registers.
+- It ran before the clock gate resize and the stage's timing repair, which moved the port registers by up
+  to 40 ps after it.
+
+Trials on release50b's partitions, each routed and checked with sign-off's ``--only
+parasitics,slack,clocks,electrical,routing`` at 980 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - port skew at SS
+     - other result
+   * - t1
+     - a second balance after global routing, on its parasitics
+     - 65.7 ps
+     - setup -58.3 ps and hold -78.6 ps on paths that the late change moved, dropped
+   * - (none)
+     - the clock wires estimated as M6, where the router puts most of them
+     - not routed
+     - the balance's figures did not change, dropped
+   * - t2
+     - the balance moved after the repair
+     - 57.4 ps
+     - the fft2 stage still early, since its registers were never measured
+   * - t3
+     - and the registers matched through the timer's mapping, without scan, test and reset inputs
+     - within the limit (clocks PASS)
+     - hold -12.3 ps at fft2's data inputs: the port budgets still counted from the old mean register
+   * - t4
+     - and the constraints read again after the balance (a0c2aea)
+     - 27.5 ps (0 of 404 over)
+     - every check passing, setup +33.0 ps, hold +1.3 ps
+
+The balance now converges in four passes to 19.9 ps by its own estimate, with 10 leaf buffers lifted and
+37 delay buffers inserted. The release run of a0c2aea is in the release record.
+
+The top's global route ends 208 tracks over the adjusted capacity in release50b (main route 843) and 214 in
+t4 (1,073), against 19 and 283 in release40d, none over the physical tracks and with detailed routing
+clean. The overfull edges lie in the north channel at slice 1's east end and in the south channel under
+slice 2 (x 200 to 250 um and 450 to 500 um), no longer in the tone generator's region:
+
+.. image:: ../doc/images/prach_top_congestion_release50b.png
+
+The release run of a0c2aea (release50c) confirmed the balance (port skew 27.5 ps) and showed a cost of it
+that the trials had not checked: the flat timing check fails on hold, -2.3 ps at SS at nine fft2 data
+inputs, whose port stage the balance delayed by two buffers, since the flat timing takes the port budgets
+from a register inside the combiner. The top's own hold on those paths is +1.3 ps. It is listed in
+signoff/pending and not mended.

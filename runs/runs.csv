@@ -92,3 +92,9 @@ release40d,prach_top,signoff,31.3,0,11.9,283,0,2558.2,11135,19246,78.85,0,a6ac8f
 release40d_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,25246,49.48,1.58,a6ac8fc
 release40d_940,prach_combiner,signoff,15.6,0,6.8,0,0,5183.5,27817,34220,51.85,0.66,a6ac8fc
 release40d_940,prach_top,signoff,18.1,0,11.9,283,0,2558.2,11135,19246,78.85,0,a6ac8fc
+release50c,prach_slice,signoff,38.1,0,12.3,0,0,3553.5,21513,n/a,49.48,0,a0c2aea
+release50c,prach_combiner,signoff,31.9,0,4.3,0,0,5155.1,27565,n/a,51.70,0,a0c2aea
+release50c,prach_top,signoff,33.0,0,1.3,214,0,2576.3,11179,n/a,78.87,0,a0c2aea
+release50c_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,n/a,49.48,1.6,a0c2aea
+release50c_940,prach_combiner,signoff,26.1,0,4.2,0,0,5155.1,27565,n/a,51.70,0.8,a0c2aea
+release50c_940,prach_top,signoff,19.0,0,1.1,214,0,2576.3,11179,n/a,78.87,0,a0c2aea

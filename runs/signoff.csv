@@ -2,33 +2,33 @@ name,figure,value
 prach_combiner,bench_occasion_cycles,336959
 prach_combiner,bench_pass_overhead_cycles,8
 prach_combiner,bench_stream_cycles,81320
-prach_combiner,cell_area_um2,5183.54
+prach_combiner,cell_area_um2,5155.09
 prach_combiner,core_area_um2,18276.9
 prach_combiner,die_area_um2,18604.1
 prach_combiner,excepted_endpoints,8
 prach_combiner,exceptions,3
-prach_combiner,hold_slack_ns,0.00726
+prach_combiner,hold_slack_ns,0.004252
 prach_combiner,period_ns,0.98
-prach_combiner,power_mw,19.1988
-prach_combiner,setup_slack_ns,0.019771
-prach_combiner,synth_cells,27817
+prach_combiner,power_mw,19.4086
+prach_combiner,setup_slack_ns,0.031884
+prach_combiner,synth_cells,27565
 prach_combiner,timed_endpoints,27090
-prach_combiner,wire_length_um,214247
+prach_combiner,wire_length_um,209627
 prach_combiner-940,bench_occasion_cycles,336963
 prach_combiner-940,bench_pass_overhead_cycles,8
 prach_combiner-940,bench_stream_cycles,81320
-prach_combiner-940,cell_area_um2,5183.54
+prach_combiner-940,cell_area_um2,5155.09
 prach_combiner-940,core_area_um2,18276.9
 prach_combiner-940,die_area_um2,18604.1
 prach_combiner-940,excepted_endpoints,8
 prach_combiner-940,exceptions,3
-prach_combiner-940,hold_slack_ns,0.006821
+prach_combiner-940,hold_slack_ns,0.004246
 prach_combiner-940,period_ns,0.94
-prach_combiner-940,power_mw,19.4833
-prach_combiner-940,setup_slack_ns,0.01559
-prach_combiner-940,synth_cells,27817
+prach_combiner-940,power_mw,19.7008
+prach_combiner-940,setup_slack_ns,0.026094
+prach_combiner-940,synth_cells,27565
 prach_combiner-940,timed_endpoints,27090
-prach_combiner-940,wire_length_um,214271
+prach_combiner-940,wire_length_um,209630
 prach_slice,bench_occasion_cycles,336959
 prach_slice,bench_pass_overhead_cycles,8
 prach_slice,bench_stream_cycles,81320
@@ -62,32 +62,32 @@ prach_slice-940,wire_length_um,162953
 prach_top,bench_occasion_cycles,336959
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2558.22
+prach_top,cell_area_um2,2576.3
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
-prach_top,excepted_endpoints,2754
+prach_top,excepted_endpoints,2758
 prach_top,exceptions,11
-prach_top,hold_slack_ns,0.011945
+prach_top,hold_slack_ns,0.001337
 prach_top,max_delays_ns,14.823
 prach_top,period_ns,0.98
-prach_top,power_mw,148.815
-prach_top,setup_slack_ns,0.031251
-prach_top,synth_cells,11135
-prach_top,timed_endpoints,13437
-prach_top,wire_length_um,300178
+prach_top,power_mw,148.809
+prach_top,setup_slack_ns,0.033036
+prach_top,synth_cells,11179
+prach_top,timed_endpoints,13453
+prach_top,wire_length_um,306938
 prach_top-940,bench_occasion_cycles,336963
 prach_top-940,bench_pass_overhead_cycles,8
 prach_top-940,bench_stream_cycles,81320
-prach_top-940,cell_area_um2,2558.22
+prach_top-940,cell_area_um2,2576.3
 prach_top-940,core_area_um2,101748
 prach_top-940,die_area_um2,102765
-prach_top-940,excepted_endpoints,2754
+prach_top-940,excepted_endpoints,2758
 prach_top-940,exceptions,11
-prach_top-940,hold_slack_ns,0.011945
+prach_top-940,hold_slack_ns,0.001085
 prach_top-940,max_delays_ns,14.769
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,152.905
-prach_top-940,setup_slack_ns,0.01809
-prach_top-940,synth_cells,11135
-prach_top-940,timed_endpoints,13437
-prach_top-940,wire_length_um,300178
+prach_top-940,power_mw,152.898
+prach_top-940,setup_slack_ns,0.018975
+prach_top-940,synth_cells,11179
+prach_top-940,timed_endpoints,13453
+prach_top-940,wire_length_um,306939

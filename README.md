@@ -7,7 +7,73 @@ pairs peaks across the main and two alias windows. It reports preamble, timing a
 valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four slice partitions, a combiner
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
-**Status.** The release 4.0 candidate is commit a6ac8fc (the design and flow; the commits after it change
+**Status.** The release 5.0 candidate is commit a0c2aea (the design and flow; the commits after it change
+only runs/, doc/images, signoff/pending and this file). Its rtl/ holds RTL freeze 5, which mends three
+faults of freeze 4: the block stayed out of step after some stream errors, a strong preamble on the last
+delay of the last zone gave no report when it tied with the delay after the zones, and CORE_STATUS read 0
+for up to four hclk cycles after hresetn rose. The release 4.0 candidate is commit a6ac8fc, release 3.0
+commit 07e8a38 and release 2.0 commit fb8e6c8, and each still builds from its own commit.
+
+One `make signoff` from a fresh clone of a0c2aea, with build/ empty, built both revisions of every level to
+GDS in 1 hour 30 minutes (run release50c, runs/release.rst). It gave SIGNOFF OPEN at prach_slice,
+prach_combiner and their 940 ps revisions, on the released bench's ahb rows alone (below), SIGNOFF OPEN at
+prach_top-940 (those rows, the busy power goal and the partitions' verdicts), and SIGNOFF FAIL at prach_top
+on the faults check. The flat timing check fails on the clean design of both revisions, hold -2.3 ps at SS
+from nine fft2 data inputs to the fft2 port stage, whose clock the port-stage balance delayed by two
+buffers; the top's own hold on those paths is +1.3 ps, and the flat timing takes the port budgets from a
+register inside the combiner. That miss was found in this run and is not mended, and it is listed in
+signoff/pending. Every other own check of both revisions passed.
+
+**No level is signed off.** The released bench (locked) fails its ahb run on freeze 5, at every level, in
+the bench, the gate-level runs, coverage and the mutants. That run sends two excess streams on fft1 and two
+streams fewer three occasions later, stops its sources and wants every occasion closed, which holds only
+while a late port runs as loaded to the end. Freeze 5 brings the port back in step instead, as the new
+recovery rule requires, so the last occasion waits for fft1 streams that never come. No rule that recovers
+by the second whole occasion can pass that run (runs/freeze5.rst). The run stays in and is listed in
+signoff/pending for those four checks at every level. Coverage and the mutants need every run to pass, so
+no coverage or mutant figure is measured for freeze 5. `make gate-check` still runs the ahb run with the
+gate checkers and accepts only its watchdog line.
+
+What changed from the 4.0 candidate (runs/freeze5.rst holds each fault's case, mend, test and runs):
+
+- The sequencer keeps the expected occasion number and picks a target from it. It drops every loaded
+  stream that is not a stream 0 or lies behind the target, starts once every slice holds a stream 0 of the
+  target or the number after it, and takes the target's number. A slice that holds stream 0 of another
+  number sits out the stream, stream 0 included. After any error that leaves no port more than one
+  occasion ahead, the block is back in step at the latest at the second whole occasion (interface,
+  Spectrum ports).
+- The pairing's test at a zone's last delay is strict only where the next delay lies in a zone, so a tie
+  with the delay after the last zone no longer hides the preamble (plan, Zones, pairing and reports; the
+  model follows).
+- hresetn no longer clears the hclk copy of the core's status word.
+- Tests that fail on freeze 4 and pass on freeze 5: seven stream bench runs (lost occasions on one or two
+  ports, a fifth stream on three ports, streams with another number), the cases bench's last_zone_tie and
+  the reset bench's status_after_hresetn, each also in the top's sign-off benches and the gate check.
+- The top's port-stage clock balance matches its registers through the timer's mapping (it had dropped
+  every bus register), leaves the scan, test and reset inputs out of the port search, and runs last in the
+  clock-tree stage. The first release run of freeze 5 (release50b, dd12824) failed both tops on port skew
+  (64.3 ps against 49) for those reasons.
+
+Known gaps of freeze 5, listed and not closed: the released bench's ahb run as above; the busy power goal;
+the top's global-route overflow (1,073 tracks over the adjusted capacity in the main route and 214 at the
+end, against release40d's 283 and 19); flat hold at the fft2 port inputs (below); the recovery bound holds only for errors that leave no port more
+than one occasion ahead (a 2-bit number cannot tell two ahead from two behind); the stream cases at LANES =
+1, cuts on fft2 and fft3, and both resets at once at every phase are not benched. The new bench runs ran in
+the whole sign-off run, and status_after_hresetn in `make reset-bench-netlist` on its netlists; the stream
+runs did not run on a netlist.
+
+| power at FF (mW), release 5.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
+|---|---|---|---|---|
+| prach_slice (each) | 30.43 | 31.30 | | |
+| prach_combiner | 19.41 | 19.70 | | |
+| whole block | 148.81 (target 144.0) | 152.90 (target 147.9) | 68.02 | 68.48 |
+| whole block less the stated 53.6 mW | 95.21 | 99.30 | 14.42 (15.1% of busy) | 14.88 (15.0% of busy) |
+
+Release 5.0 candidate figures: run release50c (a0c2aea), from sign-off's power check and `make idle-power`.
+
+### Release 4.0 candidate
+
+The release 4.0 candidate is commit a6ac8fc (the design and flow; the commits after it change
 only benches, runs/, doc/, signoff/pending and this file). Its rtl/ holds RTL freeze 4, which mends four
 faults of freeze 3 at the ports and crossings. Release 3.0 is commit 07e8a38 and release 2.0 commit fb8e6c8,
 and each still builds from its own commit.
@@ -209,7 +275,8 @@ placement (generated by `make doc/images/prach_top_congestion_spares.png`):
 
 The table holds release 2.0's figures, which stand while the tops of release 3.0 and of the 4.0
 candidate are not signed off; the rows at its end are release 3.0's, from its release run release30e, and
-the 4.0 candidate's, from run release40d (release40c where named). Figures come from the runs named in the
+the 4.0 candidate's, from run release40d (release40c where named), and the 5.0 candidate's, from run
+release50c. Figures come from the runs named in the
 last column; runs/runs.csv holds them all, and runs/*.rst the records. release20b is the release run of 2.0 (a fresh clone of fb8e6c8); release20, the first run (a
 fresh clone of 4829b80), differs from it only in the top's 940 ps round, and gave the same figures elsewhere. Every figure that crosses an SRAM rests on its
 typical-only view and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
@@ -254,6 +321,14 @@ typical-only view and is an estimate, as are power and IR drop, which rest on th
 | mutants and coverage (4.0 candidate) | at least release 2.0's and 3.0's figures | in the release run, missed: lines and branches 100% / 100% combiner, 100% / 99.43% slice, 99.51% / 99.80% top; mutants slice 96.7% / 85%, combiner 100 / 90, top 93.3 / 100 with survivors 22 and 24. With 47c723e's two bench runs (bench, coverage and mutants checks alone): top 100% / 100%, mutants 96.7 / 100 with survivor 22; the slice's 99.43% stays missed | same | release40d (a6ac8fc); so_tb (47c723e) |
 | fault tests of freeze 4 | each fails on freeze 3 and passes on freeze 4 | stream bench 8 of 8 FAIL / PASS; edge_tie FAIL / PASS; crossings 589 unlisted / PASS; reset bench 17 of 19 FAIL / PASS (RTL and netlists); gate check 44 of 44 runs PASS | same RTL | runs/freeze4.rst, release40c (8b8a81a) |
 | top global route (4.0 candidate) | no overflow | missed: 283 tracks over the adjusted capacity in the main route, 19 at the end of global routing (release40c: 1,219 and 377), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release40d (a6ac8fc) |
+| sign-off (5.0 candidate) | SIGNOFF PASS at every level | OPEN prach_slice, prach_combiner (the released bench's ahb run alone); FAIL prach_top (faults: the flat timing check fails on the clean design) | OPEN prach_slice-940, prach_combiner-940 (ahb alone), prach_top-940 (ahb, power goal) | release50c (a0c2aea) |
+| main clock (5.0 candidate), setup SS / hold at the worst corner | met, with the release's margins | setup +38.1 / +31.9 / +33.0 ps (slice / combiner / top on the views), flat +31.4 ps; hold +12.3 / +4.3 / +1.3 ps, flat -2.3 ps at SS, missed (fft2 inputs) | setup +21.9 / +26.1 / +19.0 ps, flat +1.4 ps; hold +12.3 / +4.2 / +1.1 ps, flat -2.3 ps, missed | release50c (a0c2aea) |
+| clock port skew of clk (5.0 candidate) | 49 ps (47 ps at 940) | 27.5 ps (release50b: 64.3 ps, missed) | within the limit (clocks PASS) | release50c (a0c2aea) |
+| ECO rounds (5.0 candidate) | at most 4 a level, 2% changed, 28% SLVT | | slice 2 (3 to LVT, 627 to SLVT; 1.6% SLVT), combiner 2 (73, then 523 resized; 0.8% SLVT), top 1 (5 Vt swaps); none added or moved | release50c (a0c2aea) |
+| busy and idle power (5.0 candidate) | busy at most 144.0 mW (980) and 147.9 mW (940); idle less the stated SRAM power at most 20% of busy | busy 148.81 mW, missed (signoff/pending); idle 15.1% | busy 152.90 mW, missed; idle 15.0% | release50c (a0c2aea) |
+| mutants and coverage (5.0 candidate) | at least release 2.0's and 3.0's figures | not measured: both need every run to pass, and the released bench's ahb run fails (signoff/pending) | same | release50c (a0c2aea) |
+| fault tests of freeze 5 | each fails on freeze 4 and passes on freeze 5 | stream bench 7 of 7 FAIL / PASS; last_zone_tie FAIL / PASS; status_after_hresetn FAIL / PASS (both simulators; passes on the netlists); gate check 54 runs, 53 PASS and the listed ahb miss | same RTL | runs/freeze5.rst, release50c (a0c2aea) |
+| top global route (5.0 candidate) | no overflow | missed: 1,073 tracks over the adjusted capacity in the main route, 214 at the end (release40d: 283 and 19), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release50c (a0c2aea) |
 
 ## Hand-off
 
