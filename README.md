@@ -22,7 +22,8 @@ on the faults check. The flat timing check fails on the clean design of both rev
 from nine fft2 data inputs to the fft2 port stage, whose clock the port-stage balance delayed by two
 buffers; the top's own hold on those paths is +1.3 ps, and the flat timing takes the port budgets from a
 register inside the combiner. That miss was found in this run and is not mended, and it is listed in
-signoff/pending. Every other own check of both revisions passed.
+signoff/pending. Every other own check of both revisions passed, and `make handoff` wrote both
+revisions' views.
 
 **No level is signed off.** The released bench (locked) fails its ahb run on freeze 5, at every level, in
 the bench, the gate-level runs, coverage and the mutants. That run sends two excess streams on fft1 and two
