@@ -46,17 +46,9 @@ BENCHES = {
         "files": "tb/stream_run.f",
         "runs": ["all_stream1", "all_stream2", "all_stream3", "port1_stream0", "port1_stream1", "port1_stream2",
                  "port1_stream3", "port0_stream1", "port2_excess1", "port1_lost", "ports23_lost", "ports03_lost",
-                 "ports013_excess3", "port1_ahead2", "port0_ahead0", "port3_behind2"],
+                 "ports013_excess3", "port1_ahead2", "port0_ahead0", "port3_behind2", "all_lost_two",
+                 "all_short_two", "port1_two_ahead1", "port1_two_ahead2", "port1_two_ahead3"],
     },
-}
-
-# LISTED MISSES
-# Runs that fail on purpose-built RTL and stay listed (signoff/pending). The released bench's ahb run ends
-# with fft1 two streams short and its sources stopped, so freeze 5's recovery rule leaves the block waiting
-# for streams, and the bench's watchdog ends the run. Such a run still counts for the gate checks: it
-# passes here only when every error line it prints is the listed one, and fails once it passes.
-LISTED_MISSES = {
-    ("bench", "ahb"): "watchdog: no beat or report taken",
 }
 
 # A bench's test flow compiles into one function of about 100,000 lines. At -Os it takes minutes to compile
@@ -486,20 +478,6 @@ def simulate(binary, run, folder, timeout):
     return trace, seconds, None
 
 
-def listed_miss(pattern, problem, log):
-    if problem is None:
-        return "FAIL: a listed miss passes, so take it off the list"
-    text = log.read_text(errors="replace") if log.is_file() else ""
-    failed = [line for line in text.splitlines()
-              if line.startswith("ERROR") or line.startswith("%Error") or "Assertion failed" in line]
-    others = [line for line in failed if pattern not in line]
-    if not failed:
-        return f"FAIL: listed miss ends without its error line: {problem}"
-    if others:
-        return f"FAIL: listed miss also fails otherwise: {others[0][:200]}"
-    return f"MISS (listed): {failed[0][:160]}"
-
-
 def bench_cycles(log):
     match = re.search(r"^\S+: (\d+) cycles,", pathlib.Path(log).read_text(errors="replace"), re.M)
     return int(match.group(1)) if match else None
@@ -597,11 +575,6 @@ def main(arguments=None):
             trace, seconds, problem = simulate(binaries[bench, tree], run, out / tree / bench / "runs",
                                                options.timeout)
             outcome["seconds"][tree] = seconds
-            if options.gates_only and (bench, run) in LISTED_MISSES:
-                outcome["result"] = listed_miss(LISTED_MISSES[bench, run], problem,
-                                                out / tree / bench / "runs" / f"{run}.log")
-                trace.unlink(missing_ok=True)
-                return outcome
             if problem:
                 outcome["result"] = f"FAIL: {tree}: {problem}"
                 return outcome
@@ -649,11 +622,10 @@ def main(arguments=None):
         seconds = [f"{outcome['seconds'][tree]:.1f}" if tree in outcome["seconds"] else "-" for tree in trees]
         print(f"{outcome['bench']:8s} {outcome['run']:22s} {cycles:>9s} {len(ports):5d} "
               + "".join(f"{second:>9s} " for second in seconds) + f" {outcome['result']}")
-        if outcome["result"] != "PASS" and not outcome["result"].startswith("MISS"):
+        if outcome["result"] != "PASS":
             failures.append(f"{outcome['run']}: {outcome['result'][6:]}")
-    misses = sum(o["result"].startswith("MISS") for o in outcomes)
     print(f"{len(outcomes)} runs, {sum(o['result'] == 'PASS' for o in outcomes)} "
-          f"{'pass' if options.gates_only else 'match'}, {misses} listed misses, "
+          f"{'pass' if options.gates_only else 'match'}, "
           f"{time.monotonic() - started:.0f} s in all")
     if failures:
         print(f"{verdict} FAIL: {failures[0]}" + (f" ({len(failures) - 1} more)" if len(failures) > 1 else ""))

@@ -1224,10 +1224,9 @@ module prach_tb;
     // occasion 1. Port 2 sends stream 2 of occasion 0 with 200 beats too many, past the port stage's
     // count of 1023, and every stream of occasions 1 to 4 with one beat too many. The short and long
     // counts saturate at 15.
-    // Port 1 also runs two streams late through occasions 2 to 5: two streams numbered as occasion 3 come
-    // before occasion 2, and occasion 5 has only two. At each of those sixteen first passes slice 1
-    // differs from slice 0, eight times in occasion number and eight times in stream index alone (2 and 3
-    // against 0 and 1), so the mixed-occasion count saturates as well.
+    // Port 1 also sends two excess streams, numbered as occasion 3, before occasion 2, and only two streams
+    // of occasion 5. The first passes at which slice 1 differs from the occasion, and the streams that the
+    // sequencer drops, saturate the mixed-occasion count as well.
     begin
       u_source.clear(1);
       u_source.clear(2);
@@ -1479,7 +1478,9 @@ module prach_tb;
     trigger = running_position(5);
     wait_position(0, trigger + 1, 2 * occasion_estimate(1), "occasion 4");
     sources_stop_before(7);
-    u_source.stop_at[1] = u_source.stream_position[1][u_source.stream_of(0, u_source.stop_at[0])];
+    // Port 1 also sends stream 0 of occasion 6, so that occasion 5, which takes the next stream on every
+    // port for each of its streams, can close.
+    u_source.stop_at[1] = u_source.stream_position[1][u_source.stream_of(0, u_source.stop_at[0]) + 1];
     write_setting(SETTING_C);
     commit_and_wait("first of two commits");
     write_setting(SETTING_B);
