@@ -117,14 +117,17 @@ takes no index.
 
 The block expects the aligned number after reset, and after each occasion start the number after the started
 one. Before an occasion starts, the target is the expected number when a port has a stream 0 of it loaded,
-else the number after it when a port has a stream 0 of that, else the expected number. Every port whose loaded
-stream is not a stream 0, or is a stream 0 two or three numbers after the target (one or two behind it, modulo
-4), drops it unprocessed, while the other ports keep theirs. A drop takes one stream from each such port at
-once, and drops repeat until no port holds such a stream. The block starts an occasion when every port has a
-stream loaded and each is a stream 0 of the target or of the number after it, and the occasion takes the
-target's number. It then takes the next stream on every port for each of the occasion's streams 1, 2 and 3. A
-port whose loaded stream is stream 0 of another occasion when one of the occasion's streams starts, stream 0
-included, sits out that stream and keeps its own stream for the next start. Any other disorder runs as loaded.
+else the number after it when a port has a stream 0 of that. Otherwise it is the number of a loaded stream 0
+that every other loaded stream 0 equals or is one after, and the expected number when no such stream is
+loaded. Every port whose loaded stream is not a stream 0, or is a stream 0 two or three numbers after the
+target (one or two behind it, modulo 4), drops it unprocessed, while the other ports keep theirs. A drop takes
+one stream from each such port at once, and drops repeat until no port holds such a stream. The block starts
+an occasion when every port has a stream loaded and each is a stream 0 of the target or of the number after
+it, and the occasion takes the target's number. It then takes the next stream on every port for each of the
+occasion's streams 1, 2 and 3. A port whose loaded stream is a stream 0 of the number after or before the
+occasion's when one of the occasion's streams starts, stream 0 included, sits out that stream and keeps its
+own stream for the next start. Any other disorder runs as loaded, a stream 0 two numbers from the occasion's
+among it.
 
 The occasion that an error hits runs to its end and reports what its passes give from the streams taken,
 so its detections and its energy field can be wrong, and only MIXED_COUNT tells of it. Once every port
@@ -163,10 +166,10 @@ Stream marker errors
    * - mixed occasion
      - a loaded stream's occasion number or stream index differs from the occasion's when a stream's
        first pass starts, or a stream is stale before an occasion start
-     - the pass runs on the data as loaded, with the configuration of the occasion, except that a port
-       that holds stream 0 of another occasion sits out the stream and a stale stream is dropped, as
-       described under Spectrum ports; MIXED_COUNT increments for each such first pass and each drop
-       (once for a drop, however many ports it takes a stream from)
+     - the pass runs on the data as loaded, with the configuration of the occasion, except that a port that
+       holds a stream 0 of the next or the previous number sits out the stream and a stale stream is dropped,
+       as described under Spectrum ports; MIXED_COUNT increments for each such first pass and each drop (once
+       for a drop, however many ports it takes a stream from)
 
 Back-pressure
 ~~~~~~~~~~~~~

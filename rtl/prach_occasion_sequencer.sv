@@ -102,15 +102,19 @@ module prach_occasion_sequencer
   logic [1:0]  relative [4];                 // loaded number less target, modulo 4
   logic        any_expected;
   logic        any_after;
+  logic [3:0]  held_fits;                    // stream 0 with every other stream 0 of its number or the next
+  logic        held_found;
+  logic [1:0]  held_choice;
   logic [3:0]  stale;
   logic        start_view_ready;             // all_ready, stale and target a cycle back
-  logic        start_view_stale;
+  logic [3:0]  start_view_stale;
   logic [1:0]  start_view_target;
-  logic [3:0]  apart;                        // stream 0 of another occasion
+  logic [3:0]  apart;                        // stream 0 of the next or the previous number
   logic        stream_fits;
   logic        start_ready;
   logic        drop_start;
   logic        dropping;
+  logic        retired;                      // no pass in flight a cycle back
   logic [3:0]  drop_keep;
   logic        occasion_start;
   logic        issue_now;
@@ -202,11 +206,13 @@ module prach_occasion_sequencer
   // STREAM CHECKS
   // Between occasions the next occasion's number is expected: the aligned number after reset, and the
   // started number plus one after each start. The target is the expected number when a slice holds a
-  // stream 0 of it, else the number after it when a slice holds a stream 0 of that. A slice whose loaded
-  // stream is not a stream 0, or is a stream 0 two or three numbers after the target (so one or two
-  // behind it), is stale and drops the stream. An occasion starts once no slice is stale, so every slice
-  // holds a stream 0 of the target or of the number after it. Within an occasion, from its stream 0 on,
-  // a slice that holds stream 0 of another occasion sits out the stream and keeps it.
+  // stream 0 of it, else the number after it when a slice holds a stream 0 of that, else the number of a
+  // held stream 0 that every other held stream 0 equals or is one after. A slice whose loaded stream is
+  // not a stream 0, or is a stream 0 two or three numbers after the target (so one or two behind it), is
+  // stale and drops the stream. An occasion starts once no slice is stale, so every slice holds a stream
+  // 0 of the target or of the number after it. Within an occasion, from its stream 0 on, a slice that
+  // holds a stream 0 of the number after or before the occasion's sits out the stream and keeps it. A
+  // stream 0 two numbers away may be ahead or behind, and runs as loaded.
   assign all_ready = (stream_ready == 4'hF);
 
   always_comb begin
@@ -222,14 +228,38 @@ module prach_occasion_sequencer
         any_after = 1'b1;
       end
     end
-    target = (!any_expected && any_after) ? 2'(expected + 2'd1) : expected;
+    for (int i = 0; i < 4; i++) begin
+      held_fits[i] = head[i];
+      for (int j = 0; j < 4; j++) begin
+        if (head[j] && 2'(loaded_number[j] - loaded_number[i]) > 2'd1) begin
+          held_fits[i] = 1'b0;
+        end
+      end
+    end
+    held_found = |held_fits;
+    held_choice = loaded_number[0];
+    for (int i = 3; i >= 0; i--) begin
+      if (held_fits[i]) begin
+        held_choice = loaded_number[i];
+      end
+    end
+    if (any_expected) begin
+      target = expected;
+    end else if (any_after) begin
+      target = 2'(expected + 2'd1);
+    end else if (held_found) begin
+      target = held_choice;
+    end else begin
+      target = expected;
+    end
     for (int s = 0; s < 4; s++) begin
       relative[s] = 2'(loaded_number[s] - target);
       stale[s] = !head[s] || relative[s][1];
     end
     stream_fits = 1'b1;
     for (int s = 0; s < 4; s++) begin
-      apart[s] = head[s] && loaded_number[s] != occasion_number;
+      apart[s] = head[s] && loaded_number[s] != occasion_number
+                 && loaded_number[s] != 2'(occasion_number + 2'd2);
       if (loaded_number[s] != occasion_number || stream_index[2*s +: 2] != stream) begin
         stream_fits = 1'b0;
       end
@@ -242,16 +272,25 @@ module prach_occasion_sequencer
   // path short. A loaded stream holds until its release, so the view is never older than the status.
   always_ff @(posedge clk) begin
     start_view_ready <= all_ready;
-    start_view_stale <= |stale;
+    start_view_stale <= stale;
     start_view_target <= target;
   end
 
   assign start_ready = (state == IDLE) & aligned & config_taken & all_ready & start_view_ready;
-  assign occasion_start = start_ready & previous_gathered & ~start_view_stale;
+  assign occasion_start = start_ready & previous_gathered & ~|start_view_stale;
 
   // A drop is a skipped last pass to the stale slices. The status shows the release only when the pass
-  // has retired, so a drop waits for every earlier pass, and it needs the view and the status to agree.
-  assign drop_start = start_ready & start_view_stale & (|stale) & (tag_count == '0);
+  // has retired, so a drop waits for every earlier pass and then decides on the view, which a cycle later
+  // holds the status after the release.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired <= 1'b0;
+    end else begin
+      retired <= (tag_count == '0);
+    end
+  end
+
+  assign drop_start = start_ready & (|start_view_stale) & retired & (tag_count == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,7 +339,7 @@ module prach_occasion_sequencer
             pass <= '0;
             first_pass <= 1'b0;
             dropping <= 1'b1;
-            drop_keep <= ~stale;
+            drop_keep <= ~start_view_stale;
             state <= PREPARE;
           end
         end
