@@ -46,16 +46,18 @@ plusargs = ["+test=overlap", "+test=overlap_zones", "+test=idle_after", "+test=h
 timescale = "1ns/1ps"
 
 # STREAM BENCH
-# Streams cut short on every port and on one port, whole occasions lost on one or two ports, excess
-# streams on one or three ports and streams of another occasion number, with the block back in step by
-# the first or second whole occasion after the error as the interface's recovery rule gives
+# Streams cut short on every port and on one port, whole occasions lost on one or two ports and two of
+# them on every port, excess streams on one or three ports and streams of another occasion number, with
+# the block back in step by the first or second whole occasion after the error as the interface's
+# recovery rule gives
 [[extra_bench]]
 top = "prach_stream_tb"
 files = ["tb/prach_tb_ahb_master.sv", "tb/prach_tb_fft_source.sv", "tb/prach_tb_report_sink.sv", "tb/prach_stream_tb.sv"]
 plusargs = ["+test=all_stream1", "+test=all_stream2", "+test=all_stream3", "+test=port1_stream0", "+test=port1_stream1",
   "+test=port1_stream2", "+test=port1_stream3", "+test=port0_stream1", "+test=port2_excess1", "+test=port1_lost",
   "+test=ports23_lost", "+test=ports03_lost", "+test=ports013_excess3", "+test=port1_ahead2", "+test=port0_ahead0",
-  "+test=port3_behind2"]
+  "+test=port3_behind2", "+test=all_lost_two", "+test=all_short_two", "+test=port1_two_ahead1",
+  "+test=port1_two_ahead2", "+test=port1_two_ahead3"]
 timescale = "1ns/1ps"
 
 [[mode]]

@@ -392,16 +392,23 @@ module prach_stream_tb;
 
   // HIT OCCASION PLAN
   // For each port, the beats and occasion number of each stream of the hit occasion, and whether a copy of
-  // its stream 3 follows as a fifth stream. A stream cut short is ended by the next stream's first beat.
+  // its stream 3 follows as a fifth stream. A stream cut short is ended by the next stream's first beat, and
+  // a stream of no beats is not sent. A plan may span several occasions from the hit one, each sent to the
+  // same lengths and renumbered by the same offset from its own number.
   int plan_length [4][4];
   logic [1:0] plan_number [4][4];
   bit [3:0] plan_excess;
+  int hit = HIT;
+  int hit_span = 1;
+  int hit_lost = 0;                      // hit occasions of which no port loads a stream
 
-  function automatic void plan_whole();
+  function automatic void plan_whole(int first = HIT, int span = 1);
+    hit = first;
+    hit_span = span;
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < 4; s++) begin
         plan_length[p][s] = BINS;
-        plan_number[p][s] = set_number[HIT];
+        plan_number[p][s] = set_number[hit];
       end
     end
     plan_excess = '0;
@@ -414,7 +421,20 @@ module prach_stream_tb;
     plan_length[port][3] = length3;
   endfunction
 
+  // With every stream short or not sent, no port loads a stream of the hit occasions, so none of them starts
+  function automatic bit plan_loads_nothing();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (plan_length[p][s] >= BINS) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void compose_plan();
+    hit_lost = plan_loads_nothing() ? hit_span : 0;
     for (int p = 0; p < 4; p++) begin
       u_source.clear(p);
       for (int f = 0; f < SET_OCCASIONS; f++) begin
@@ -427,9 +447,9 @@ module prach_stream_tb;
           length = BINS;
           copies = 1;
           number = set_beats[p][start][33:32];
-          if (f == HIT + 1) begin
+          if (f > hit && f <= hit + hit_span) begin
             length = plan_length[p][s];
-            number = plan_number[p][s];
+            number = number + plan_number[p][s] - set_number[hit];
             if (s == 3 && plan_excess[p]) begin
               copies = 2;
             end
@@ -450,11 +470,22 @@ module prach_stream_tb;
     text = "";
     for (int p = 0; p < 4; p++) begin
       string port_text;
+      int sent;
       port_text = "";
+      sent = 0;
       for (int s = 0; s < 4; s++) begin
-        if (plan_length[p][s] != BINS || plan_number[p][s] != set_number[HIT]) begin
+        sent += plan_length[p][s];
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (sent == 0) begin
+          port_text = " nothing";
+        end else if (plan_length[p][s] == 0) begin
+          port_text = {port_text, $sformatf(" stream %0d not sent", s)};
+        end else if (plan_number[p][s] != set_number[hit] || (plan_length[p][s] != BINS && hit_span == 1)) begin
           port_text = {port_text, $sformatf(" stream %0d %s number %0d", s, count_of(plan_length[p][s], "beat"),
                                             plan_number[p][s])};
+        end else if (plan_length[p][s] != BINS) begin
+          port_text = {port_text, $sformatf(" stream %0d %s", s, count_of(plan_length[p][s], "beat"))};
         end
       end
       if (plan_excess[p]) begin
@@ -471,6 +502,7 @@ module prach_stream_tb;
   // The reports are split at each end report, one group for each occasion after the leading one
   int group_first [$];
   int group_count [$];
+  int group_of [OCCASIONS];              // group of each occasion of the set, or -1 for none
 
   int ends_received = 0;
 
@@ -505,8 +537,8 @@ module prach_stream_tb;
     int compared;
     int first_differ;
     int start;
-    start = group_first[f];
-    compared = (group_count[f] < model_count[f]) ? group_count[f] : model_count[f];
+    start = group_first[group_of[f]];
+    compared = (group_count[group_of[f]] < model_count[f]) ? group_count[group_of[f]] : model_count[f];
     differ = 0;
     first_differ = -1;
     for (int i = 0; i < compared; i++) begin
@@ -517,12 +549,12 @@ module prach_stream_tb;
         end
       end
     end
-    if (differ == 0 && group_count[f] == model_count[f]) begin
+    if (differ == 0 && group_count[group_of[f]] == model_count[f]) begin
       return 1;
     end
-    if (group_count[f] != model_count[f]) begin
+    if (group_count[group_of[f]] != model_count[f]) begin
       fail($sformatf("occasion %0d (number %0d): %0d reports, the model gives %0d", f, set_number[f],
-                     group_count[f], model_count[f]));
+                     group_count[group_of[f]], model_count[f]));
     end
     if (differ > 0) begin
       logic [63:0] wanted;
@@ -544,21 +576,23 @@ module prach_stream_tb;
   function automatic void check_end(int f, string role);
     logic [63:0] word;
     logic [63:0] wanted;
-    word = u_sink.received[group_first[f] + group_count[f] - 1];
+    int last;
+    last = group_first[group_of[f]] + group_count[group_of[f]] - 1;
+    word = u_sink.received[last];
     wanted = model_words[model_first[f] + model_count[f] - 1];
     if (word[63:62] != 2'd2 || word[61:60] != set_number[f] || word[59:56] != wanted[59:56]) begin
       fail({$sformatf("occasion %0d (number %0d), %s: end report at cycle %0d is %016x (%s), ", f, set_number[f],
-                      role, u_sink.received_cycle[group_first[f] + group_count[f] - 1], word, u_sink.describe(word)),
+                      role, u_sink.received_cycle[last], word, u_sink.describe(word)),
             $sformatf("not occasion %0d roots %0d", set_number[f], wanted[59:56])});
     end
   endfunction
 
   function automatic bit matches_model(int f);
-    if (group_count[f] != model_count[f]) begin
+    if (group_count[group_of[f]] != model_count[f]) begin
       return 0;
     end
-    for (int i = 0; i < group_count[f]; i++) begin
-      if (u_sink.received[group_first[f] + i] !== model_words[model_first[f] + i]) begin
+    for (int i = 0; i < group_count[group_of[f]]; i++) begin
+      if (u_sink.received[group_first[group_of[f]] + i] !== model_words[model_first[f] + i]) begin
         return 0;
       end
     end
@@ -566,39 +600,99 @@ module prach_stream_tb;
   endfunction
 
   // FINAL CHECKS
-  // Occasion 0 comes before the error, and the hit occasion runs on what it took. Every later occasion is
-  // whole on every port. The block must be back in step at occasion in_step and stay so, and an occasion
-  // between the hit one and in_step is still out of step but closes with its own end report.
+  // Occasions before the hit one come before the error, and the hit occasion runs on what it took. Every
+  // later occasion is whole on every port. The block must be back in step at occasion in_step and stay so,
+  // and an occasion between the hit one and in_step is still out of step but closes with its own end report.
+  // Hit occasions of which no port loads a stream never start, and an occasion between them and in_step
+  // may then be dropped whole.
+  function automatic int first_after_error();
+    return hit + hit_span;
+  endfunction
+
+  function automatic bit may_drop(int f, int in_step);
+    return hit_lost > 0 && f >= first_after_error() && f < in_step;
+  endfunction
+
+  function automatic int ends_least(int in_step);
+    int least;
+    least = 0;
+    for (int f = 0; f < OCCASIONS; f++) begin
+      if (!(f >= hit && f < hit + hit_lost) && !may_drop(f, in_step)) begin
+        least++;
+      end
+    end
+    return least;
+  endfunction
+
+  // End reports are matched to the set's occasions in order, and a droppable occasion takes one only when
+  // it carries the occasion's number
+  function automatic int match_groups(int in_step);
+    int g;
+    g = 0;
+    for (int f = 0; f < OCCASIONS; f++) begin
+      group_of[f] = -1;
+      if (f >= hit && f < hit + hit_lost) begin
+        continue;
+      end
+      if (may_drop(f, in_step) && (g >= group_first.size() ||
+          u_sink.received[group_first[g] + group_count[g] - 1][61:60] != set_number[f])) begin
+        continue;
+      end
+      if (g < group_first.size()) begin
+        group_of[f] = g;
+        g++;
+      end
+    end
+    return g;
+  endfunction
+
+  // An occasion dropped whole takes four drops, one for each of its streams on every port at once, and adds
+  // 4 to the mixed count.
   task automatic check_run(int short_count, int mixed_count, int in_step = HIT + 1);
     logic [31:0] value;
     logic [31:0] expected;
     int recovered;
+    int matched;
+    int last_error;
+    int dropped;
     split_received();
+    matched = match_groups(in_step);
+    last_error = first_after_error() - 1;
     recovered = -1;
+    dropped = 0;
     for (int f = 0; f < OCCASIONS; f++) begin
-      if (f >= group_first.size()) begin
-        fail($sformatf("occasion %0d (number %0d): no end report", f, set_number[f]));
-      end else if (f == HIT) begin
+      if (f >= hit && f < hit + hit_lost) begin
+        continue;
+      end
+      if (group_of[f] < 0) begin
+        if (may_drop(f, in_step)) begin
+          $display("%s: occasion %0d (number %0d) dropped whole, before occasion %0d", test_name, f, set_number[f],
+                   in_step);
+          dropped++;
+        end else begin
+          fail($sformatf("occasion %0d (number %0d): no end report", f, set_number[f]));
+        end
+      end else if (f >= hit && f < hit + hit_span) begin
         check_end(f, "which the error hit");
-      end else if (f > HIT && f < in_step) begin
+      end else if (f > last_error && f < in_step && recovered < 0) begin
         check_end(f, "before the block is back in step");
         if (matches_model(f)) begin
           fail($sformatf("occasion %0d (number %0d) is processed from its own streams, before occasion %0d", f,
                          set_number[f], in_step));
         end
-      end else if (check_whole(f) && f > HIT && recovered < 0) begin
+      end else if (check_whole(f) && f > last_error && recovered < 0) begin
         recovered = f;
       end
     end
-    if (group_first.size() > OCCASIONS) begin
-      fail($sformatf("%0d end reports, not %0d", group_first.size(), OCCASIONS));
+    if (group_first.size() > matched) begin
+      fail($sformatf("%0d end reports, not %0d", group_first.size(), matched));
     end
     if (recovered == in_step) begin
       $display("%s: in step again from occasion %0d, whole occasion %0d after the error", test_name, recovered,
-               recovered - HIT);
+               recovered - last_error);
     end else begin
       fail($sformatf("occasion %0d, whole occasion %0d after the error, not processed from its own streams", in_step,
-                     in_step - HIT));
+                     in_step - last_error));
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -610,7 +704,8 @@ module prach_stream_tb;
     // CORE_STATUS is refreshed every few hundred nanoseconds
     repeat (2000) @(posedge clk);
     ahb_read(CORE_STATUS, value);
-    expected = {11'b0, 1'b1, 4'(mixed_count), 4'd0, 4'(short_count), 8'(OCCASIONS)};
+    mixed_count = (mixed_count + 4 * dropped > 15) ? 15 : mixed_count + 4 * dropped;
+    expected = {11'b0, 1'b1, 4'(mixed_count), 4'd0, 4'(short_count), 8'(group_first.size())};
     if (value !== expected) begin
       fail($sformatf("CORE_STATUS %08x (occasions %0d short %0d long %0d mixed %0d aligned %0d), expected %08x", value,
                      value[7:0], value[11:8], value[15:12], value[19:16], value[20], expected));
@@ -650,9 +745,15 @@ module prach_stream_tb;
 
   // The plan is set up after load_set, which gives the set's numbers
   task automatic run_plan(string config_name, int in_step, int short_count, int mixed_count);
+    string occasions;
     compose_plan();
-    $display("%s: occasion %0d (number %0d) sent as%s, DUMP %0d, in step from occasion %0d", test_name, HIT,
-             set_number[HIT], describe_plan(), config_name == "dump", in_step);
+    occasions = $sformatf("occasion %0d (number %0d)", hit, set_number[hit]);
+    if (hit_span > 1) begin
+      occasions = $sformatf("occasions %0d to %0d (numbers %0d to %0d)", hit, hit + hit_span - 1, set_number[hit],
+                            set_number[hit + hit_span - 1]);
+    end
+    $display("%s: %s sent as%s, DUMP %0d, in step from occasion %0d", test_name, occasions, describe_plan(),
+             config_name == "dump", in_step);
     run_set(config_name, short_count, mixed_count, in_step);
   endtask
 
@@ -673,12 +774,14 @@ module prach_stream_tb;
 
     quiet_limit = 3 * ROOT_STREAM_CYCLES + 20000;
     cycle_limit = cycle + SET_OCCASIONS * 5 * ROOT_STREAM_CYCLES + 40000;
-    while (ends_received < OCCASIONS) begin
+    while (ends_received < OCCASIONS - hit_lost) begin
       @(posedge clk);
       if (cycle - last_progress > quiet_limit) begin
-        fail($sformatf("no beat or report taken for %0d cycles, %0d end reports (ports ready %b, at beats %0d %0d %0d %0d)",
-                       quiet_limit, ends_received, fft_ready, u_source.position[0], u_source.position[1],
-                       u_source.position[2], u_source.position[3]));
+        if (ends_received < ends_least(in_step)) begin
+          fail($sformatf("no beat or report taken for %0d cycles, %0d end reports (ports ready %b, at beats %0d %0d %0d %0d)",
+                         quiet_limit, ends_received, fft_ready, u_source.position[0], u_source.position[1],
+                         u_source.position[2], u_source.position[3]));
+        end
         break;
       end
       if (cycle > cycle_limit) begin
@@ -692,7 +795,7 @@ module prach_stream_tb;
 
   task automatic run_planned(string test);
     string config_name;
-    config_name = (test == "ports03_lost") ? "detect" : "dump";
+    config_name = (test == "ports03_lost" || test == "port1_two_ahead3") ? "detect" : "dump";
     if (!load_set(config_name)) begin
       finish_run();
     end
@@ -728,6 +831,36 @@ module prach_stream_tb;
         plan_number[3][2] = set_number[HIT] + 2'd3;
         run_plan(config_name, HIT + 1, 0, 4);
       end
+      "all_lost_two": begin
+        plan_whole(HIT + 1, 2);
+        for (int p = 0; p < 4; p++) begin
+          plan_lost(p, 0, 0, 0, 0);
+        end
+        run_plan(config_name, HIT + 3, 0, 0);
+      end
+      "all_short_two": begin
+        plan_whole(HIT + 1, 2);
+        plan_lost(0, 463, 822, 820, 724);
+        plan_lost(1, 300, 1, 838, 555);
+        plan_lost(2, 838, 612, 2, 419);
+        plan_lost(3, 1, 700, 231, 838);
+        run_plan(config_name, HIT + 3, 15, 0);
+      end
+      "port1_two_ahead1": begin
+        plan_whole(HIT + 1);
+        plan_number[1][1] = set_number[hit] + 2'd2;
+        run_plan(config_name, HIT + 2, 0, 3);
+      end
+      "port1_two_ahead2": begin
+        plan_whole(HIT + 1);
+        plan_number[1][2] = set_number[hit] + 2'd2;
+        run_plan(config_name, HIT + 2, 0, 2);
+      end
+      "port1_two_ahead3": begin
+        plan_whole(HIT + 1);
+        plan_number[1][3] = set_number[hit] + 2'd2;
+        run_plan(config_name, HIT + 2, 0, 1);
+      end
       default: fail($sformatf("no plan for '%s'", test));
     endcase
   endtask
@@ -752,6 +885,14 @@ module prach_stream_tb;
   // Before occasion 3 it drops what is left of the hit occasion and the next occasion's four streams, so
   // the block is back in step at the second whole occasion. Stream 2 of fft1 gives 2 + 3 + 5 mixed, and
   // stream 0 of fft0 gives 4 + 3 + 7.
+  //
+  // On every port all_lost_two sends no beat of occasions 2 and 3, and all_short_two cuts every stream of
+  // them short, 32 short streams that saturate the count at 15. No port loads a stream of either, so every
+  // port holds stream 0 of occasion 4, two numbers after the expected one, which becomes the target, and
+  // occasion 4 runs whole with no mixed count. In port1_two_ahead1 to port1_two_ahead3 fft1 numbers stream
+  // 1, 2 or 3 of occasion 2 two ahead. That stream is a stream 0 two numbers away, and after stream 1 or 2
+  // the next one is a stream 0 of the occasion's own number, so both run as loaded. Occasion 3 is whole and
+  // the mixed count is 3, 2 or 1.
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -770,7 +911,8 @@ module prach_stream_tb;
       "port0_stream1": run_cut("dump", 4'b0001, 1, 838, 0, 1, 1);
       "port2_excess1": run_excess("dump", 4'b0100, 1, 1);
       "port1_lost", "ports23_lost", "ports03_lost", "ports013_excess3", "port1_ahead2", "port0_ahead0",
-      "port3_behind2": run_planned(test);
+      "port3_behind2", "all_lost_two", "all_short_two", "port1_two_ahead1", "port1_two_ahead2",
+      "port1_two_ahead3": run_planned(test);
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
