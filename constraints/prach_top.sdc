@@ -40,11 +40,18 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Hold margin of the clk inputs in the flow
+# The flow's estimate of the port stages' clocks ran 13 ps early against sign-off's, and the flat timing
+# counts the port budgets from a register of the whole design, 3.6 ps earlier than the top's own. The flow
+# therefore repairs hold from these inputs 10 ps further (release run release50c).
+set input_hold_margin 0
+if {$mode eq "flow"} { set input_hold_margin 10 }
+
 # spectrum ports, 40% of the period outside
 set spectrum_in [get_ports fft* -filter "direction == input"]
 set spectrum_out [get_ports fft* -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $spectrum_in
-set_input_delay {*}$core -min 0 $spectrum_in
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] $spectrum_in
 set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $spectrum_out
 set_output_delay {*}$core -min 0 $spectrum_out
 
@@ -52,7 +59,7 @@ set_output_delay {*}$core -min 0 $spectrum_out
 set report_in [get_ports rpt_* -filter "direction == input"]
 set report_out [get_ports rpt_* -filter "direction == output"]
 set_input_delay {*}$core -max [expr {0.45 * $clk_period}] $report_in
-set_input_delay {*}$core -min 0 $report_in
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] $report_in
 set_output_delay {*}$core -max [expr {0.45 * $clk_period}] $report_out
 set_output_delay {*}$core -min 0 $report_out
 
