@@ -38,6 +38,9 @@ export PDN_TCL = $(PROJECT_FLOW)/prach_top/pdn.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/prach_top/place_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/prach_top/timer.tcl
 
+# PORT BUFFERS
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/prach_top/port_buffers.tcl
+
 # CLOCK TREE
 # The top's registers stand along 660 um of channels; a tighter bound keeps the stages that face the
 # partitions and the ports within the port-skew limit of the mean arrival

@@ -149,3 +149,14 @@ set slice2_x [dict get $places [lindex $order 3]]
 channel_region tone [expr {$combiner_end + 1.08}] [expr {$channel + 6.0}] [expr {$slice2_x - 1.08}] \
   [expr {$north_y - 6.0}] u_tone_generator
 add_fanin_cones [$block findRegion tone] u_tone_generator
+
+# STAGE FAN-IN CONES
+# The gates that feed a stage's registers alone carry no unit path either. Left out of the stage's region,
+# they were legalized at its edges: fft2's multiplexers stood with their port buffers at the east edge of
+# its spectrum stage, and every data bit ran along the south channel to them and back, where global
+# routing overflowed (release run release50c).
+foreach index {0 1 2 3} {
+  add_fanin_cones [$block findRegion spectrum$index] u_fft_stage$index
+  add_fanin_cones [$block findRegion command$index] u_command_stage$index
+}
+add_fanin_cones [$block findRegion report] u_report_stage
