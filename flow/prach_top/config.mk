@@ -31,6 +31,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_FLOW)/prach_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW)/prach_top/pdn_channel.tcl
 
 # RESET TIMING
 # The stages that repair timing from the flow's written constraints time rst_n through the synchronizers'
