@@ -42,6 +42,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/prach_top/timer.tcl
 # PORT BUFFERS
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/prach_top/port_buffers.tcl
 
+# CONTROL UNITS
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/prach_top/spread.tcl
+
 # CLOCK TREE
 # The top's registers stand along 660 um of channels; a tighter bound keeps the stages that face the
 # partitions and the ports within the port-skew limit of the mean arrival
