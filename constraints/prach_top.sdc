@@ -133,6 +133,18 @@ foreach {clock ports period} [list $core $core_test $clk_period $fabric $fabric_
   set_output_delay {*}$clock -min 0 $outputs
 }
 
+# The scan inputs take a hold margin of 40 ps in the flow, which only shift paths of 10 ns can pay. The flat
+# timing read up to 35 ps less hold than the flow from scan_in into slice 3's chain, the top adding no
+# delay there (trials E3c and E3d, with 0 and 10 ps of margin: -6.9 and -9.6 ps at FF).
+set scan_hold_margin 0
+if {$mode eq "flow"} { set scan_hold_margin 40 }
+set core_scan_in {}
+for {set index 0} {$index < $fabric_chain} {incr index} {
+  lappend core_scan_in [get_ports scan_in\[$index\]]
+}
+set_input_delay {*}$core -min [expr {-$scan_hold_margin}] $core_scan_in
+set_input_delay {*}$fabric -min [expr {-$scan_hold_margin}] [get_ports scan_in\[$fabric_chain\]]
+
 # Functional mode never captures a scan input, since scan_en is low, and every chain's output gate holds
 # its scan output low; the partitions' timing views can't show that constant, so their chains are cut here
 if {$mode ne "shift"} {
