@@ -98,3 +98,23 @@ release50c,prach_top,signoff,33.0,0,1.3,214,0,2576.3,11179,n/a,78.87,0,a0c2aea
 release50c_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,n/a,49.48,1.6,a0c2aea
 release50c_940,prach_combiner,signoff,26.1,0,4.2,0,0,5155.1,27565,n/a,51.70,0.8,a0c2aea
 release50c_940,prach_top,signoff,19.0,0,1.1,214,0,2576.3,11179,n/a,78.87,0,a0c2aea
+freeze6_T1,prach_top,grt,-133.5,-1775.9,15.3,82,n/a,2978.6,n/a,28926,79.05,0,draft
+freeze6_T2,prach_top,grt,-34.2,-123.9,15.0,275,n/a,2972.0,n/a,28977,79.04,0,draft
+freeze6_T3,prach_top,signoff,28.7,0,1.5,247,n/a,n/a,n/a,n/a,n/a,0,draft
+freeze6_T5,prach_top,grt,3.2,0,15.0,82,n/a,n/a,n/a,n/a,n/a,0,1c9b7d8
+freeze6_E1,prach_top,grt,26.8,0,12.7,64,n/a,n/a,n/a,n/a,n/a,0,draft
+freeze6_E2,prach_top,grt,38.8,0,15.0,79,n/a,n/a,n/a,n/a,n/a,0,draft
+freeze6_E3,prach_top,grt,-46.6,-105.9,15.1,13,n/a,n/a,n/a,n/a,n/a,0,draft
+freeze6_E3e,prach_top,signoff,26.8,0,13.0,2,0,n/a,n/a,n/a,n/a,0,97c30e2
+release61,prach_slice,signoff,38.1,0,12.3,0,0,3553.5,21513,27032,49.48,0,97c30e2
+release61,prach_combiner,signoff,31.9,0,4.3,0,0,5155.1,27565,36500,51.70,0,97c30e2
+release61,prach_top,signoff,26.8,0,13.0,2,0,2779.1,11214,29307,79.07,0,97c30e2
+release61_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,27032,49.48,1.6,97c30e2
+release61_940,prach_combiner,signoff,26.1,0,4.2,0,0,5155.1,27565,36500,51.70,0.8,97c30e2
+release61_940,prach_top,signoff,18.3,0,13.0,2,0,2779.1,11214,29307,79.07,0,97c30e2
+release62,prach_slice,signoff,38.1,0,12.3,0,0,3553.5,21513,27032,49.48,0,75bdd82
+release62,prach_combiner,signoff,31.9,0,4.3,0,0,5155.1,27565,36500,51.70,0,75bdd82
+release62,prach_top,signoff,26.8,0,13.0,2,0,2779.1,11214,29307,79.07,0,75bdd82
+release62_940,prach_slice,signoff,21.9,0,12.3,0,0,3553.5,21513,27032,49.48,1.6,75bdd82
+release62_940,prach_combiner,signoff,26.1,0,4.2,0,0,5155.1,27565,36500,51.70,0.8,75bdd82
+release62_940,prach_top,signoff,18.3,0,13.0,2,0,2779.1,11214,29307,79.07,0,75bdd82

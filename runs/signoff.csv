@@ -62,32 +62,32 @@ prach_slice-940,wire_length_um,162953
 prach_top,bench_occasion_cycles,336959
 prach_top,bench_pass_overhead_cycles,8
 prach_top,bench_stream_cycles,81320
-prach_top,cell_area_um2,2576.3
+prach_top,cell_area_um2,2779.05
 prach_top,core_area_um2,101748
 prach_top,die_area_um2,102765
-prach_top,excepted_endpoints,2758
+prach_top,excepted_endpoints,2760
 prach_top,exceptions,11
-prach_top,hold_slack_ns,0.001337
+prach_top,hold_slack_ns,0.013017
 prach_top,max_delays_ns,14.823
 prach_top,period_ns,0.98
-prach_top,power_mw,148.809
-prach_top,setup_slack_ns,0.033036
-prach_top,synth_cells,11179
-prach_top,timed_endpoints,13453
-prach_top,wire_length_um,306938
+prach_top,power_mw,148.886
+prach_top,setup_slack_ns,0.026827
+prach_top,synth_cells,11214
+prach_top,timed_endpoints,13469
+prach_top,wire_length_um,301863
 prach_top-940,bench_occasion_cycles,336963
 prach_top-940,bench_pass_overhead_cycles,8
 prach_top-940,bench_stream_cycles,81320
-prach_top-940,cell_area_um2,2576.3
+prach_top-940,cell_area_um2,2779.05
 prach_top-940,core_area_um2,101748
 prach_top-940,die_area_um2,102765
-prach_top-940,excepted_endpoints,2758
+prach_top-940,excepted_endpoints,2760
 prach_top-940,exceptions,11
-prach_top-940,hold_slack_ns,0.001085
+prach_top-940,hold_slack_ns,0.013017
 prach_top-940,max_delays_ns,14.769
 prach_top-940,period_ns,0.94
-prach_top-940,power_mw,152.898
-prach_top-940,setup_slack_ns,0.018975
-prach_top-940,synth_cells,11179
-prach_top-940,timed_endpoints,13453
-prach_top-940,wire_length_um,306939
+prach_top-940,power_mw,152.976
+prach_top-940,setup_slack_ns,0.018309
+prach_top-940,synth_cells,11214
+prach_top-940,timed_endpoints,13469
+prach_top-940,wire_length_um,301862

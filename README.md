@@ -7,7 +7,63 @@ pairs peaks across the main and two alias windows. It reports preamble, timing a
 valid/ready link and is configured over AHB-Lite. It is built in ASAP7 as four slice partitions, a combiner
 partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by timing ECO.
 
-**Status.** The release 5.0 candidate is commit a0c2aea (the design and flow; the commits after it change
+**Status.** The release 6.0 candidate is commit 75bdd82, whose design and flow are those of 97c30e2 (the
+commit between them changes only signoff/pending, and the commits after it change only runs/, doc/images,
+signoff/pending and this file). Its rtl/ holds RTL freeze 6, which mends two stream errors that left
+freeze 5 out of step past the interface's bound: every port losing the same two whole occasions, and one
+stream after stream 0 numbered two ahead. The release 5.0 candidate is commit a0c2aea, the release 4.0
+candidate a6ac8fc, release 3.0 07e8a38 and release 2.0 fb8e6c8, and each still builds from its own commit.
+
+One `make signoff` from a fresh clone of 75bdd82, with build/ empty, built both revisions of every level to
+GDS in 1 hour 45 minutes and exited 0 (run release62, runs/release.rst). It gave SIGNOFF PASS at
+prach_slice, prach_combiner and their 940 ps revisions, and SIGNOFF OPEN at prach_top and prach_top-940 on
+the busy power goal alone: every check of both tops passed. Every own check of both revisions passed, the
+flat timing among them, and `make handoff` wrote both revisions' views. The first run of 97c30e2
+(release61) gave the same layouts and figures, and failed the 980 ps top only on the faults check's test
+of the pending list, which still held release50c's flat hold row; 75bdd82 removed it.
+
+**No top is signed off:** the busy power goal stays missed at both tops (148.89 mW at 980 ps against 144.0,
+152.98 at 940 ps against 147.9), as listed in signoff/pending since release 3.0.
+
+What changed from the 5.0 candidate (runs/freeze6.rst holds each fault's case, mend, test and trials):
+
+- The sequencer's target falls back to the number of a held stream 0 that every other held stream 0 equals
+  or is one after, when no slice holds a stream 0 of the expected number or the next. A slice sits out a
+  stream only for a stream 0 of the number after or before the occasion's; a stream 0 two numbers away
+  runs as loaded (interface, Spectrum ports). The drop now decides on the registered view of the slices,
+  which kept the new logic off the 980 ps path into MIXED_COUNT.
+- Five stream bench runs fail on freeze 5 and pass on freeze 6: two whole occasions lost or cut short on
+  every port, and a stream numbered two ahead at stream 1, 2 or 3. The released bench's ahb run, changed
+  in the lock, passes, and its four pending rows and the gate check's acceptance of its watchdog line are
+  gone.
+- The top's flow repairs hold from the spectrum and report inputs with 10 ps of margin and from the scan
+  inputs with 40 ps. Release50c's flat timing had failed hold at nine fft2 inputs by 2.3 ps.
+- The top's stage regions take their own fan-in gates and port buffers, the control units' registers are
+  padded so that they spread along the north channel, and the north channel has no via stacks from the
+  followpins to the M7 straps at x = 218.0, 239.6 and 261.2 um. The top's global route ends 2 tracks over
+  the adjusted capacity, 2 in the main route (release50c: 1,073 and 214; release40d: 283 and 19).
+
+Known gaps of freeze 6, listed and not closed: the busy power goal; the top's global route is not yet free
+of overflow (2 tracks); the mutant figures stay below release 2.0's (slice control 85% against 90, combiner
+control 90% against 95, the top 93.3% against 96.7% by its own bench); the recovery bound holds only for
+errors that leave no port more than one occasion ahead (a 2-bit number cannot tell two ahead from two
+behind); the stream cases at LANES = 1, cuts on fft2 and fft3, and both resets at once at every phase are
+not benched; the stream runs have not run on a netlist. The top's hold at FF is +13.0 ps and the flat
+timing's +4.8 ps; the flat setup at 940 ps is +1.4 ps.
+
+| power at FF (mW), release 6.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
+|---|---|---|---|---|
+| prach_slice (each) | 30.43 | 31.30 | | |
+| prach_combiner | 19.41 | 19.70 | | |
+| whole block | 148.89 (target 144.0) | 152.98 (target 147.9) | 68.22 | 68.68 |
+| whole block less the stated 53.6 mW | 95.29 | 99.38 | 14.62 (15.3% of busy) | 15.08 (15.2% of busy) |
+
+Release 6.0 candidate figures: run release62 (75bdd82), from sign-off's power check and `make idle-power`;
+release61 (97c30e2) gave the same.
+
+### Release 5.0 candidate
+
+The release 5.0 candidate is commit a0c2aea (the design and flow; the commits after it change
 only runs/, doc/images, signoff/pending and this file). Its rtl/ holds RTL freeze 5, which mends three
 faults of freeze 4: the block stayed out of step after some stream errors, a strong preamble on the last
 delay of the last zone gave no report when it tied with the delay after the zones, and CORE_STATUS read 0
@@ -276,8 +332,8 @@ placement (generated by `make doc/images/prach_top_congestion_spares.png`):
 
 The table holds release 2.0's figures, which stand while the tops of release 3.0 and of the 4.0
 candidate are not signed off; the rows at its end are release 3.0's, from its release run release30e, and
-the 4.0 candidate's, from run release40d (release40c where named), and the 5.0 candidate's, from run
-release50c. Figures come from the runs named in the
+the 4.0 candidate's, from run release40d (release40c where named), the 5.0 candidate's, from run
+release50c, and the 6.0 candidate's, from run release62. Figures come from the runs named in the
 last column; runs/runs.csv holds them all, and runs/*.rst the records. release20b is the release run of 2.0 (a fresh clone of fb8e6c8); release20, the first run (a
 fresh clone of 4829b80), differs from it only in the top's 940 ps round, and gave the same figures elsewhere. Every figure that crosses an SRAM rests on its
 typical-only view and is an estimate, as are power and IR drop, which rest on the SRAMs' stated power.
@@ -330,6 +386,14 @@ typical-only view and is an estimate, as are power and IR drop, which rest on th
 | mutants and coverage (5.0 candidate) | at least release 2.0's and 3.0's figures | not measured: both need every run to pass, and the released bench's ahb run fails (signoff/pending) | same | release50c (a0c2aea) |
 | fault tests of freeze 5 | each fails on freeze 4 and passes on freeze 5 | stream bench 7 of 7 FAIL / PASS; last_zone_tie FAIL / PASS; status_after_hresetn FAIL / PASS (both simulators; passes on the netlists); gate check 54 runs, 53 PASS and the listed ahb miss | same RTL | runs/freeze5.rst, release50c (a0c2aea) |
 | top global route (5.0 candidate) | no overflow | missed: 1,073 tracks over the adjusted capacity in the main route, 214 at the end (release40d: 283 and 19), none over the physical tracks; detailed route clean; on signoff/pending | same layout | release50c (a0c2aea) |
+| sign-off (6.0 candidate) | SIGNOFF PASS at every level | PASS prach_slice, prach_combiner; OPEN prach_top (power goal alone) | PASS prach_slice-940, prach_combiner-940; OPEN prach_top-940 (power goal alone) | release62 (75bdd82) |
+| main clock (6.0 candidate), setup SS / hold at the worst corner | met, with the release's margins | setup +38.1 / +31.9 / +26.8 ps (slice / combiner / top on the views), flat +31.4 ps; hold +12.3 / +4.3 / +13.0 ps, flat +4.8 ps (release50c: flat -2.3 ps, missed) | setup +21.9 / +26.1 / +18.3 ps, flat +1.4 ps; hold +12.3 / +4.2 / +13.0 ps, flat +4.8 ps | release62 (75bdd82) |
+| clock port skew of clk, max slew (6.0 candidate) | 49 ps (47 ps at 940); the library's limits | 29.6 ps at TT (26.6 ps at SS), 0 of 404 port registers over; slew 0.246 ns against 0.32 | same | release62 (75bdd82) |
+| ECO rounds (6.0 candidate) | at most 4 a level, 2% changed, 28% SLVT | | slice 2 (3 to LVT, 627 to SLVT; 1.6% SLVT), combiner 2 (73, then 523 resized; 0.8% SLVT), top 1 (25 resized, 21 of them Vt swaps); none added or moved | release62 (75bdd82) |
+| busy and idle power (6.0 candidate) | busy at most 144.0 mW (980) and 147.9 mW (940); idle less the stated SRAM power at most 20% of busy | busy 148.89 mW, missed (signoff/pending); idle 15.3% | busy 152.98 mW, missed; idle 15.2% | release62 (75bdd82) |
+| mutants and coverage (6.0 candidate) | at least release 2.0's and 3.0's figures | lines and branches 100% at every level; mutants slice 96.7% / 85%, combiner 100 / 90, top 93.3 / 100 by its own bench (96.7 / 100 with the reset and overlap benches), survivor 22: mutants missed (signoff/pending) | same | release62 (75bdd82) |
+| fault tests of freeze 6 | each fails on freeze 5 and passes on freeze 6 | stream bench 5 of 5 FAIL / PASS; the 16 earlier stream runs and the released bench's changed ahb run pass; gate check 59 of 59 runs PASS | same RTL | runs/freeze6.rst, release62 (75bdd82) |
+| top global route (6.0 candidate) | at most release40d's 283 tracks in the main route and 19 at the end; no overflow | 2 tracks over the adjusted capacity in the main route and 2 at the end, none over the physical tracks; detailed route clean; no overflow stays on signoff/pending | same layout | release62 (75bdd82) |
 
 ## Hand-off
 
