@@ -5,5 +5,6 @@ include eco/eco.mk
 include ci.mk
 include checks/checks.mk
 include checks/reset_bench.mk
+include checks/stream_bench.mk
 include checks/port_trace.mk
 include flow/power.mk
