@@ -16,7 +16,8 @@ stream-bench-netlist:
 	@$(call reset_inputs,$(STREAM_BENCH))
 	@rm -rf $(STREAM_NETLIST_DIR)
 	@mkdir -p $(STREAM_NETLIST_DIR)
-	@grep -v '^tb/' $(RESET_NETLIST_DIR)/files.f > $(STREAM_NETLIST_DIR)/files.f
+	@printf '%s\n' $(RESET_BENCH) > $(STREAM_NETLIST_DIR)/reset_bench.f
+	@grep -vxF -f $(STREAM_NETLIST_DIR)/reset_bench.f $(RESET_NETLIST_DIR)/files.f > $(STREAM_NETLIST_DIR)/files.f
 	@$(call reset_inputs,$$(cat $(STREAM_NETLIST_DIR)/files.f))
 	@grep -h 'Reading DEF' $(RESET_NETLIST_DIR)/netlist*.log | sed 's/.*Reading DEF file: /netlist from /'
 	@printf '%s\n' $(STREAM_BENCH) >> $(STREAM_NETLIST_DIR)/files.f
