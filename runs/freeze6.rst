@@ -73,7 +73,8 @@ New runs of the stream bench, each with the exact in-step occasion and counts th
 All five fail on freeze 5 and pass on freeze 6, and the 16 earlier runs of the bench pass on freeze 6 with
 their earlier figures. The gate check passes all 59 runs of the four benches, the released bench's twelve
 among them. The plan of the bench can now hit several occasions, and a stream of length 0 is not sent.
-The same cases at LANES = 1 were not run.
+The same cases at LANES = 1 were not run. After the release run, ``make stream-bench-netlist`` ran all 21
+stream runs on release62's 980 ps netlists, and all passed (the release record).
 
 Flat hold at the fft2 inputs
 ----------------------------

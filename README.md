@@ -9,10 +9,12 @@ partition and a thin top, with 30 SRAMs, for a 980 ps clock and then 940 ps by t
 
 **Status.** The release 6.0 candidate is commit 75bdd82, whose design and flow are those of 97c30e2 (the
 commit between them changes only signoff/pending, and the commits after it change only runs/, doc/images,
-signoff/pending and this file). Its rtl/ holds RTL freeze 6, which mends two stream errors that left
-freeze 5 out of step past the interface's bound: every port losing the same two whole occasions, and one
-stream after stream 0 numbered two ahead. The release 5.0 candidate is commit a0c2aea, the release 4.0
-candidate a6ac8fc, release 3.0 07e8a38 and release 2.0 fb8e6c8, and each still builds from its own commit.
+signoff/pending and this file, apart from 5d005ca and 7d3d91c, which add `make stream-bench-netlist` outside
+the own checks and CI and change no stage's inputs). Its rtl/ holds RTL freeze 6, which mends two stream
+errors that left freeze 5 out of step past the interface's bound: every port losing the same two whole
+occasions, and one stream after stream 0 numbered two ahead. The release 5.0 candidate is commit a0c2aea,
+the release 4.0 candidate a6ac8fc, release 3.0 07e8a38 and release 2.0 fb8e6c8, and each still builds from
+its own commit.
 
 One `make signoff` from a fresh clone of 75bdd82, with build/ empty, built both revisions of every level to
 GDS in 1 hour 45 minutes and exited 0 (run release62, runs/release.rst). It gave SIGNOFF PASS at
@@ -48,8 +50,9 @@ of overflow (2 tracks); the mutant figures stay below release 2.0's (slice contr
 control 90% against 95, the top 93.3% against 96.7% by its own bench); the recovery bound holds only for
 errors that leave no port more than one occasion ahead (a 2-bit number cannot tell two ahead from two
 behind); the stream cases at LANES = 1, cuts on fft2 and fft3, and both resets at once at every phase are
-not benched; the stream runs have not run on a netlist. The top's hold at FF is +13.0 ps and the flat
-timing's +4.8 ps; the flat setup at 940 ps is +1.4 ps.
+not benched. The 21 stream runs pass on release62's 980 ps netlists (`make stream-bench-netlist`, 18
+minutes, outside the own checks), and the 940 ps netlists differ from them only in Vt swaps. The top's
+hold at FF is +13.0 ps and the flat timing's +4.8 ps; the flat setup at 940 ps is +1.4 ps.
 
 | power at FF (mW), release 6.0 candidate | 980 busy | 940 busy | 980 idle | 940 idle |
 |---|---|---|---|---|
@@ -416,7 +419,7 @@ fix is made: the script, the distance rule, the check of the base layers and wha
 | constraints/ | SDC per level, both modes; the ECO's period through CLK_PERIOD_PS |
 | flow/ | floorplan, pins, power grid, spare modules, scan and placement scripts and settings per level |
 | eco/ | release 1.2's RTL patch, its change list as data (reset_status.eco) and the metal-only ECO of the top with its comparisons (netlist, GDS metal-only, synthesis, partitions); the timing ECO's rounds and their timing, the round check, frozen table, path classes and the comparison with sign-off |
-| checks/ | the project's own checks (spare inventory and coverage, scan flush, four-state reset, reset bench on RTL and netlists, flat timing, level sums, targets, partition views) |
+| checks/ | the project's own checks (spare inventory and coverage, scan flush, four-state reset, reset bench on RTL and netlists, stream bench on the netlists, flat timing, level sums, targets, partition views) |
 | signoff/ | sign-off configurations of both revisions, the locked limits and the pending list |
 | runs/ | the run table and the records of runs that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
@@ -447,7 +450,8 @@ time under a lock, a partition's before its top. `SIGNOFF_FLAGS=--release` appli
 Sign-off counts the reset bench and the overlap bench ([[extra_bench]] of the top) in coverage and
 mutants, whose runs must all pass with no mutant on, so CI runs them at RTL; sign-off's gate runs take the
 released bench alone. The own checks run the reset bench on the RTL (`make reset-bench`) and on the top's
-netlist with the partitions' netlists (`make reset-bench-netlist`), and `make gate-check` runs every run of
+netlist with the partitions' netlists (`make reset-bench-netlist`); `make stream-bench-netlist`, outside the
+own checks and CI, runs the stream bench on those netlists; and `make gate-check` runs every run of
 the released, reset, overlap and stream benches on rtl/ with the gate checkers of checks/gate_checks.sv
 bound in. `make port-trace` (release 3.0's comparison of every port of the top at every value change with
 RTL freeze 2, rebuilt from fb8e6c8 and eco/reset_status.patch) is outside the own checks and CI, and runs
